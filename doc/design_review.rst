@@ -1,0 +1,190 @@
+==============================
+Rajgir-SpGEMM design review
+==============================
+
+The architecture of Rajgir-SpGEMM was reviewed twice before design work, against the
+requirements and the plan only. Rows R1 to R14 are the faults of the first review and
+rows S1 to S6 those of the second, which covered the revised architecture. Every
+fault was fixed in the specification, and no requirement was eased. The last column
+names the testbench run (by its plusarg) or the flow check that covers the fault. No
+testbench run or layout exists yet, and each entry there is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - An outline of 740 x 165 um is 66% utilized, not 62%, and leaves a 9 um band
+       between the tiles and the SRAMs for about 1,000 east-west wires.
+     - high
+     - Outline derived as (tiles + SRAMs + cells) / 0.62, 765 x 170 um. Feeders in the
+       531 um of gaps in the SRAM row, crossings counted per SRAM column (about 770
+       against 1,165 tracks), results gathered separately in each half of the tile
+       row.
+     - floorplan check of utilization, engine early global route with overflow read
+       at each SRAM column (planned)
+   * - R2
+     - An insert stage that uses only its own and its neighbour's compare fails on
+       slots [3, 5, 9, 12, 14]. Index 4 needs slot 3 to shift and index 5 needs it to
+       hold, with the same local inputs.
+     - high
+     - The choice uses the chain-wide hit, in the stage or computed a stage early and
+       corrected.
+     - tile ``+test=chain_hazards``, SS timing of the insert stage at ``SLOTS`` 16 and
+       20 from the first synthesis (planned)
+   * - R3
+     - 16 products a cycle hold only in a narrow envelope. A 16-entry fold takes two C
+       beats, so a row needs 32 products. B rows of 16 and 10 entries give 13 a cycle,
+       ``SLOTS`` below 16 caps the rate at ``SLOTS``, and long rows starve chains
+       through the A queue.
+     - high
+     - Envelope stated, sustained workload built inside it, ``SLOTS`` from 16 to 20.
+     - ``+test=sustained`` (goal 15.5), ``+test=outside_b10``,
+       ``+test=outside_long`` (planned)
+   * - R4
+     - A 380 ps tile tree derated by 5% costs about 19 ps per crossing, and the tile's
+       views disagree with flat timing by more than 10 ps. Engine flops balanced to
+       630 ps leave about 600 ps unshared on each side.
+     - high
+     - Tile insertion aimed at 200 ps, engine trunk shared down to one branch per
+       tile, views carrying the tile's own derates with no second derate.
+     - port-path slack flat against the views at SS and FF, on the first placed tile
+       and engine (planned)
+   * - R5
+     - The whole 8 x 8 multiply and the serializer in one 709 ps stage need far more
+       than 25% SLVT.
+     - medium
+     - Multiply spread over stages 2 to 4 beside the mapper.
+     - product-path slack at SS and SLVT share per level from the first synthesis,
+       tile ``+test=latency`` (planned)
+   * - R6
+     - Spill queues grow with products, not columns. One nonzero with a 100-entry B
+       row queues 84 items in a queue of 64, and five nonzeros on 32 shared columns
+       queue 80.
+     - high
+     - A pass that overflows restarts the row from the A queue, which keeps a
+       restartable row until its last pass. Only rows over 128 nonzeros or with
+       ALLOW_RESTART at 0 can end with status overflow.
+     - ``+test=fold`` with 100-entry B rows, five nonzeros on 32 shared columns, a
+       restart and an overflow, all sums exact (planned)
+   * - R7
+     - B rows {0..15} then {16} twice. Column 16 is inserted above a boundary of 15
+       and later queued, so it appears twice. Even and odd B rows make eight
+       boundaries for four table entries.
+     - high
+     - One moving boundary per pass, an item above a full chain's tail is itself
+       queued, ceil(D / ``SLOTS``) passes.
+     - tile ``+test=fold_rules`` with both cases, the pipeline model at ``SLOTS`` 4
+       (planned)
+   * - R8
+     - Replay deadlocks at a row boundary, because a row's replay must pass the
+       mapper, which already holds the next row's first products.
+     - high
+     - Stages 2 to 4 can hold, and replay enters the insert stage by its own path.
+     - tile ``+test=replay_boundary``, back-to-back rows with the first overflow on the
+       last product (planned)
+   * - R9
+     - 64-entry bank lines hold one 16-entry B row each, so 8 rows stay resident per
+       bank and fills take the port. With 32 B rows the rate is about 9 a cycle.
+     - medium
+     - Bank space in 16-entry segments, 32 per bank.
+     - ``+test=sustained`` with 32 resident B rows per bank (planned)
+   * - R10
+     - The second entry of a bank word reaches its slot in cycle 8, one past the
+       bound, because one multiplier takes it a cycle after the first.
+     - high
+     - SRAM-side register removed, SRAM data captured at the tile input, second entry
+       complete in cycle 7.
+     - read-to-update assertion in the tile RTL, tile ``+test=latency`` at full rate
+       (planned)
+   * - R11
+     - A core reset alone during AXI traffic lets old beats of the same ARID fill the
+       first new segment, and rows come out wrong with status ok.
+     - high
+     - ``rst_n`` is also the AXI4 link reset, and the interconnect port is reset with
+       it, as the interface specification states.
+     - ``+test=reset``, a ``rst_n`` pulse in mid-burst with the memory model reset with
+       it, then a nonzero for that bank in the first cycle after release (planned)
+   * - R12
+     - A toggle-qualified configuration crossing depends on the parity of the write
+       count after a reset alone, and an APB write during ``rst_n`` is lost while
+       PREADY is high.
+     - high
+     - Request and acknowledge handshake, a copy after reset and at each matrix
+       end with ``a_ready`` low until it arrives, PSLVERR on CMD writes during core
+       reset.
+     - ``+test=reset`` and ``+test=apb``, one and two writes before each reset alone,
+       a write during ``rst_n``, an A beat in the first cycle after release (planned)
+   * - R13
+     - With synchronous resets, ``a_ready`` is high when ``rst_n`` falls and the
+       source sees a transfer that the reset drops. Clock-gated tag flops never reset,
+       so a gate-level run from all ones finds no free segment.
+     - high
+     - Accept and offer outputs gated after their flop by the synchronized reset,
+       every clock gate forced on during reset.
+     - ``+test=reset`` with a handshake-counting source and the reset just before an
+       edge, the four-state reset simulation, gate-level runs from all ones and
+       random starts (planned)
+   * - R14
+     - Counters and the error log in ``pclk`` lose ``clk``-rate events. Fourteen
+       back-to-back reserved beats count 0 or 1, and two chains on one faulted line
+       cross their records.
+     - medium
+     - Counters and an error-record FIFO with a lost count in ``clk``, read over APB
+       as a snapshot.
+     - ``+test=errors``, 14 back-to-back reserved beats and one faulted B row used by
+       two rows, then counters and log read over APB (planned)
+   * - S1
+     - B rows stay resident across matrices. After the host rewrites B, a reused
+       address hits the old segment and the row comes out with old data and status
+       ok.
+     - high
+     - All tags of all banks are invalidated at the end of each matrix, once the
+       feeders are idle.
+     - ``+test=reused`` with consecutive matrices and B rewritten at reused
+       addresses (planned)
+   * - S2
+     - Replay can lengthen a spill queue. A raw product of half a word that evicts a
+       partial sum of a whole word frees half a word and adds a whole one, so a queue
+       can overflow in replay, where no restart exists.
+     - high
+     - Every queue item is a whole word, so each replayed item frees a word before it
+       can cause one spill.
+     - tile ``+test=fold_rules`` with raw products evicting partial sums at a full
+       queue, ``+test=fold`` (planned)
+   * - S3
+     - A pass that stopped at its first overflow emitted its slots before the row's
+       later products reached them, so products of low columns still to come were
+       lost.
+     - high
+     - An overflowing pass runs on to the row's last product, lowering the boundary,
+       and only then emits and restarts.
+     - tile ``+test=fold_rules`` with an early overflow and later products on low
+       columns, ``+test=fold`` (planned)
+   * - S4
+     - Contiguous allocation of B rows together with row-ordered output deadlocks two
+       chains of a tile. Each waits for bank space that the other holds, while C
+       waits for the older row.
+     - high
+     - One tag per 16-entry segment with no contiguity, and C rows in completion
+       order.
+     - ``+test=backpressure`` with long B rows on both chains of a tile while C
+       stalls (planned)
+   * - S5
+     - Dealing rows to chains in strict rotation cannot sustain 16 products a cycle
+       with unequal rows, since a chain that finishes a short row waits for its turn.
+     - high
+     - Rows dealt to idle chains, C rows in completion order.
+     - ``+test=sustained`` with 3 to 16 nonzeros per row (planned)
+   * - S6
+     - One Liberty view per corner gives hold from the tile outputs with the late
+       clock-to-output, so hold at the engine is optimistic.
+     - high
+     - Separate late and early views at each corner, read for setup and hold.
+     - port-path hold slack flat against the early views at FF, model agreement in
+       sign-off (planned)

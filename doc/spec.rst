@@ -1,0 +1,742 @@
+=============================
+Rajgir-SpGEMM specification
+=============================
+
+Rajgir-SpGEMM is the sparse matrix-multiply engine of a data-center sparse-tensor
+accelerator. It computes C = A x B row by row (Gustavson) in ASAP7 at 1.41 GHz. It is
+built as two hard macros. The tile, ``rajgir_tile``, holds two merge chains and is
+placed eight times. The engine, ``rajgir_engine``, holds the eight tiles, the B-row
+feeders, fourteen SRAMs and the interfaces, and is itself a hard macro that the
+accelerator arrays 32 times. The accelerator's 512-bit reduction bus crosses the engine
+from west to east.
+
+Ports, formats, registers and protocols are specified in the interface
+specification.
+
+Function
+========
+
+Arithmetic
+----------
+
+For each nonzero a(i,k) of a compressed-row A, the engine fetches compressed row k of
+B and merges the scaled entries into output row i. Values are INT8. A product
+a x b is a signed 8 x 8 multiply, exact in 16 bits. Sums are INT32 and saturate at
+each addition to [-2\ :sup:`31`, 2\ :sup:`31` - 1]. Each column of a row is summed
+in the order in which its products arrive, and the result equals the sequential
+saturating sum. The nonzeros of a row are processed in stream order, and the
+entries of a B row in entry order. The Python reference model implements exactly the
+rules of this section.
+
+Dealing and output order
+------------------------
+
+Rows are numbered from 0 in each matrix (16 bits, wrapping). A row is dealt, in
+stream order, to an idle chain feeder once its first beat (nonzero or empty row) has
+been decoded. The feeder chosen is the first idle one at or after the chain following
+the last chain dealt. Chain c (0 to 15) is chain c mod 2 of tile c/2.
+
+C rows leave in completion order, and the host matches them by row number. Which
+chain takes a row and the order of C rows are free. The content of each C row is
+not. The folds of one row leave in ascending column order, and folds of different
+rows may interleave between folds, never within one.
+
+The chain rule
+--------------
+
+Each chain has ``SLOTS`` = 16 slots. Values from 16 to 20 are accepted. Below 16, a B
+row that does not fold holds at most ``SLOTS`` entries, so the A stream caps the rate
+at ``SLOTS`` products a cycle. A slot holds a column and an INT32 sum, and the slots in
+use are sorted by ascending column. For each pass a chain keeps the count n of slots
+in use, a boundary bnd (initially +infinity) and, in a restart pass, a lower bound L.
+Items (column c, value v) enter the insert stage one a cycle, with v sign-extended to
+32 bits, and exactly one of these rules applies:
+
+1. In a restart pass, an item with c < L is dropped.
+2. Otherwise, if a slot holds column c, its sum becomes sat32(sum + v).
+3. Otherwise, if n < ``SLOTS``, (c, v) is inserted at its sorted position and the
+   slots behind it shift down.
+4. Otherwise the chain is full. If c is above the tail column, the item is spilled
+   and bnd becomes min(bnd, c).
+5. Otherwise (full, c below the tail, no hit) the tail slot's column and sum are
+   spilled, bnd becomes the tail column, and (c, v) is inserted.
+
+While bnd is finite the chain is full, and every slot column is below bnd, which is
+at or below every queued column. The insert stage therefore does not compare against
+bnd. The index mapper marks a product early as a spill when c >= bnd of the same
+pass, and its mark must give the same result as the rules above. Since bnd only falls
+within a pass, a stale mark can only be missing, never wrong.
+
+The insert stage is fixed at one cycle, because the next product may land on the slot
+that has just moved. The choice of hold, shift, insert or accumulate for a slot needs
+its own compare, its neighbour's and the chain-wide hit (the OR of every slot's equal
+compare). With slots [3, 5, 9, 12, 14], index 4 needs slot 3 to shift and index 5
+needs it to hold, with the same local compares. The accumulate add may complete one
+cycle later. It follows its slot when the slot shifts, is forwarded when the next
+product hits the same slot, and is included when the slot is spilled or emitted.
+
+Spill queue
+-----------
+
+A spill writes one 64-bit word to the chain's spill queue, with the column in
+bits [15:0], the value as a 32-bit signed number in bits [47:16] and zero in bits
+[63:48]. Raw products and partial sums take one whole word each. Each replayed item
+therefore frees a word before it can cause at most one spill, and replay cannot
+lengthen a queue. The queue holds 64 words (``QUEUE_WORDS``) for each chain.
+
+In an A pass (items from the A stream, first pass or restart pass) a spill that finds
+the queue full is discarded and marks the pass as overflowed. The pass still runs to
+the row's last product and lowers bnd as usual, since discarded items lower bnd by
+rules 4 and 5 like any other.
+
+Passes
+------
+
+An A pass ends when the row's END token reaches the insert stage, after the last
+product. The chain then emits its slots as a fold, in ascending column order. A fold
+may be empty. What follows depends on the pass.
+
+* If the pass has not overflowed and the queue is empty, the row is complete and this
+  fold is its last.
+* If the pass has not overflowed and the queue holds items, the chain replays. It
+  starts with empty slots and bnd at +infinity and takes the queued items in FIFO
+  order through the same rules, and its spills go to the tail of the queue. When
+  every item that was queued at the start of the replay pass has been taken, the pass
+  ends and the chain emits a fold. Replay repeats while the queue holds items, and
+  the last fold is the row's last.
+* If the pass has overflowed and its END token allows a restart, the chain emits the
+  fold (not the row's last), discards the queue and sets L to bnd. The feeder then
+  sends the row's nonzeros again from the A queue as a restart pass, which is a new A
+  pass with lower bound L under the same rules. It may overflow and restart again.
+* If the pass has overflowed and no restart is allowed, the fold is the row's last,
+  with status overflow. Columns at or above bnd are lost.
+
+A row with D distinct columns and no overflow takes ceil(D / ``SLOTS``) folds, each
+holding the next ``SLOTS`` columns in ascending order. A pass that overflows has a
+full chain, so each restart moves L past ``SLOTS`` more columns and a restartable row
+always completes.
+
+Restart permission and limit
+----------------------------
+
+A row is restartable when the configuration copy taken at the start of its matrix has
+CTRL.ALLOW_RESTART set and the row has at most 128 nonzero beats
+(``RESTART_LIMIT``). The A queue keeps a restartable row until its last pass. The
+limit is half of the A queue's 256 beats. A row kept for restart then holds at most
+half the queue, and the rows behind it keep flowing. Longer rows are streamed and
+their A-queue space is freed as they are read.
+
+The feeder sends END with restart allowed only when the row is restartable and the
+tile's ``res_qhigh`` for the chain was seen high at some time from the pass's START to
+the sending of END. ``res_qhigh`` is set while the queue holds 32 words or more
+(``QHIGH``). After END has been sent, at most 2 x (``FEED_DEPTH`` + 4) = 20 products
+of the pass are still on their way to the insert stage. A pass that ends with fewer
+than 32 words queued therefore reaches at most 51 and cannot overflow. The filter only saves the
+verdict wait. The reference model takes restart allowed to be the same as
+restartable, and the results agree.
+
+Faults
+------
+
+A piece of a B row (16 entries, see `B-row buffers`_) is faulted when any R beat of its
+fetch returned SLVERR or DECERR. EXOKAY counts as OKAY. Following the prefetch unit of
+"A smart cache for improved vector performance", section 4, a fault is held in the
+buffer's tag and is reported only when the data is used. When a chain consumes a
+faulted piece, the piece's products are skipped, the row ends with status fault, and
+one error record (kind 1, row number, piece byte address) is pushed the first time in
+that row that a faulted piece is consumed. A row pushes one fault record at most, also
+across restart passes. The faulted piece's segment is invalidated when its user count
+drops to 0, and the next use fetches it again.
+
+A row that ends with status overflow pushes one error record (kind 2, row number,
+address 0). Fault takes precedence over overflow. A row that is faulted and also
+overflows ends with status fault, counts only in FAULT_ROWS and pushes no overflow
+record. A reserved A beat is counted in STREAM_ERR and dropped, with no record.
+
+Matrix boundary
+---------------
+
+On an end beat the decoder stops accepting A beats until every chain feeder is idle,
+that is when all rows of the matrix have been fed and no restart is pending. It then
+invalidates all tags of all banks, counts the matrix in MATRICES and requests a new
+configuration copy, with ``a_ready`` low until the copy has arrived. B rows resident
+from one matrix are not used by the next, and the host may rewrite B memory once it
+has accepted all C rows of the matrix.
+
+An idle feeder does not mean an idle chain. A chain may still replay the last row of a
+matrix while rows of the next matrix complete on other chains, and C rows of
+consecutive matrices can then interleave. Row numbers do not tell the matrices apart. A
+host that cannot separate them otherwise must accept all C rows of a matrix before it
+sends the first beat of the next.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - level
+     - unit (module)
+     - function
+   * - engine
+     - A ingress (``a_ingress``)
+     - takes the A stream into the A queue, two 128x64 SRAMs interleaved by beat
+       address parity (256 beats), decodes beats, builds row records, deals rows,
+       serves each chain's nonzero reads, drains at matrix end, counts stream errors
+   * - engine
+     - chain feeder (``chain_feeder``, 16)
+     - holds one row, a nonzero queue of 4 and a piece lookahead of 4, looks pieces up
+       in its bank, reads words, sends START, DATA and END with credits, keeps the
+       fault flag, requests error records, handles restarts
+   * - engine
+     - bank controller (``bank_ctrl``, 8)
+     - tag table of 32 segments, allocation, fetch queue, one outstanding AXI burst
+       (ARID = bank), fill of four SRAM words per R beat, bank port arbitration,
+       drive of the tile's feed port, invalidation at matrix end
+   * - engine
+     - AXI reader (``axi_reader``)
+     - round-robin AR arbitration among the eight banks, R beats routed by RID
+   * - engine
+     - spill store (``spill_store``, 4)
+     - one partial-sum SRAM for the four chains of tiles 2p and 2p+1, round robin
+       between the two tile ports, read data returned in request order
+   * - engine
+     - C collector (``c_collector``)
+     - keeps a two-entry queue for each tile's result port beside the tile. Each half
+       of the tile row takes whole folds from one of its four tiles at a time (round
+       robin), one entry a cycle, into a pair of fold buffers. The halves alternate
+       whole folds on the C port, ten lanes a beat, through a registered output.
+   * - engine
+     - APB registers (``apb_regs``, ``core_regs``)
+     - registers in ``pclk``, the configuration copy, counters, error-record FIFO and
+       snapshot in ``clk``, two request and acknowledge crossings
+   * - engine
+     - bus stages (``rbus_stage``)
+     - entry register at the west end and exit register at the east end of the
+       reduction bus
+   * - tile
+     - chain input
+     - per chain, a credit-controlled FIFO of 6 words (``FEED_DEPTH``), the
+       two-to-one entry serializer and the 8 x 8 multiplier over three stages
+   * - tile
+     - index mapper
+     - per chain, the boundary of the pass in flight and a two-step early compare
+   * - tile
+     - merge chain
+     - per chain, ``SLOTS`` slots and the insert stage with the deferred accumulate
+   * - tile
+     - fold logic
+     - per chain, pass control, spill and replay sequencing with its own entry into
+       the insert stage, and the result shadow buffer for one fold
+   * - tile
+     - result port
+     - sends folds one entry a cycle, one whole fold at a time
+   * - tile
+     - bus stage
+     - one register of the reduction bus
+
+Read-to-slot path
+-----------------
+
+The path from a bank read to the slot update takes at most eight cycles, because the
+feeder's stall window is sized to it. The table uses all of them for the second entry
+of a word. Long paths on it are fixed in the RTL, never by adding a stage.
+
+=====  ================================================================
+cycle  stage
+=====  ================================================================
+0      bank read issued (engine)
+1      SRAM data at the tile input register (tile south edge)
+2      serializer, multiplier partial products, mapper first step
+3      multiplier reduction, mapper second step
+4      multiplier final add, chain input register
+5      insert stage for the word's first entry
+6      insert stage for the second entry, accumulate of the first completes
+7      accumulate of the second entry completes
+=====  ================================================================
+
+There is no register between the bank SRAM and the tile. The DATA word on
+``feed_data`` is the SRAM's read data, selected against a registered START or END
+word. An assertion in the tile RTL checks cycles 5 and 6 when the path is not stalled.
+Stages 2 to 4 can hold, so that a replay enters the insert stage by its own path while
+the next row's products wait, and so that spill back-pressure stalls the chain without
+loss. The chain input FIFO holds the words in flight over this path and the credit
+return.
+
+B-row buffers
+-------------
+
+Bank t is a 256 x 64 SRAM beside tile t and serves its two chains. A word holds two
+B entries. The bank is divided into 32 segments of 8 words (16 entries). A B row is
+cut into pieces of 16 entries, piece p holding entries 16p to 16p + 15 at byte
+address A + 64p, and a piece is the unit of fetch, of residency (one segment) and of
+fault. Each segment has a tag with the piece address (bits [39:5]), its entry count, a
+state (invalid, pending, ready, faulted) and a count of queued users.
+
+A feeder looks up the pieces of its queued nonzeros ahead of use. A hit on a pending,
+ready or faulted piece adds a user. A piece used by both chains of a tile is thus
+fetched once and shared. A miss allocates a segment (an invalid one first, then a ready or
+faulted one with no users, in round robin) and queues a fetch. Segments are allocated
+one at a time with no contiguity. A chain holds users on at most five pieces (its
+lookahead of four and the piece it is reading). The two chains hold at most 10 of
+the 32 segments and cannot lock the bank. The states
+follow the tags of the smart cache in "A smart cache for improved vector
+performance", section 4, with one outstanding request per bank.
+
+A fetch is one INCR burst of 32-byte beats, one beat for a piece of up to 8 entries
+and two for a longer one. A piece that starts 32 bytes below a 4 KB boundary is
+fetched as two single-beat bursts, one after the other, because an AXI4 burst must not
+cross 4 KB. Each R beat fills four SRAM words. The bank port serves a fill first and
+otherwise alternates reads between the two chains, giving each chain two entries
+in two cycles. A B row of odd length costs its chain one cycle.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 53
+
+   * - instances
+     - macro
+     - use
+   * - ``u_bank0`` to ``u_bank7``
+     - ``fakeram_256x64``
+     - B-row buffer bank t, beside tile t
+   * - ``u_psum0`` to ``u_psum3``
+     - ``fakeram_256x64``
+     - spill queues of the four chains of tiles 2p and 2p+1, 64 words each
+   * - ``u_aq0``, ``u_aq1``
+     - ``fakeram7_128x64``
+     - A queue, even and odd beats
+
+Every SRAM stands behind a wrapper (``sram_256x64``, ``sram_128x64``), as do the clock
+gates (``clock_gate``, the ICG cell ``ICGx1_ASAP7_75t_R``) and the synchronizers
+(``sync_2ff``, ``reset_sync``). The kit ships only an empty stub for
+``fakeram7_128x64``, and the project writes its behavioural model. Both macros have a
+typical timing view only. Their timing carries a 10% derate, and any figure that
+rests on them is an estimate.
+
+Clocks, resets and scan
+=======================
+
+Clocks
+------
+
+``clk`` (709 ps) drives all core logic and the reduction bus. ``pclk`` (10 ns,
+asynchronous to ``clk``) drives only the APB registers. Values cross between the
+domains by a four-phase request and acknowledge handshake through ``sync_2ff`` both
+ways, with the data held stable while the request or acknowledge is high. The modes
+are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en``,
+``rst_n`` and ``prst_n`` are held by case analysis.
+
+Resets
+------
+
+``rst_n`` (core) and ``prst_n`` (APB) are active low. Each is asserted asynchronously
+and released through a two-flop ``reset_sync`` in its own domain. All other registers
+are reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Every
+output that accepts or offers a transfer (``a_ready``, ``c_valid``,
+``m_axi_arvalid``, ``m_axi_rready``, ``apb_pready``) is therefore gated after its flop
+by the synchronized reset, which asserts at once, and every clock gate is forced on
+while its domain is in reset. ``rst_n`` is also the reset of the AXI4 link, and the
+interconnect port is reset with it, as AXI4 requires of both sides. The reduction bus
+registers have no reset. The synchronized core reset may be pipelined by at most three
+flops in the engine and two in the tile.
+
+Each reset must be held for at least 4 ``pclk`` cycles and 16 ``clk`` cycles, which
+in ``func`` mode is 40 ns. The counts come from what each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - reset
+     - minimum
+     - derivation
+   * - ``rst_n``
+     - 4 ``pclk``
+     - The APB side takes the core reset through ``sync_2ff`` (2 edges), then ends a
+       pending CMD transfer with PSLVERR and drops its handshake signals (1 edge). One
+       more cycle covers the arbitrary phase of the assertion. The APB side then shows
+       STATUS[0] = 1 and both crossings are idle before the core leaves reset.
+   * - ``rst_n``
+     - 16 ``clk``
+     - The synchronized reset reaches the farthest register through at most 3 engine
+       and 2 tile pipeline flops (5), a clock gate's enable latch opens (1) and the
+       register loads (1). The core side of both crossings flushes its two-flop
+       synchronizers (2). That is 9 cycles. The other 7 leave room for a deeper reset
+       tree should the layout need one.
+   * - ``prst_n``
+     - 4 ``pclk``
+     - The synchronized reset reaches the APB registers (1), they load (1), and the
+       APB side's synchronizers flush (2).
+   * - ``prst_n``
+     - 16 ``clk``
+     - The core must see the APB side's request fall and drop its acknowledge
+       (3 cycles) before the APB side leaves reset, whatever the ratio of the clocks.
+       The same 16 cycles as for ``rst_n`` cover it.
+
+The behaviour of each reset alone, of both together, and of a transfer in the first
+cycle after release is given in the interface specification.
+
+Scan and clock gating
+---------------------
+
+Scan is mux-D with ``SDFH`` flops. Flops are swapped for scan flops by a database
+script after the floorplan and stitched by placement, because the stock scan
+replacement fails on ASAP7. The tile has 6 chains and the engine 24 of its own, and
+the engine brings the 48 tile chains to its pins. ``scan_in`` and ``scan_out``
+therefore have 72 bits. No chain mixes clocks and no chain holds more than about 1,100 flops.
+Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is gated by
+``scan_en``, and the RTL ties it to 0 until stitching.
+
+Clock gates sit on the slot registers, the shadow buffers, the nonzero queues and the
+tag tables. Each has its enable at the functional enable OR the domain's reset, and
+its test input at ``scan_en``.
+
+Floorplan
+=========
+
+Cell area
+---------
+
+The outlines are derived from the first cell estimates at 62% utilization. An ASAP7
+row is 0.27 um high and a site 0.054 um wide. With about one scan flop (``SDFHx1``,
+25 sites) in six cells and two-input gates of about 6 sites for the rest, the mean cell
+is about 9.5 sites, 0.138 um\ :sup:`2`. This mean is replaced by the synthesized area
+once a netlist exists. The outlines are then fixed from the first placed tile.
+
+Tile
+----
+
+A tile of 38,000 cells takes 5,240 um\ :sup:`2` of cells, and its outline at 62% is
+8,460 um\ :sup:`2`. At 0.65:1 (width to height) that is 74 x 114 um.
+
+The 512 bus inputs sit on the west edge and the 512 outputs on the east edge, each
+output at the y of its input. Pins lie on M4 (pitch 0.048 um) and M6 (pitch
+0.064 um) at a two-track pitch. Each bus wire runs straight across on the layer of
+its pins and leaves the other tracks for local wiring. Splitting the pins by track
+density, 292 on M4 (28.0 um at 0.096 um) and 220 on M6 (28.2 um at 0.128 um), gives a
+band of about 29 um along the north part of each edge, with room for the supply
+straps. The bus registers (512 ``SDFHx1``, about 190 um\ :sup:`2`) sit in that band.
+The two chains sit side by side below it, each slot block compact around its broadcast
+buffers, and the bus does not run over the chains. The mapper, input FIFOs, shadow
+buffers and result port lie along the south edge, with all other ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - edge
+     - pins
+     - layers and pitch
+     - length used
+   * - west
+     - 512
+     - M4 and M6, two-track pitch
+     - 28.2 um of 114 um
+   * - east
+     - 512
+     - same offsets as west
+     - 28.2 um of 114 um
+   * - south
+     - 313
+     - M5 (0.048 um), two-track pitch
+     - 30.0 um of 74 um
+   * - north
+     - 0
+     -
+     -
+
+The tile routes on M1 to M6. Its supply straps are on M5 and M6, with its supply pins
+on the M6 straps, which keep clear of the bus pin tracks in the band.
+
+Engine
+------
+
+The engine outline counts the tiles and SRAMs by their outlines. Its area is
+(tiles + SRAMs + engine cells) / 0.62.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - item
+     - size
+     - area (um\ :sup:`2`)
+   * - eight tiles
+     - 8 x 74 x 114 um
+     - 67,488
+   * - twelve ``fakeram_256x64``
+     - 12 x 16.72 x 42.0 um
+     - 8,427
+   * - two ``fakeram7_128x64``
+     - 2 x 16.72 x 21.6 um
+     - 722
+   * - engine cells
+     - 28,000 x 0.138 um\ :sup:`2`
+     - 3,864
+   * - sum
+     -
+     - 80,501
+   * - outline at 62%
+     - 765 x 170 um (4.5:1)
+     - 130,050
+
+The tiles stand in one row along the north edge, west to east. The SRAMs stand
+upright (R0 or MY, not rotated) in a row along the south edge, each with its pin
+edge (all signal pins are on one edge, on M4) facing the logic it serves. The height
+is then the tile (114 um), a band of 14 um and an SRAM (42 um). If the first placed
+tile is taller, the engine grows by the same amount, and its width follows from the
+area.
+
+The tile row is 8 x 74 + 7 x 12 = 676 um. The channels are set to the 12 um limit,
+because they carry only the bus, which crosses them straight, and a wider pitch gives
+each bank and its feeders more room below its tile. The row is centred, which leaves
+44.5 um at each end for the bus entry and exit registers. The channels are blocked
+for placement, and each gap in the SRAM row is either closed or at least 14 um wide,
+because row segments shorter than 14 um beside a macro receive no tap cells.
+
+Each bank stands under its tile, each partial-sum SRAM under the channel between the
+two tiles it serves, and the A-queue pair at the middle. The 14 SRAMs take 234 um of
+the row and leave 531 um free. The feeders sit in those gaps and in the band above
+the SRAMs. An SRAM input needs about 50 ps of hold at each corner, and room for hold
+buffers is left along each pin edge.
+
+The tiles block M1 to M6 and M7 is vertical, so the engine routes east to west only
+below the tile row. The wires that cross one SRAM column near the middle are counted
+against its tracks before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - east-west wires across the column of bank 3 (estimate)
+     - wires
+   * - R beat to the western banks, with their ready returns
+     - 267
+   * - AR requests of banks 0 to 3
+     - 152
+   * - A nonzeros and row records to chains 0 to 7
+     - 80
+   * - result entries of tiles 0 to 2 to the western fold buffers
+     - 210
+   * - error records, events, configuration
+     - 60
+   * - total
+     - about 770
+
+Over the SRAM only M6 runs east to west (42 um at 0.064 um, 656 tracks). The band
+adds M4 (291 tracks) and M6 (218 tracks), with M2 left to the cells. The total of
+about 1,165 tracks puts the column at about 66%. The congestion at each SRAM column is
+read from the engine's early global route. If it shows overflow at this column, the
+result path is turned into a registered lane from each end, which needs about 72
+wires.
+
+AXI, A, C and APB pins sit on the south edge near the logic that registers them, in
+the gaps of the SRAM row. The south edge holds 1,132 pins, 109 um at a two-track M5
+pitch against 531 um free. The C (514), AXI (322) and A (66) pins lie within about
+150 um of the middle, alternating between M5 and M7. AXI R data and the A nonzeros run
+east and west from the middle. The bus pins take the same offsets as the tiles' bus
+pins, and the bus runs straight from ``rbus_in`` through the entry register, the
+eight tiles and the exit register to ``rbus_out``. The engine routes on M1 to M7, with its
+supply straps on M8 and M9 and its supply pins on M9.
+
+Utilization, channel widths, pin sides and offsets, macro orientation, the Vt mix,
+clock latency and skew, and the share of the drop are measured by the project's own
+scripts, since the sign-off command counts some of them differently.
+
+Clock and power budgets
+=======================
+
+Clock
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - segment
+     - budget
+   * - engine ``clk`` pin to each tile's branch point (shared trunk)
+     - at most 200 ps
+   * - branch point to the tile's ``clk`` pin
+     - at most 50 ps
+   * - tile ``clk`` pin to tile flops
+     - about 200 ps, at most 380 ps
+   * - engine flops and SRAM clock pins on a tile's branch
+     - balanced to the tile flops' mean arrival
+   * - engine root to any flop, tile flops included
+     - at most 650 ps
+   * - skew
+     - 60 ps in the tile, 120 ps in the engine
+   * - registers on port paths
+     - within 30 ps of the mean arrival
+
+Even a tile tree at its 380 ps limit fits the 650 ps total (200 + 50 + 380). The
+engine's trunk is shared down to one branch per tile, which feeds the tile's clock pin
+and the engine flops and SRAMs near it. The SRAM clock pins are hung on that register
+tree, not on a separate macro tree. A crossing between the engine and a tile is
+timed with 5% derates on the clock paths that the two ends do not share. From the
+branch point these are about 250 ps on each side, so a crossing loses about 25 ps at
+SS. The tile insertion is aimed at 200 ps for that reason. The tile's timing views
+carry the tile's derates, and the engine does not derate the tile instances again.
+
+The tile's timing views are written separately as late and early views at each corner
+(SS, TT, FF), each in a session with one corner loaded, and from an SDC without a
+driving cell on the clock. The engine reads the late view for setup and the early
+view for hold. A single view per corner gives hold from the tile outputs with the late
+clock-to-output, which is optimistic.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, counted with 2.0 mW per SRAM. The drops of the
+two levels add at a tile flop, and the limit is shared as 1.5% from the engine's supply
+pins to the tile's supply pins and 1.5% inside the tile. LVT is the default Vt. SLVT is
+used only where timing needs it, on at most 25% of the cells at each level.
+
+Timing budgets
+==============
+
+Engine ports
+------------
+
+Port budgets count from the mean clock arrival at the registers. Every engine port is
+registered in the cell nearest its pin. No output depends combinationally on an input,
+so ``m_axi_rready`` does not depend on the RID offered in the same cycle (355 ps in and
+355 ps out would exceed the 709 ps cycle).
+
+===============================  ====================  ====================
+ports                            input delay (max)     output delay (max)
+===============================  ====================  ====================
+``m_axi_*``                      355 ps                355 ps
+``a_*``, ``c_*``                 285 ps                285 ps
+``rbus_in``, ``rbus_out``        250 ps                250 ps
+``apb_*``                        4 ns (40%)            4 ns (40%)
+===============================  ====================  ====================
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps. Hold is also met at FF.
+
+Tile ports
+----------
+
+Every tile port is registered at the tile edge. An input goes from its pin to an
+input register, and an output leaves an output register for its pin. The only logic
+allowed between pin and register is the enable of the result and spill output stages
+by ``res_ready`` and ``spill_ready``. A path between a tile and the engine is then
+register to register in one cycle, with the tile using 25% of the cycle on the south
+ports and 45% on each bus port. The engine's side is estimated from the placement
+above, at SS, with the SRAMs' 10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - tile ports
+     - engine side (estimate)
+     - tile side
+     - delay in the tile SDC
+   * - ``feed_data`` (DATA from the bank SRAM)
+     - 320 ps (SRAM read 240 ps with its 10% derate, select 20 ps, about 75 um of
+       wire 60 ps)
+     - 156 ps
+     - input 532 ps
+   * - ``replay_*``
+     - 340 ps (from the partial-sum SRAM under the channel, about 90 um)
+     - 156 ps
+     - input 532 ps
+   * - other ``feed_*``, ``res_ready``, ``spill_ready``
+     - 130 ps (register 70 ps, wire 60 ps)
+     - 156 ps
+     - input 532 ps
+   * - ``credit_ret``, ``res_*``, ``spill_*`` outputs
+     - 90 ps (wire 60 ps, register setup 30 ps)
+     - 156 ps
+     - output 532 ps
+   * - ``rbus_in``, ``rbus_out``
+     - the neighbouring tile's side and 12 um of channel
+     - 298 ps
+     - input and output 390 ps
+
+The tile side is what remains of the delay in the tile's SDC after the 21 ps of setup
+uncertainty (709 - 532 - 21 = 156 ps, 709 - 390 - 21 = 298 ps). It holds the wire from
+pin to register and its setup, or the clock-to-output and the wire to the pin. The
+engine side has 511 ps on the south ports, and the worst path (340 ps) keeps about
+170 ps for the 25 ps of clock derate and the wiring that the estimate misses. A bus
+hop from tile to tile uses 298 + 298 + 21 = 617 ps and leaves 92 ps for the channel.
+The minimum delays in the tile SDC are 0, and the tile meets hold by itself. The engine
+closes against the tiles' views at SS, TT and FF, and port-path slacks must agree with
+flat timing within 10 ps at SS and FF.
+
+Throughput envelope
+===================
+
+The engine sustains 16 products a cycle, one on each chain, only inside an envelope.
+Each condition below is a separate cap on the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - resource
+     - cap
+     - condition for 16 a cycle
+   * - A stream
+     - one nonzero a cycle, times the mean B row length
+     - B rows average 16 entries or more
+   * - chains
+     - one product per chain per cycle
+     - ``SLOTS`` of 16 or more, no idle chain
+   * - bank port
+     - one word a cycle per bank, fills first
+     - B rows resident and of even length
+   * - feed port
+     - START and END take a word each, and a bank needs 1 + 4/P words a cycle for
+       rows of P products
+     - large P (the cap is 15.6 at P = 152)
+   * - folds
+     - a folding row replays through a partial-sum SRAM shared by four chains
+     - at most ``SLOTS`` columns per output row
+   * - result port
+     - one entry a cycle per tile, two chains
+     - P >= 2e for rows of e entries
+   * - result intake
+     - one entry a cycle per half of the tile row, eight chains
+     - P >= 8e on average, 128 for e = 16
+   * - C port
+     - one beat a cycle, ceil(e/10) beats a fold
+     - P >= 16 x ceil(e/10), 32 for e = 16
+   * - A queue
+     - 256 beats, a restartable row kept until its last pass
+     - 16 rows in flight of at most 16 nonzeros each, time-weighted
+
+The sustained workload is built inside the envelope. Its B rows have 16 entries, and
+each bank holds all 32 B rows of the workload after warm-up. Each output row uses
+one set of 16 columns, and the nonzeros per row are drawn evenly from 3 to 16 (mean
+9.5, giving P = 152 and e = 16). The A stream is always valid, C is always ready, and
+the matrix is long. The time-weighted nonzeros per row in flight are then 11.2, about
+180 beats in the A queue. The result intake of each half runs at 8 x 16 / 152 = 84%
+of its rate. Each chain's shadow buffer holds one fold while the chain computes its
+next row of at least 48 products, which absorbs the waiting at that load. The feed port's START and END words cap this workload at
+16 x 152 / 156 = 15.6 products a cycle, against the goal of 15.5 in the engine
+testbench's ``+test=sustained`` run (``FIGURE products_per_cycle``). All other losses
+together must therefore stay below 0.6%.
+
+Two runs lie just outside the envelope and have their figures recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - run
+     - workload
+     - expected figure
+   * - ``+test=outside_b10``
+     - B rows of 16 and 10 entries in equal numbers (mean 13) on 16 columns
+     - about 13, capped by the A stream
+   * - ``+test=outside_long``
+     - 24 nonzeros a row, 16-entry B rows, ALLOW_RESTART = 1
+     - about 10, since the A queue holds 256 / 24 = 10.7 rows
