@@ -1,0 +1,56 @@
+# times in ps, loads in fF
+
+# core clock
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 5 [get_ports rbus_out*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# every tile port is registered at the tile edge, so the budgets are the engine's share:
+# the data word comes straight from a bank SRAM read and gets 400 ps, every other input
+# comes from an engine flop and gets 250 ps, and each output leaves 450 ps to the engine
+
+# feed words
+set_input_delay {*}$core -max 400 [get_ports feed_data*]
+set_input_delay {*}$core -min 20 [get_ports feed_data*]
+set_input_delay {*}$core -max 250 [get_ports {feed_valid feed_chain feed_kind* feed_mask* feed_value*}]
+set_input_delay {*}$core -min 20 [get_ports {feed_valid feed_chain feed_kind* feed_mask* feed_value*}]
+set_output_delay {*}$core -max 450 [get_ports credit_ret*]
+set_output_delay {*}$core -min 0 [get_ports credit_ret*]
+
+# result port
+set_input_delay {*}$core -max 250 [get_ports res_ready]
+set_input_delay {*}$core -min 20 [get_ports res_ready]
+set_output_delay {*}$core -max 450 [get_ports {res_valid res_chain res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh*}]
+set_output_delay {*}$core -min 0 [get_ports {res_valid res_chain res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh*}]
+
+# spill and replay
+set_input_delay {*}$core -max 250 [get_ports {spill_ready replay_valid replay_chain replay_data*}]
+set_input_delay {*}$core -min 20 [get_ports {spill_ready replay_valid replay_chain replay_data*}]
+set_output_delay {*}$core -max 450 [get_ports {spill_valid spill_write spill_addr* spill_data*}]
+set_output_delay {*}$core -min 0 [get_ports {spill_valid spill_write spill_addr* spill_data*}]
+
+# reduction bus, abutting neighbours
+set_input_delay {*}$core -max 250 [get_ports rbus_in*]
+set_input_delay {*}$core -min 20 [get_ports rbus_in*]
+set_output_delay {*}$core -max 250 [get_ports rbus_out*]
+set_output_delay {*}$core -min 0 [get_ports rbus_out*]
+
+# reset and scan, from engine flops
+set_input_delay {*}$core -max 250 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$core -min 20 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$core -max 450 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

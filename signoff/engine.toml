@@ -1,0 +1,80 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[vars]
+tile_views = "build/flow/tile"
+
+[files]
+synth = "build/synth/engine/synth.v"
+def = "build/flow/engine/final.def"
+gds = "build/flow/engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine.shift.sdc"]
+
+[timing]
+depth_derates = "the tile views are written with the tile's own 5% derates, so the tile instances carry none at this level"
+
+# scan pins are static in functional mode and take 40% of the core period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "rajgir_tile"
+lef = "build/flow/tile/rajgir_tile.lef"
+gds = "build/flow/tile/final.gds"
+lib = { slow = "$tile_views/rajgir_tile_ss.lib", typical = "$tile_views/rajgir_tile_tt.lib", fast = "$tile_views/rajgir_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties scan_out low"
+
+# request, acknowledge and core reset status between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.cfg_req$*", "u_core_regs.cmd_ack$*", "u_core_reset.rst_n$*", "u_apb_regs.cfg_ack$*", "u_apb_regs.cmd_req$*"]
+gated_by = ["u_apb_reset.rst_n$*", "engine_rst_n$*"]
+reason = "each is one bit of a four-phase handshake or the core reset status, into a two-flop synchronizer cleared by its own domain's reset"
+
+# configuration copy, held while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_ack_enable$*", "u_apb_regs.cfg_ack_allow_restart$*"]
+reason = "the core loads the copy only after the synchronized acknowledge rises, and the APB side holds it until the request falls"
+
+# command bits, held while the request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cmd_snapshot$*", "u_apb_regs.cmd_pop$*"]
+reason = "the core acts on the command bits only after the synchronized request rises, and they stay unchanged until the acknowledge is seen"
+
+# snapshot read over APB
+[[crossing]]
+scheme = "other"
+from = ["u_core_regs.snap_*"]
+reason = "the snapshot changes only while a command is in flight, and the APB transfer that could read it is held in its wait state until the acknowledge"
+
+# core and APB resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "prst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
