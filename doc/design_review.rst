@@ -23,7 +23,7 @@ testbench run or layout exists yet, and each entry there is planned.
        between the tiles and the SRAMs for about 1,000 east-west wires.
      - high
      - Outline derived as (tiles + SRAMs + cells) / 0.62, 765 x 170 um. Feeders in the
-       531 um of gaps in the SRAM row, crossings counted per SRAM column (about 770
+       531 um of gaps in the SRAM row, crossings counted per SRAM column (about 740
        against 1,165 tracks), results gathered separately in each half of the tile
        row.
      - floorplan check of utilization, engine early global route with overflow read
@@ -68,8 +68,8 @@ testbench run or layout exists yet, and each entry there is planned.
        queue 80.
      - high
      - A pass that overflows restarts the row from the A queue, which keeps a
-       restartable row until its last pass. Only rows over 128 nonzeros or with
-       ALLOW_RESTART at 0 can end with status overflow.
+       row's space for as long as the row may restart. Only rows over 128 nonzeros or
+       with ALLOW_RESTART at 0 can end with status overflow.
      - ``+test=fold`` with 100-entry B rows, five nonzeros on 32 shared columns, a
        restart and an overflow, all sums exact (planned)
    * - R7

@@ -160,8 +160,11 @@ A stream
 A beat is transferred in a cycle where ``a_valid`` and ``a_ready`` are both high.
 Once ``a_valid`` is high, the source holds it and ``a_data`` until the beat is taken.
 The engine keeps ``a_ready`` low while the core is in reset, while it has no
-configuration copy, while the copy has CTRL.ENABLE at 0, at a matrix end until its
-drain is done, and while the A queue is full.
+configuration copy, while the copy has CTRL.ENABLE at 0, and at a matrix end until
+every row of the matrix has been accepted on the C stream. It also holds ``a_ready``
+low while its two-beat input register is full, which happens when the next beat needs
+an A-queue segment and none is free, or starts a row while eight rows wait for an
+idle chain.
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +226,12 @@ holds the 32 bytes at ``m_axi_araddr`` + 32n, with entry e of the beat in
 
 Each bank has at most one burst outstanding, with ARID equal to the bank number, and
 up to eight bursts are outstanding in all. R beats of different IDs may arrive in any
-order and interleave. ``m_axi_rready`` is driven from a register and does not depend on
-the ID offered in the same cycle. A piece is faulted when any beat of its fetch has
-RRESP SLVERR or DECERR. Because ``rst_n`` is also the link reset, the interconnect
-port must be reset with the core. No beat of an earlier burst can then arrive after
-the core leaves reset.
+order and interleave. ``m_axi_rready`` is driven from a register and does not depend
+on the ID offered in the same cycle. The engine takes at most one R beat every four
+cycles, whatever its ID, because it writes each beat into its bank one 64-bit word a
+cycle. A piece is faulted when any beat of its fetch has RRESP SLVERR or DECERR.
+Because ``rst_n`` is also the link reset, the interconnect port must be reset with the
+core. No beat of an earlier burst can then arrive after the core leaves reset.
 
 C stream
 ========
@@ -249,15 +253,18 @@ bits              field
 ================  =====================================================
 
 Unused lanes are zero. A fold of e entries leaves as ceil(e/10) consecutive beats of
-10, 10, and the rest, in ascending column order from lane 0. An empty fold is one beat
-with no lanes. The row last bit is set only on the last beat of the row's last fold,
-and the status is carried on that beat alone, the other beats having status 0. Fault
-takes precedence over overflow.
+10, 10, and the rest, in ascending column order from lane 0. With ``SLOTS`` = 20 a full
+fold is exactly two beats. An empty fold is one beat with no lanes. The row last bit
+is set only on the last beat of the row's last fold, and the status is carried on that
+beat alone, the other beats having status 0. Fault takes precedence over overflow.
 
 C rows leave in completion order, and the host matches them by row number. The folds
 of one row leave in ascending column order, while folds of different rows may
 interleave between folds. Which row completes first is free, and so is which chain
-computed it. The content of each C row is fixed by the specification's rules.
+computed it. The content of each C row is fixed by the specification's rules. C rows
+of consecutive matrices never interleave, because the end beat of a matrix completes
+only after the row-last beat of each of its rows has been accepted. The host must
+therefore keep accepting C beats while it waits to send the next matrix.
 
 APB registers
 =============
@@ -278,8 +285,8 @@ addresses read 0, ignore writes and return PSLVERR 0.
    * - 0x000
      - ID
      - RO
-     - 0x5253_1010
-     - [31:16] 0x5253, [15:8] ``SLOTS`` (0x10), [7:0] version 0x10
+     - 0x5253_1410
+     - [31:16] 0x5253, [15:8] ``SLOTS`` (0x14), [7:0] version 0x10
    * - 0x004
      - CTRL
      - RW
@@ -334,7 +341,8 @@ addresses read 0, ignore writes and return PSLVERR 0.
      - ERR_COUNT
      - snapshot
      - 0
-     - [3:0] records held (FIFO of 8), [31:16] records lost to a full FIFO
+     - [3:0] records held (FIFO of 8), [31:16] records lost to a full FIFO,
+       saturating at 0xFFFF
    * - 0x030
      - ERR_INFO
      - snapshot
@@ -352,10 +360,12 @@ addresses read 0, ignore writes and return PSLVERR 0.
      - [7:0] head record address [39:32]
 
 The counters, the error-record FIFO and the snapshot live in ``clk`` and are cleared
-by ``rst_n``. Counters wrap at 2\ :sup:`32`. A SNAPSHOT copies all counters and the
-head record at once, and the snapshot registers are read from ``pclk`` while they are
-stable. After ``rst_n`` the snapshot reads 0 and STATUS[1] stays 0 until the next
-SNAPSHOT completes. STATUS[1] is cleared by either reset.
+by ``rst_n``. Counters wrap at 2\ :sup:`32`. An event reaches its counter at most five
+``clk`` cycles after it occurs in the core (for ROWS and CBEATS, after the C beat is
+accepted), which is less than a CMD write takes to reach the core. A SNAPSHOT copies
+all counters and the head record at once, and the snapshot registers are read from
+``pclk`` while they are stable. After ``rst_n`` the snapshot reads 0 and STATUS[1]
+stays 0 until the next SNAPSHOT completes. STATUS[1] is cleared by either reset.
 
 A write to CMD is carried to the core by a request and acknowledge handshake, and
 ``apb_pready`` stays low until the core acknowledges. This holds for any written
@@ -570,40 +580,53 @@ Where requests meet
    * - case
      - outcome
    * - a fill and a chain read on one bank port in one cycle
-     - the fill goes first and the read waits
-   * - both chains of a tile reading their bank
-     - reads alternate between the chains
+     - the fill goes first and the read waits. A START or END word goes out beside the
+       fill.
+   * - both chains of a tile using their bank port
+     - the chains alternate
+   * - both chains of a tile looking pieces up
+     - one lookup at a time, the chains alternately
    * - a chain needing a piece that is still pending
      - the chain waits until the tag is ready or faulted, and never reads a pending
        segment
    * - one B piece used by both chains of a tile
-     - one fetch and one shared segment, each use counted as a user, freed when the
-       last user has read it
+     - one fetch and one shared segment, kept while either chain has it among its
+       queued pieces
+   * - pieces at one address whose lengths are both at most 8 entries, or both more
+     - one tag and one fetch, results unchanged
+   * - pieces at one address with one length at most 8 entries and the other more
+     - two tags and two fetches
    * - one B row used by chains of different tiles
      - fetched separately into each bank, in any order
    * - a faulted piece used by several rows
-     - each row that consumes it ends with status fault and pushes one record.
-       The segment is invalidated when its last user has read it, and a later lookup
-       fetches it again.
-   * - all segments of a bank in use
-     - a lookup waits until a segment has no users, and a piece with users is never
-       evicted
+     - each row that consumes it ends with status fault and pushes one record. A
+       lookup matches the faulted segment only while some chain of the bank has it
+       among its queued pieces, and otherwise the piece is fetched again.
+   * - a miss while no segment is free or while the bank's fetch is in progress
+     - the lookup is retried. A segment that is pending or queued by a chain is never
+       taken.
    * - eight banks requesting reads
      - round robin on AR, one burst outstanding per bank
+   * - R beats for several banks
+     - taken one every four cycles in arrival order
+   * - rows released by several chains in one cycle
+     - spliced onto the free list one at a time in round robin
    * - four chains on one partial-sum SRAM
      - round robin between the two tile ports, the order within each port kept
    * - two chains on one result port
      - whole folds, the order between the chains free
    * - eight tiles on the C port
-     - whole folds. Each half of the tile row takes folds from one tile at a time, in
-       round robin among its tiles with entries waiting, and the two halves alternate
-       on the C port. C rows leave in completion order.
+     - The beats of a fold are consecutive. Each half (tiles 0 to 3, tiles 4 to 7)
+       takes one fold at a time from one tile and changes tile only between folds, in
+       round robin among its tiles with entries waiting. A half whose beat has gone
+       out in the middle of a fold keeps the C port until that fold's last beat, and
+       otherwise the halves alternate. C rows leave in completion order.
    * - C rows of consecutive matrices
-     - may interleave
+     - never interleave
    * - an error record pushed to a full FIFO
      - dropped and counted in ERR_COUNT[31:16]
-   * - a fault record and an overflow record in one cycle
-     - both kept, in either order
+   * - a fault record and an overflow record pushed in one cycle
+     - both kept, entering the FIFO in either order
    * - SNAPSHOT and POP in one write
      - pop first, then snapshot
    * - an APB write to CMD while the core is in reset
@@ -682,9 +705,9 @@ given in the specification's section on the throughput envelope.
 Folds, restarts and overflow
 ============================
 
-With ``SLOTS`` = 16, a row with more than 16 distinct columns folds. An A pass
-overflows exactly when more than 80 of its items neither hit a slot nor are dropped,
-since the first 16 of them are inserted and every later one spills one word into a
+With ``SLOTS`` = 20, a row with more than 20 distinct columns folds. An A pass
+overflows exactly when more than 84 of its items neither hit a slot nor are dropped,
+since the first 20 of them are inserted and every later one spills one word into a
 queue of 64. A replay pass never overflows. An overflowed pass restarts when the row
 has at most 128 nonzeros and CTRL.ALLOW_RESTART was 1 at the start of its matrix, and
 otherwise the row ends with status overflow.
@@ -697,32 +720,35 @@ The examples use a = 1 and B columns that ascend in stream order unless stated.
 
    * - row
      - outcome
-   * - one nonzero, B row of 40 entries, columns 0 to 39
-     - 16 inserted, 24 queued. Folds 0-15 and 16-31 (the replay queues 8) and 32-39
+   * - one nonzero, B row of 50 entries, columns 0 to 49
+     - 20 inserted, 30 queued. Folds 0-19 and 20-39 (the replay queues 10) and 40-49
        (row last). Five C beats.
-   * - a = 1 on a B row with columns 10 to 25, then a = 2 on a B row with columns 0
-       to 15
+   * - a = 1 on a B row with columns 10 to 29, then a = 2 on a B row with columns 0
+       to 19
      - the first B row fills the chain. Each of columns 0 to 9 evicts the tail, so
-       columns 25 down to 16 are queued and bnd ends at 16. Columns 10 to 15
-       accumulate. With b1 and b2 the entries of the two B rows, fold 0-15 holds
-       2 b2 for columns 0 to 9 and b1 + 2 b2 for columns 10 to 15, and fold 16-25
+       columns 29 down to 20 are queued and bnd ends at 20. Columns 10 to 19
+       accumulate. With b1 and b2 the entries of the two B rows, fold 0-19 holds
+       2 b2 for columns 0 to 9 and b1 + 2 b2 for columns 10 to 19, and fold 20-29
        holds b1 (row last).
-   * - one nonzero, 80 entries, columns 0 to 79
-     - 16 inserted and exactly 64 queued. No overflow, five folds. This is the longest
+   * - one nonzero, 84 entries, columns 0 to 83
+     - 20 inserted and exactly 64 queued. No overflow, five folds. This is the longest
        single B row that completes without a restart.
-   * - one nonzero, 81 entries
-     - column 80 finds the queue full, and the pass overflows with bnd = 16. Restart
-       with L = 16: 16 inserted and 49 queued. Six folds, one restart.
+   * - one nonzero, 85 entries
+     - column 84 finds the queue full, and the pass overflows with bnd = 20. Restart
+       with L = 20: 20 inserted and 45 queued. Five folds, one restart.
    * - one nonzero, 100 entries
-     - pass 1 overflows (84 spills), fold 0-15, L = 16. Pass 2 overflows (68
-       spills), fold 16-31, L = 32. Pass 3 queues 52, then replays. Seven folds, two
-       restarts, 13 C beats.
-   * - the same row with ALLOW_RESTART = 0
-     - one fold 0-15 as the row's last with status overflow, one overflow record, two
+     - pass 1 overflows (80 spills), fold 0-19, L = 20. Pass 2 queues 60, then
+       replays. Five folds, one restart, 10 C beats.
+   * - one nonzero, 120 entries
+     - pass 1 overflows (100 spills), fold 0-19, L = 20. Pass 2 overflows (80
+       spills), fold 20-39, L = 40. Pass 3 queues 60, then replays. Six folds, two
+       restarts, 12 C beats.
+   * - either row with ALLOW_RESTART = 0
+     - one fold 0-19 as the row's last with status overflow, one overflow record, two
        C beats
    * - 128 nonzeros with one-entry B rows, columns 0 to 127
-     - passes 1 to 3 overflow (112, 96 and 80 spills) and restart. Pass 4 queues
-       exactly 64. Eight folds, three restarts, status ok.
+     - passes 1 to 3 overflow (108, 88 and 68 spills) and restart. Pass 4 queues 48.
+       Seven folds, three restarts, status ok.
    * - 129 nonzeros with one-entry B rows, columns 0 to 128
-     - 113 spills overflow the queue, and the row is too long to restart. One fold
-       0-15 with status overflow, columns 16 to 128 lost.
+     - 109 spills overflow the queue, and the row is too long to restart. One fold
+       0-19 with status overflow, columns 20 to 128 lost.

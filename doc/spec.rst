@@ -34,19 +34,22 @@ Dealing and output order
 Rows are numbered from 0 in each matrix (16 bits, wrapping). A row is dealt, in
 stream order, to an idle chain feeder once its first beat (nonzero or empty row) has
 been decoded. The feeder chosen is the first idle one at or after the chain following
-the last chain dealt. Chain c (0 to 15) is chain c mod 2 of tile c/2.
+the last chain dealt. Up to eight decoded rows wait for an idle chain. Chain c (0 to
+15) is chain c mod 2 of tile c/2.
 
 C rows leave in completion order, and the host matches them by row number. Which
 chain takes a row and the order of C rows are free. The content of each C row is
 not. The folds of one row leave in ascending column order, and folds of different
-rows may interleave between folds, never within one.
+rows may interleave between folds, never within one. Every C row of a matrix leaves
+before the first C row of the next matrix.
 
 The chain rule
 --------------
 
-Each chain has ``SLOTS`` = 16 slots. Values from 16 to 20 are accepted. Below 16, a B
-row that does not fold holds at most ``SLOTS`` entries, so the A stream caps the rate
-at ``SLOTS`` products a cycle. A slot holds a column and an INT32 sum, and the slots in
+Each chain has ``SLOTS`` = 20 slots. Values from 16 to 20 are accepted, and 20 is the
+one whose tile comes nearest the planned tile size. Below 16, a B row that does not
+fold holds at most ``SLOTS`` entries, so the A stream caps the rate at ``SLOTS``
+products a cycle. A slot holds a column and an INT32 sum, and the slots in
 use are sorted by ascending column. For each pass a chain keeps the count n of slots
 in use, a boundary bnd (initially +infinity) and, in a restart pass, a lower bound L.
 Items (column c, value v) enter the insert stage one a cycle, with v sign-extended to
@@ -121,19 +124,22 @@ Restart permission and limit
 
 A row is restartable when the configuration copy taken at the start of its matrix has
 CTRL.ALLOW_RESTART set and the row has at most 128 nonzero beats
-(``RESTART_LIMIT``). The A queue keeps a restartable row until its last pass. The
-limit is half of the A queue's 256 beats. A row kept for restart then holds at most
-half the queue, and the rows behind it keep flowing. Longer rows are streamed and
-their A-queue space is freed as they are read.
+(``RESTART_LIMIT``). A row keeps its A-queue space for as long as it may restart,
+which ends when its END is sent with restart not allowed or when its verdict is no
+restart. The limit is half of the A queue's 64 segments of four beats. A row kept for
+restart then holds at most half the queue, and the rows behind it keep flowing.
+Longer rows are streamed. Once such a row has passed 128 nonzeros, every segment that
+its feeder has finished reading is freed, and so are the segments that it held before
+its length was known. With ALLOW_RESTART at 0 every row is streamed in this way.
 
 The feeder sends END with restart allowed only when the row is restartable and the
 tile's ``res_qhigh`` for the chain was seen high at some time from the pass's START to
 the sending of END. ``res_qhigh`` is set while the queue holds 32 words or more
 (``QHIGH``). After END has been sent, at most 2 x (``FEED_DEPTH`` + 4) = 20 products
 of the pass are still on their way to the insert stage. A pass that ends with fewer
-than 32 words queued therefore reaches at most 51 and cannot overflow. The filter only saves the
-verdict wait. The reference model takes restart allowed to be the same as
-restartable, and the results agree.
+than 32 words queued therefore reaches at most 51 and cannot overflow. The filter
+saves the verdict wait and frees the row's A-queue space at END. The reference model
+takes restart allowed to be the same as restartable, and the results agree.
 
 Faults
 ------
@@ -145,8 +151,9 @@ buffer's tag and is reported only when the data is used. When a chain consumes a
 faulted piece, the piece's products are skipped, the row ends with status fault, and
 one error record (kind 1, row number, piece byte address) is pushed the first time in
 that row that a faulted piece is consumed. A row pushes one fault record at most, also
-across restart passes. The faulted piece's segment is invalidated when its user count
-drops to 0, and the next use fetches it again.
+across restart passes, and its END waits until the record has been taken. Once no
+queued piece of either chain of the bank names a faulted segment, lookups no longer
+match it, and the next use of the piece fetches it again.
 
 A row that ends with status overflow pushes one error record (kind 2, row number,
 address 0). Fault takes precedence over overflow. A row that is faulted and also
@@ -156,18 +163,13 @@ record. A reserved A beat is counted in STREAM_ERR and dropped, with no record.
 Matrix boundary
 ---------------
 
-On an end beat the decoder stops accepting A beats until every chain feeder is idle,
-that is when all rows of the matrix have been fed and no restart is pending. It then
-invalidates all tags of all banks, counts the matrix in MATRICES and requests a new
-configuration copy, with ``a_ready`` low until the copy has arrived. B rows resident
-from one matrix are not used by the next, and the host may rewrite B memory once it
-has accepted all C rows of the matrix.
-
-An idle feeder does not mean an idle chain. A chain may still replay the last row of a
-matrix while rows of the next matrix complete on other chains, and C rows of
-consecutive matrices can then interleave. Row numbers do not tell the matrices apart. A
-host that cannot separate them otherwise must accept all C rows of a matrix before it
-sends the first beat of the next.
+On an end beat the decoder stops accepting A beats until every row of the matrix has
+been dealt and fed, no restart is pending and the row-last beat of every row has been
+accepted on the C stream. It then invalidates all tags of all banks, counts the matrix
+in MATRICES and requests a new configuration copy, with ``a_ready`` low until the
+copy has arrived. B rows resident from one matrix are not used by the next. C rows of
+consecutive matrices never interleave, and the host may rewrite B memory once it has
+accepted all C rows of the matrix.
 
 Units and pipeline
 ==================
@@ -181,36 +183,43 @@ Units and pipeline
      - function
    * - engine
      - A ingress (``a_ingress``)
-     - takes the A stream into the A queue, two 128x64 SRAMs interleaved by beat
-       address parity (256 beats), decodes beats, builds row records, deals rows,
-       serves each chain's nonzero reads, drains at matrix end, counts stream errors
+     - takes the A stream through a two-beat input register into the A queue, decodes
+       beats, keeps up to eight decoded rows for the dealer, deals rows with their
+       first beat, serves the chains' nonzero reads, takes back released segments,
+       drains at matrix end, counts stream errors
    * - engine
      - chain feeder (``chain_feeder``, 16)
-     - holds one row, a nonzero queue of 4 and a piece lookahead of 4, looks pieces up
-       in its bank, reads words, sends START, DATA and END with credits, keeps the
-       fault flag, requests error records, handles restarts
+     - holds one row and one nonzero, looks the nonzero's pieces up in its bank into
+       three queued pieces, reads words, sends START, DATA and END with credits, keeps
+       the fault flag, requests error records, handles restarts, releases the row's
+       A-queue segments
    * - engine
      - bank controller (``bank_ctrl``, 8)
-     - tag table of 32 segments, allocation, fetch queue, one outstanding AXI burst
-       (ARID = bank), fill of four SRAM words per R beat, bank port arbitration,
-       drive of the tile's feed port, invalidation at matrix end
+     - tag table of 32 segments with a two-level compare, victim pointer, one fetch
+       register and one outstanding AXI burst (ARID = bank), fill of one SRAM word a
+       cycle, bank port arbitration, drive of the tile's feed port, invalidation at
+       matrix end
    * - engine
      - AXI reader (``axi_reader``)
-     - round-robin AR arbitration among the eight banks, R beats routed by RID
+     - round-robin AR arbitration among the eight banks, one R beat held and handed to
+       its bank (by RID) one 64-bit word a cycle
+   * - engine
+     - record arbiter (``record_arbiter``)
+     - round robin among the chain feeders' fault records
    * - engine
      - spill store (``spill_store``, 4)
      - one partial-sum SRAM for the four chains of tiles 2p and 2p+1, round robin
        between the two tile ports, read data returned in request order
    * - engine
      - C collector (``c_collector``)
-     - keeps a two-entry queue for each tile's result port beside the tile. Each half
-       of the tile row takes whole folds from one of its four tiles at a time (round
-       robin), one entry a cycle, into a pair of fold buffers. The halves alternate
-       whole folds on the C port, ten lanes a beat, through a registered output.
+     - two halves, tiles 0 to 3 and tiles 4 to 7. Each takes one fold at a time from one
+       of its tiles, one entry a cycle, and packs it straight into a ten-lane beat
+       register with one spare entry register. The halves share the registered C
+       output and alternate between folds.
    * - engine
      - APB registers (``apb_regs``, ``core_regs``)
-     - registers in ``pclk``, the configuration copy, counters, error-record FIFO and
-       snapshot in ``clk``, two request and acknowledge crossings
+     - registers in ``pclk``, the configuration copy, counters in 16-bit halves,
+       error-record FIFO and snapshot in ``clk``, two request and acknowledge crossings
    * - engine
      - bus stages (``rbus_stage``)
      - entry register at the west end and exit register at the east end of the
@@ -271,25 +280,87 @@ Bank t is a 256 x 64 SRAM beside tile t and serves its two chains. A word holds 
 B entries. The bank is divided into 32 segments of 8 words (16 entries). A B row is
 cut into pieces of 16 entries, piece p holding entries 16p to 16p + 15 at byte
 address A + 64p, and a piece is the unit of fetch, of residency (one segment) and of
-fault. Each segment has a tag with the piece address (bits [39:5]), its entry count, a
-state (invalid, pending, ready, faulted) and a count of queued users.
+fault. Each segment has a tag with the piece address (bits [39:5]), a two-beat flag
+that is set for a piece of more than 8 entries, and a state (invalid, pending, ready,
+faulted). A segment is in use while a piece queued by either of the bank's two chains
+names it. No count of users is kept.
 
-A feeder looks up the pieces of its queued nonzeros ahead of use. A hit on a pending,
-ready or faulted piece adds a user. A piece used by both chains of a tile is thus
-fetched once and shared. A miss allocates a segment (an invalid one first, then a ready or
-faulted one with no users, in round robin) and queues a fetch. Segments are allocated
-one at a time with no contiguity. A chain holds users on at most five pieces (its
-lookahead of four and the piece it is reading). The two chains hold at most 10 of
-the 32 segments and cannot lock the bank. The states
+A feeder takes one nonzero at a time from the A queue and looks its pieces up in
+order, keeping up to three queued pieces, of which the head is the piece it reads.
+The bank accepts one lookup at a time, from the two chains alternately. In the cycle
+after the accept, the low 8 address bits and the two-beat flag of the lookup are
+compared with all 32 tags. In the resolve cycle the upper 27 address bits of the
+lowest candidate are compared, and each further candidate takes one more cycle. A
+faulted segment that no chain holds is never a candidate. A hit queues the piece on
+its segment in whatever state the segment is. A piece used by both chains of a tile
+is thus fetched once and shared. Pieces at one address whose lengths fall on the same
+side of 8 entries match one tag and share one fetch. Both read the same memory beats,
+so the results are unchanged.
+
+A miss takes the segment at the victim pointer if that segment is neither in use nor
+pending and the bank's one fetch register is free. Otherwise the lookup is retried.
+The victim pointer moves on after each allocation and steps past every segment that is
+in use or pending, so segments are allocated in round robin with no contiguity. The
+two chains hold at most six of the 32 segments and cannot lock the bank. The states
 follow the tags of the smart cache in "A smart cache for improved vector
 performance", section 4, with one outstanding request per bank.
 
 A fetch is one INCR burst of 32-byte beats, one beat for a piece of up to 8 entries
 and two for a longer one. A piece that starts 32 bytes below a 4 KB boundary is
 fetched as two single-beat bursts, one after the other, because an AXI4 burst must not
-cross 4 KB. Each R beat fills four SRAM words. The bank port serves a fill first and
-otherwise alternates reads between the two chains, giving each chain two entries
-in two cycles. A B row of odd length costs its chain one cycle.
+cross 4 KB. The AXI reader holds one R beat and writes it into its bank one word a
+cycle, which takes one beat every four cycles for all banks together. The bank port
+serves a fill first and otherwise alternates between the two chains, giving each chain
+two entries in two cycles. START and END words need no SRAM access and are not held
+back by a fill. A B row of odd length costs its chain one cycle.
+
+A queue
+-------
+
+The A queue holds 256 beats in two 128 x 64 SRAMs, ``u_aq0`` for even and ``u_aq1``
+for odd beat addresses, kept as 64 segments of four beats. A row starts in a fresh
+segment and fills it in order. When a row goes on past the last place of a segment,
+the decoder takes a new segment and writes its number into bits [5:0] of the beat in
+that last place, bits that the A beat format ignores, and the feeder follows this
+link. Segments not used since reset are taken first, then those of the free list. A
+row's space, or the part of a streamed row that has been read, is released as one
+linked run of segments and spliced whole onto the tail of the free list, independently
+of other rows.
+
+The decoder takes at most one beat a cycle from a two-beat input register. It waits
+when a beat needs a segment and none is free, and when a new row finds eight decoded
+rows still waiting for a chain. A deal reads the row's first beat, which lies in place
+0 and therefore in the even SRAM, and hands it to the feeder with the row. A feeder
+reads a beat only after it has been written, so a row can be dealt and fed while its
+later beats arrive. Each SRAM takes one access a cycle. A write goes first, then a
+deal's read in the even SRAM, then one feeder read per SRAM in round robin, where a
+feeder with no queued piece goes ahead of those reading in advance.
+
+Result collection
+-----------------
+
+The C collector has two halves, one for tiles 0 to 3 and one for tiles 4 to 7. A half
+takes one fold at a time from one of its tiles, its owner. ``res_ready`` leaves a
+register and is high only for the owner, while the half has room for the next entry.
+The owner changes only between folds, to the next tile in round robin with an entry
+waiting. Each entry is written straight into the next lane of the half's ten-lane beat
+register. A beat is complete at ten lanes or at the fold's last entry, and an entry
+that arrives behind a complete beat waits in the spare register until the beat has
+left. The C output register takes one beat a cycle from either half. A half whose beat
+has gone out in the middle of a fold keeps the C port until that fold's last beat, so
+the beats of a fold are consecutive. Otherwise the halves alternate, which makes them
+alternate between folds when both have beats waiting.
+
+Counters and records
+--------------------
+
+The feeder's events and fault records cross the engine to ``core_regs`` and are
+registered twice on arrival, and those of the collector once. Each counter is kept as
+two 16-bit halves. The upper half takes the carry of the lower half one cycle later,
+and a snapshot adds a carry that is still pending, so the value read is exact. The
+count of lost records saturates at 0xFFFF. Because the two record sources reach the
+FIFO with different delays, a fault record and an overflow record pushed in the same
+cycle may enter it in either order.
 
 Memories
 ========
@@ -388,13 +459,15 @@ Scan is mux-D with ``SDFH`` flops. Flops are swapped for scan flops by a databas
 script after the floorplan and stitched by placement, because the stock scan
 replacement fails on ASAP7. The tile has 6 chains and the engine 24 of its own, and
 the engine brings the 48 tile chains to its pins. ``scan_in`` and ``scan_out``
-therefore have 72 bits. No chain mixes clocks and no chain holds more than about 1,100 flops.
-Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is gated by
-``scan_en``, and the RTL ties it to 0 until stitching.
+therefore have 72 bits. No chain mixes clocks and no chain holds more than about 1,100
+flops. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
+gated by ``scan_en``, and the RTL ties it to 0 until stitching.
 
-Clock gates sit on the slot registers, the shadow buffers, the nonzero queues and the
-tag tables. Each has its enable at the functional enable OR the domain's reset, and
-its test input at ``scan_en``.
+Clock gates sit on the slot registers, the shadow buffers, the tag tables and the
+feeders' data registers (A input beats, segment links, decoded rows, queued pieces,
+fetch and R beat registers), where a gate stands in for the load multiplexer. Each has
+its enable at the functional enable OR the domain's reset, and its test input at
+``scan_en``.
 
 Floorplan
 =========
@@ -501,9 +574,10 @@ because row segments shorter than 14 um beside a macro receive no tap cells.
 
 Each bank stands under its tile, each partial-sum SRAM under the channel between the
 two tiles it serves, and the A-queue pair at the middle. The 14 SRAMs take 234 um of
-the row and leave 531 um free. The feeders sit in those gaps and in the band above
-the SRAMs. An SRAM input needs about 50 ps of hold at each corner, and room for hold
-buffers is left along each pin edge.
+the row and leave 531 um free. The feeders sit in those gaps and in the band above the
+SRAMs, each chain feeder and bank controller beside its bank, and the A ingress, the
+AXI reader and the C collector at the middle. An SRAM input needs about 50 ps of hold
+at each corner, and room for hold buffers is left along each pin edge.
 
 The tiles block M1 to M6 and M7 is vertical, so the engine routes east to west only
 below the tile row. The wires that cross one SRAM column near the middle are counted
@@ -515,34 +589,40 @@ against its tracks before the first placement.
 
    * - east-west wires across the column of bank 3 (estimate)
      - wires
-   * - R beat to the western banks, with their ready returns
-     - 267
+   * - R words to banks 0 to 3 (one 64-bit word with its index, error and last flags,
+       and a valid for each bank)
+     - 72
    * - AR requests of banks 0 to 3
      - 152
-   * - A nonzeros and row records to chains 0 to 7
-     - 80
-   * - result entries of tiles 0 to 2 to the western fold buffers
-     - 210
+   * - A-queue read words (two of 62 used bits) and the read, deal and release
+       signals of chains 0 to 7
+     - 379
+   * - result entries of tiles 0 to 2, gated and merged west of the column, with
+       each tile's valid and ready
+     - 75
    * - error records, events, configuration
      - 60
    * - total
-     - about 770
+     - about 740
+
+The C collector gates each tile's entry with that tile's registered ready and ORs the
+gated entries of a half. The gates and OR of tiles 0 to 2 are placed west of the
+column, so one entry crosses it. Both halves' beat registers sit beside the C output
+register at the middle.
 
 Over the SRAM only M6 runs east to west (42 um at 0.064 um, 656 tracks). The band
 adds M4 (291 tracks) and M6 (218 tracks), with M2 left to the cells. The total of
-about 1,165 tracks puts the column at about 66%. The congestion at each SRAM column is
-read from the engine's early global route. If it shows overflow at this column, the
-result path is turned into a registered lane from each end, which needs about 72
-wires.
+about 1,165 tracks puts the column at about 64%. The congestion at each SRAM column is
+read from the engine's early global route.
 
 AXI, A, C and APB pins sit on the south edge near the logic that registers them, in
 the gaps of the SRAM row. The south edge holds 1,132 pins, 109 um at a two-track M5
-pitch against 531 um free. The C (514), AXI (322) and A (66) pins lie within about
-150 um of the middle, alternating between M5 and M7. AXI R data and the A nonzeros run
-east and west from the middle. The bus pins take the same offsets as the tiles' bus
-pins, and the bus runs straight from ``rbus_in`` through the entry register, the
-eight tiles and the exit register to ``rbus_out``. The engine routes on M1 to M7, with its
-supply straps on M8 and M9 and its supply pins on M9.
+pitch against 531 um free. The C (514), AXI (322) and A (66) pins lie within about 150
+um of the middle, alternating between M5 and M7. The R words and the A-queue read
+words run east and west from the middle. The bus pins take the same offsets as the
+tiles' bus pins, and the bus runs straight from ``rbus_in`` through the entry
+register, the eight tiles and the exit register to ``rbus_out``. The engine routes on
+M1 to M7, with its supply straps on M8 and M9 and its supply pins on M9.
 
 Utilization, channel widths, pin sides and offsets, macro orientation, the Vt mix,
 clock latency and skew, and the share of the drop are measured by the project's own
@@ -690,6 +770,9 @@ Each condition below is a separate cap on the rate.
    * - chains
      - one product per chain per cycle
      - ``SLOTS`` of 16 or more, no idle chain
+   * - AXI reader
+     - one R beat (eight entries) every four cycles for all banks together
+     - B rows resident
    * - bank port
      - one word a cycle per bank, fills first
      - B rows resident and of even length
@@ -708,22 +791,27 @@ Each condition below is a separate cap on the rate.
      - P >= 8e on average, 128 for e = 16
    * - C port
      - one beat a cycle, ceil(e/10) beats a fold
-     - P >= 16 x ceil(e/10), 32 for e = 16
+     - P >= 16 x ceil(e/10), 32 for e from 11 to 20
    * - A queue
-     - 256 beats, a restartable row kept until its last pass
-     - 16 rows in flight of at most 16 nonzeros each, time-weighted
+     - 64 segments of four beats, a row starting in a fresh segment and kept while it
+       may restart
+     - the rows on the chains and those waiting to be dealt fit in 64 segments
 
 The sustained workload is built inside the envelope. Its B rows have 16 entries, and
-each bank holds all 32 B rows of the workload after warm-up. Each output row uses
-one set of 16 columns, and the nonzeros per row are drawn evenly from 3 to 16 (mean
-9.5, giving P = 152 and e = 16). The A stream is always valid, C is always ready, and
-the matrix is long. The time-weighted nonzeros per row in flight are then 11.2, about
-180 beats in the A queue. The result intake of each half runs at 8 x 16 / 152 = 84%
-of its rate. Each chain's shadow buffer holds one fold while the chain computes its
-next row of at least 48 products, which absorbs the waiting at that load. The feed port's START and END words cap this workload at
-16 x 152 / 156 = 15.6 products a cycle, against the goal of 15.5 in the engine
-testbench's ``+test=sustained`` run (``FIGURE products_per_cycle``). All other losses
-together must therefore stay below 0.6%.
+each bank holds all 32 B rows of the workload after warm-up. Each output row uses one
+set of 16 columns, and the nonzeros per row are drawn evenly from 3 to 16 (mean 9.5,
+giving P = 152 and e = 16). The A stream is always valid, C is always ready, and the
+matrix is long. A row of n nonzeros takes ceil(n/4) segments. No row of this workload
+spills, so its END is sent with restart not allowed and frees them. Weighted by the
+time that a chain spends on each row, a chain then holds 12.5 beats of the A queue
+(3.1 segments), and the 16 chains about 50 of the 64 segments. That leaves about 14
+segments, or five rows, waiting to be dealt. The result
+intake of each half runs at 8 x 16 / 152 = 84% of its rate. Each chain's shadow buffer
+holds one fold while the chain computes its next row of at least 48 products, which
+absorbs the waiting at that load. The feed port's START and END words cap this
+workload at 16 x 152 / 156 = 15.6 products a cycle, against the goal of 15.5 in the
+engine testbench's ``+test=sustained`` run (``FIGURE products_per_cycle``). All other
+losses together must therefore stay below 0.6%.
 
 Two runs lie just outside the envelope and have their figures recorded.
 
@@ -739,4 +827,62 @@ Two runs lie just outside the envelope and have their figures recorded.
      - about 13, capped by the A stream
    * - ``+test=outside_long``
      - 24 nonzeros a row, 16-entry B rows, ALLOW_RESTART = 1
-     - about 10, since the A queue holds 256 / 24 = 10.7 rows
+     - about 10, since the A queue holds 64 / 6 = 10.7 rows of six segments
+
+Protocol models
+===============
+
+The tag protocol of the B-row buffers and the fold pipeline of a chain are checked by
+two Murphi models. ``make model`` runs them outside CI. A
+model passes when its verifier finds no error within five minutes and every cover
+property has been reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - model
+     - size
+     - checks
+   * - B-row buffer tags
+     - one bank, two segments, two chains, two piece addresses in both length
+       classes, two queued pieces per chain
+     - A segment is never allocated while pending or in use, and no chain holds an
+       invalid segment. A chain reads only beats fetched for its own piece in the
+       current matrix, and consumes its pieces in lookup order. An R beat that no
+       fetch expects is an error, and so is a state from which no rule moves.
+   * - fold pipeline
+     - one chain cycle by cycle, ``SLOTS`` 4, five columns, a one-word queue, two
+       rows, and a second build with ``SLOTS`` 2 and a three-word queue in which
+       replay passes spill
+     - Every sum equals its column's products, no column appears in two folds, and a
+       row that ends with status overflow holds exactly the columns below its
+       boundary. The queue never exceeds its capacity, the slots stay sorted and
+       below the boundary, no product reaches the chain outside its row's pass, and
+       the rows always run to the end.
+
+Two rules of the design were decided while the models were written, and each has a
+test case.
+
+* The index mapper's early spill mark compares a product with the boundary of the pass
+  that is in the insert stage, which is two or more cycles stale. A mark is taken only
+  when that pass is the product's own A pass. The mapper counts START tokens for this,
+  and a two-bit count cannot alias with three stages in flight. Without the check, a
+  row that starts on a chain while the previous row's boundary is still in the insert
+  stage spills a product onto an empty chain, and its column appears in two folds
+  (test case ``mark_stale_pass``).
+* A tag matches the piece address and the length class, one beat for a piece of up to
+  8 entries or two for a longer one, because the two classes fetch different beats.
+  Pieces of 5 and 12 entries at one address take two tags, while pieces of 12 and 16
+  entries share one (test case ``piece_length_tag``).
+
+The tag model keeps a count of users, allocates an invalid segment before a used one
+and invalidates a faulted segment when its last user has read it. The RTL derives use
+from the queued pieces, allocates at the victim pointer and skips a faulted segment
+that no chain holds. A later lookup sees the same outcome, but allocation order is not
+checked in the RTL's form. The tag model leaves out more than two queued pieces per
+chain, a third segment, bursts split at a 4 KB boundary, the bank port's fill priority
+and the second word of a beat. The pipeline model leaves out the two entries of a bank
+word, the multiplier, values other than 1 and so saturation, the result port and its
+back-pressure, the restart filter on the queue-high flag, and the feed FIFO and
+credits.

@@ -3,6 +3,7 @@ module a_ingress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              a_valid,
   input  logic [63:0]       a_data,
@@ -10,11 +11,11 @@ module a_ingress
 
   input  logic              cfg_valid,
   input  logic              cfg_enable,
-  input  logic              cfg_allow_restart,
   output logic              cfg_refresh,
   output logic              ev_stream_error,
   output logic              ev_matrix_done,
   output logic              invalidate_all,
+  input  logic              row_done,
 
   output logic              queue_enable [2],
   output logic              queue_write [2],
@@ -24,20 +25,23 @@ module a_ingress
   input  logic [CHAINS-1:0] feeder_idle,
   output logic [CHAINS-1:0] deal_valid,
   output logic [15:0]       deal_row,
-  output logic [8:0]        deal_start,
+  output logic [5:0]        deal_start,
   output logic              deal_empty,
-  output logic [4:0]        deal_entry,
-  input  logic [CHAINS-1:0] finish_valid,
-  input  logic [4:0]        finish_entry [CHAINS],
+  input  logic [CHAINS-1:0] release_valid,
+  input  logic [5:0]        release_first [CHAINS],
+  input  logic [5:0]        release_last [CHAINS],
+  output logic [CHAINS-1:0] release_grant,
 
   input  logic [CHAINS-1:0] read_request,
-  input  logic [8:0]        read_pointer [CHAINS],
+  input  logic [7:0]        read_pointer [CHAINS],
+  input  logic [CHAINS-1:0] read_urgent,
   output logic [CHAINS-1:0] read_grant,
   output logic [CHAINS-1:0] read_return,
   output logic [CHAINS-1:0] read_return_odd
 );
 
-  localparam int ENTRIES = 32;
+  localparam int QUEUE_SEGMENTS = AQ_WORDS / 4;
+  localparam int PENDING = 8;
   localparam logic [1:0] MODE_NORMAL = 2'd0;
   localparam logic [1:0] MODE_DRAIN = 2'd1;
   localparam logic [1:0] MODE_REFRESH = 2'd2;
@@ -54,54 +58,69 @@ module a_ingress
   logic [1:0]  in_count_next;
   logic        end_accepted;
   logic        end_hold_next;
-
-  // decoder and queue
-  logic [1:0]  mode;
-  logic [1:0]  mode_next;
-  logic [8:0]  write_pointer;
-  logic [8:0]  release_pointer;
-  logic        in_row;
-  logic [4:0]  current_entry;
-  logic [7:0]  row_count;
-  logic [15:0] row_number;
   logic [63:0] head_data;
   logic        head_valid;
   logic [1:0]  head_type;
   logic        head_last;
   logic        head_from_push;
   logic [2:0]  head_next;
-  logic        queue_full;
-  logic [8:0]  queue_used;
-  logic        order_full;
-  logic        order_empty;
+
+  // decoder
+  logic [1:0]  mode;
+  logic [1:0]  mode_next;
+  logic        in_row;
+  logic [5:0]  write_segment;
+  logic [1:0]  write_offset;
+  logic [5:0]  place_segment;
+  logic [1:0]  place_offset;
+  logic        need_segment;
+  logic        link;
+  logic        link_q;
+  logic [5:0]  link_segment;
+  logic [5:0]  link_target;
   logic        new_row_ok;
   logic        consume;
   logic        write_now;
   logic        new_row;
   logic        drained;
+  logic [8:0]  rows_open;
+  logic        write_parity [2];
 
-  // row records in stream order
-  logic [5:0]          order_head;
-  logic [5:0]          order_tail;
-  logic [8:0]          entry_end [ENTRIES];
-  logic [3:0]          entry_chain [ENTRIES];
-  logic [ENTRIES-1:0]  entry_complete;
-  logic [ENTRIES-1:0]  entry_finished;
-  logic [ENTRIES-1:0]  entry_streaming;
-  logic [ENTRIES-1:0]  entry_dealt;
-  logic [ENTRIES-1:0]  finished_set;
-  logic [4:0]          oldest;
+  // segments: 64 of four beats, rows kept as linked lists, with a free list behind them
+  logic [5:0]  next_segment [QUEUE_SEGMENTS];
+  logic [QUEUE_SEGMENTS-1:0] next_write;
+  logic [5:0]  next_data;
+  logic [6:0]  fresh;
+  logic [5:0]  free_head;
+  logic [5:0]  free_tail;
+  logic        free_empty;
+  logic        allocate_ok;
+  logic [5:0]  allocated;
+  logic        take;
+  logic        take_linked;
+  logic        list_empties;
+  logic [6:0]  fresh_next;
+  logic        free_empty_next;
+
+  // releases from the chain feeders
+  logic        release_found;
+  logic [3:0]  release_index;
+  logic [3:0]  release_pointer;
+  logic        release_take;
+  logic        splice_pending;
+  logic        splice;
+  logic        splice_clock;
+  logic [5:0]  splice_first;
+  logic [5:0]  splice_last;
 
   // dealer, with rows decoded ahead of the chains
-  localparam int PENDING = 8;
-  logic [15:0] pending_row [PENDING];
-  logic [8:0]  pending_start [PENDING];
+  logic [5:0]  pending_start [PENDING];
   logic        pending_empty [PENDING];
-  logic [4:0]  pending_entry [PENDING];
   logic [3:0]  pending_head;
   logic [3:0]  pending_tail;
   logic        pending_valid;
   logic        pending_full;
+  logic [15:0] deal_count;
   logic [3:0]  deal_pointer;
   logic        deal_found;
   logic        deal_found_any;
@@ -111,12 +130,14 @@ module a_ingress
   // nonzero reads
   logic [CHAINS-1:0] read_ready;
   logic [CHAINS-1:0] read_available;
+  logic [CHAINS-1:0] read_wanted [2];
+  logic              read_urgent_any [2];
   logic [CHAINS-1:0] read_candidate [2];
   logic [3:0]        read_arbiter [2];
   logic              read_found [2];
   logic [3:0]        read_index [2];
   logic              read_granted [2];
-  logic              write_parity [2];
+  logic              deal_read;
 
   logic invalidate_q;
   logic refresh_q;
@@ -129,10 +150,23 @@ module a_ingress
   assign in_count_next = in_count + {1'b0, push} - {1'b0, pop};
   assign end_hold_next = (end_hold || end_accepted) && !(pop && head_type == A_END);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      in_data[in_head ^ (in_count != 2'd0)] <= a_data;
+  // each beat register is loaded through its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : gen_in
+    logic        in_clock;
+    logic [63:0] data;
+
+    clock_gate u_in_gate (
+      .clk       (clk),
+      .enable    ((push && ((in_head ^ (in_count != 2'd0)) == 1'(e))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (in_clock)
+    );
+
+    always_ff @(posedge in_clock) begin
+      data <= a_data;
     end
+
+    assign in_data[e] = data;
   end
 
   // the head beat's type and last flag are kept decoded in flops
@@ -158,18 +192,20 @@ module a_ingress
   end
 
   // decode
+  // A row starts in a fresh segment. The beat in the last place of a segment, when the row goes
+  // on, carries the next segment in its ignored bits [5:0], where the chain feeders follow it.
   assign head_data = in_data[in_head];
   assign head_valid = (in_count != 2'd0) && (mode == MODE_NORMAL);
-  assign queue_used = write_pointer - release_pointer;
-  assign order_full = (order_tail[5] != order_head[5]) && (order_tail[4:0] == order_head[4:0]);
-  assign order_empty = (order_tail == order_head);
-  assign new_row_ok = !pending_full && !order_full;
+  assign new_row_ok = !pending_full;
+  assign place_segment = in_row ? write_segment : allocated;
+  assign place_offset = in_row ? write_offset : 2'd0;
+  assign need_segment = !in_row || ((write_offset == 2'd3) && !head_last);
 
   always_comb begin
     consume = 1'b0;
     if (head_valid) begin
       case (head_type)
-        A_NONZERO: consume = !queue_full && (in_row || new_row_ok);
+        A_NONZERO: consume = (allocate_ok || !need_segment) && (in_row || new_row_ok) && !(deal_read && !place_offset[0]);
         A_EMPTY: consume = new_row_ok;
         default: consume = 1'b1;
       endcase
@@ -179,11 +215,16 @@ module a_ingress
   assign pop = consume;
   assign write_now = consume && (head_type == A_NONZERO);
   assign new_row = consume && ((head_type == A_EMPTY) || ((head_type == A_NONZERO) && !in_row));
-  assign drained = !pending_valid && !(|deal_valid) && (&feeder_idle) && order_empty && !in_row;
+  assign link = write_now && in_row && (write_offset == 2'd3) && !head_last;
+  assign take = write_now && need_segment;
+  assign drained = !pending_valid && !(|deal_valid) && (&feeder_idle) && !in_row && (rows_open == 9'd0);
 
-  // queue writes go to the SRAM of the write pointer's parity
-  assign write_parity[0] = write_now && !write_pointer[0];
-  assign write_parity[1] = write_now && write_pointer[0];
+  // A deal reads the row's first beat, which always lies in the even SRAM, ahead of a queue write
+  // and the chains' reads there. The beat reaches the chain with the deal.
+  assign deal_read = deal_found && !pending_empty[pending_head[2:0]];
+  assign write_parity[0] = write_now && !place_offset[0];
+  assign write_parity[1] = write_now && place_offset[0];
+  assign queue_wdata = {head_data[63:6], link ? allocated : head_data[5:0]};
 
   always_comb begin
     mode_next = mode;
@@ -210,39 +251,28 @@ module a_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_NORMAL;
-      write_pointer <= '0;
       in_row <= 1'b0;
-      current_entry <= '0;
-      row_count <= '0;
-      row_number <= '0;
+      write_segment <= '0;
+      write_offset <= '0;
+      rows_open <= '0;
       invalidate_q <= 1'b0;
       refresh_q <= 1'b0;
       stream_error_q <= 1'b0;
-      queue_full <= 1'b0;
     end else begin
-      // taken a cycle early and one beat short, so that no SRAM address waits on the pointer compare
-      queue_full <= (queue_used >= 9'd255);
       mode <= mode_next;
       invalidate_q <= (mode == MODE_DRAIN) && drained;
       refresh_q <= (mode == MODE_REFRESH);
       stream_error_q <= consume && (head_type == A_RESERVED);
+      rows_open <= rows_open + {8'd0, deal_found} - {8'd0, row_done};
       if (write_now) begin
-        write_pointer <= write_pointer + 9'd1;
-      end
-      if (new_row) begin
-        row_number <= row_number + 16'd1;
-      end
-      if (mode == MODE_REFRESH) begin
-        row_number <= '0;
-      end
-      if (write_now) begin
-        if (!in_row) begin
-          current_entry <= order_tail[4:0];
-          row_count <= 8'd1;
-        end else if (row_count != 8'hff) begin
-          row_count <= row_count + 8'd1;
-        end
         in_row <= !head_last;
+        if (link) begin
+          write_segment <= allocated;
+          write_offset <= 2'd0;
+        end else begin
+          write_segment <= place_segment;
+          write_offset <= place_offset + 2'd1;
+        end
       end
     end
   end
@@ -252,67 +282,109 @@ module a_ingress
   assign ev_matrix_done = refresh_q;
   assign ev_stream_error = stream_error_q;
 
-  // row records
-  always_comb begin
-    finished_set = '0;
-    for (int c = 0; c < CHAINS; c++) begin
-      if (finish_valid[c]) begin
-        finished_set[finish_entry[c]] = 1'b1;
-      end
+  // free segments: never used ones first, then the linked free list
+  assign allocated = fresh[6] ? free_head : fresh[5:0];
+  assign take_linked = take && fresh[6];
+  assign list_empties = free_empty || (take_linked && (free_head == free_tail));
+  assign fresh_next = fresh + {6'd0, take && !fresh[6]};
+  assign free_empty_next = splice ? 1'b0 : list_empties;
+
+  // a released row is spliced whole onto the tail of the free list
+  round_robin #(.N(CHAINS)) u_release_pick (
+    .request (release_valid),
+    .pointer (release_pointer),
+    .found   (release_found),
+    .index   (release_index)
+  );
+
+  // The chosen release is registered, then spliced. Next pointers have one write port, driven from
+  // registers, so a link is written a cycle late (its segment is not in the free list) and a
+  // splice waits for a cycle without a link write.
+  assign release_take = release_found && !splice_pending;
+  assign splice = splice_pending && !link_q;
+  assign next_data = link_q ? link_target : splice_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_q <= 1'b0;
+    end else begin
+      link_q <= link;
     end
   end
 
-  assign oldest = order_head[4:0];
-
   always_ff @(posedge clk) begin
-    if (new_row) begin
-      entry_end[order_tail[4:0]] <= (head_type == A_EMPTY) ? write_pointer : write_pointer + 9'd1;
-    end else if (write_now && head_last) begin
-      entry_end[current_entry] <= write_pointer + 9'd1;
+    link_segment <= write_segment;
+    link_target <= allocated;
+  end
+
+  clock_gate u_splice_gate (
+    .clk       (clk),
+    .enable    (release_take || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (splice_clock)
+  );
+
+  always_ff @(posedge splice_clock) begin
+    splice_first <= release_first[release_index];
+    splice_last <= release_last[release_index];
+  end
+
+  always_comb begin
+    release_grant = '0;
+    if (release_take) begin
+      release_grant[release_index] = 1'b1;
     end
-    if (deal_found) begin
-      entry_chain[pending_entry[pending_head[2:0]]] <= deal_index;
+    for (int i = 0; i < QUEUE_SEGMENTS; i++) begin
+      next_write[i] = (link_q && (link_segment == 6'(i))) || (splice && !list_empties && (free_tail == 6'(i)));
     end
+  end
+
+  for (genvar i = 0; i < QUEUE_SEGMENTS; i++) begin : gen_next
+    logic       next_clock;
+    logic [5:0] segment;
+
+    clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    (next_write[i] || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (next_clock)
+    );
+
+    always_ff @(posedge next_clock) begin
+      segment <= next_data;
+    end
+
+    assign next_segment[i] = segment;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
+      fresh <= '0;
+      free_head <= '0;
+      free_tail <= '0;
+      free_empty <= 1'b1;
+      allocate_ok <= 1'b1;
       release_pointer <= '0;
-      entry_complete <= '0;
-      entry_finished <= '0;
-      entry_streaming <= '0;
-      entry_dealt <= '0;
+      splice_pending <= 1'b0;
     end else begin
-      entry_finished <= entry_finished | finished_set;
-      if (new_row) begin
-        order_tail <= order_tail + 6'd1;
-        entry_complete[order_tail[4:0]] <= (head_type == A_EMPTY) || head_last;
-        entry_finished[order_tail[4:0]] <= 1'b0;
-        entry_streaming[order_tail[4:0]] <= !cfg_allow_restart;
-        entry_dealt[order_tail[4:0]] <= 1'b0;
-      end else if (write_now) begin
-        if (head_last) begin
-          entry_complete[current_entry] <= 1'b1;
-        end
-        // the beat after the restart limit makes the row a streamed one
-        if (row_count == 8'(RESTART_LIMIT)) begin
-          entry_streaming[current_entry] <= 1'b1;
-        end
+      if (release_take) begin
+        splice_pending <= 1'b1;
+        release_pointer <= release_index + 4'd1;
+      end else if (splice) begin
+        splice_pending <= 1'b0;
       end
-      if (deal_found) begin
-        entry_dealt[pending_entry[pending_head[2:0]]] <= 1'b1;
-      end
-
-      // release in row order
-      if (!order_empty) begin
-        if (entry_finished[oldest] && entry_complete[oldest]) begin
-          release_pointer <= entry_end[oldest];
-          order_head <= order_head + 6'd1;
-        end else if (entry_streaming[oldest] && entry_dealt[oldest]) begin
-          release_pointer <= read_pointer[entry_chain[oldest]];
+      fresh <= fresh_next;
+      free_empty <= free_empty_next;
+      allocate_ok <= !fresh_next[6] || !free_empty_next;
+      if (splice) begin
+        free_tail <= splice_last;
+        if (list_empties) begin
+          free_head <= splice_first;
+        end else if (take_linked) begin
+          free_head <= next_segment[free_head];
         end
+      end else if (take_linked) begin
+        free_head <= next_segment[free_head];
       end
     end
   end
@@ -328,36 +400,52 @@ module a_ingress
   );
 
   assign deal_found = pending_valid && deal_found_any;
+  assign pending_valid = (pending_head != pending_tail);
+  assign pending_full = (pending_head[3] != pending_tail[3]) && (pending_head[2:0] == pending_tail[2:0]);
 
+  // rows are dealt in stream order, so the dealer numbers them itself
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deal_valid <= '0;
-      deal_row <= '0;
-      deal_start <= '0;
-      deal_empty <= 1'b0;
-      deal_entry <= '0;
+      deal_count <= '0;
     end else begin
       deal_valid <= '0;
       if (deal_found) begin
         deal_valid[deal_index] <= 1'b1;
-        deal_row <= pending_row[pending_head[2:0]];
-        deal_start <= pending_start[pending_head[2:0]];
-        deal_empty <= pending_empty[pending_head[2:0]];
-        deal_entry <= pending_entry[pending_head[2:0]];
+        deal_count <= deal_count + 16'd1;
+      end
+      if (mode == MODE_REFRESH) begin
+        deal_count <= '0;
       end
     end
   end
 
-  assign pending_valid = (pending_head != pending_tail);
-  assign pending_full = (pending_head[3] != pending_tail[3]) && (pending_head[2:0] == pending_tail[2:0]);
-
+  // qualified by deal_valid, so loaded every cycle
   always_ff @(posedge clk) begin
-    if (new_row) begin
-      pending_row[pending_tail[2:0]] <= row_number;
-      pending_start[pending_tail[2:0]] <= write_pointer;
-      pending_empty[pending_tail[2:0]] <= (head_type == A_EMPTY);
-      pending_entry[pending_tail[2:0]] <= order_tail[4:0];
+    deal_row <= deal_count;
+    deal_start <= pending_start[pending_head[2:0]];
+    deal_empty <= pending_empty[pending_head[2:0]];
+  end
+
+  for (genvar e = 0; e < PENDING; e++) begin : gen_pending
+    logic       pending_clock;
+    logic [5:0] start;
+    logic       empty;
+
+    clock_gate u_pending_gate (
+      .clk       (clk),
+      .enable    ((new_row && (pending_tail[2:0] == 3'(e))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock) begin
+      start <= allocated;
+      empty <= (head_type == A_EMPTY);
     end
+
+    assign pending_start[e] = start;
+    assign pending_empty[e] = empty;
   end
 
   always_ff @(posedge clk) begin
@@ -377,23 +465,28 @@ module a_ingress
   end
 
   // nonzero reads, one even and one odd SRAM, each free when not written
-  // Availability is registered. A pointer moves on a grant (the chain then waits for its data), at a
-  // deal (the new start is compared instead) or at a restart (the chain holds its request a cycle).
+  // Availability is registered. A pointer moves on a return or a deal, and the chain then makes
+  // no request in the next cycle, or at a restart, where the chain holds its request a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ready <= '0;
     end else begin
       for (int c = 0; c < CHAINS; c++) begin
-        read_ready[c] <= deal_valid[c] ? (deal_start != write_pointer) : (read_pointer[c] != write_pointer);
+        read_ready[c] <= !(in_row && (read_pointer[c] == {write_segment, write_offset}));
       end
     end
   end
 
+  // a chain with no piece left to send goes ahead of the ones reading in advance
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
       read_available[c] = read_request[c] && read_ready[c];
-      read_candidate[0][c] = read_available[c] && !read_pointer[c][0];
-      read_candidate[1][c] = read_available[c] && read_pointer[c][0];
+      read_wanted[0][c] = read_available[c] && !read_pointer[c][0];
+      read_wanted[1][c] = read_available[c] && read_pointer[c][0];
+    end
+    for (int p = 0; p < 2; p++) begin
+      read_urgent_any[p] = |(read_wanted[p] & read_urgent);
+      read_candidate[p] = read_urgent_any[p] ? (read_wanted[p] & read_urgent) : read_wanted[p];
     end
   end
 
@@ -405,10 +498,12 @@ module a_ingress
       .index   (read_index[p])
     );
 
-    assign read_granted[p] = read_found[p] && !write_parity[p];
-    assign queue_enable[p] = write_parity[p] || read_granted[p];
+    assign read_granted[p] = read_found[p] && !write_parity[p] && !((p == 0) && deal_read);
+    assign queue_enable[p] = write_parity[p] || read_granted[p] || ((p == 0) && deal_read);
     assign queue_write[p] = write_parity[p];
-    assign queue_address[p] = write_parity[p] ? write_pointer[7:1] : read_pointer[read_index[p]][7:1];
+    assign queue_address[p] = write_parity[p] ? {place_segment, place_offset[1]} :
+                              ((p == 0) && deal_read) ? {pending_start[pending_head[2:0]], 1'b0} :
+                              read_pointer[read_index[p]][7:1];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -418,8 +513,6 @@ module a_ingress
       end
     end
   end
-
-  assign queue_wdata = head_data;
 
   always_comb begin
     read_grant = '0;
@@ -438,6 +531,10 @@ module a_ingress
       read_return <= read_grant;
       for (int c = 0; c < CHAINS; c++) begin
         read_return_odd[c] <= read_pointer[c][0];
+      end
+      if (deal_read) begin
+        read_return[deal_index] <= 1'b1;
+        read_return_odd[deal_index] <= 1'b0;
       end
     end
   end

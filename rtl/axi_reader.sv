@@ -1,33 +1,34 @@
 module axi_reader
   import rajgir_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [TILES-1:0] ar_request,
   input  logic [39:0]      ar_address [TILES],
   input  logic [TILES-1:0] ar_two_beats,
   output logic [TILES-1:0] ar_grant,
-  input  logic [TILES-1:0] r_ready,
-  output logic [TILES-1:0] r_valid,
-  output logic [255:0]     r_data,
-  output logic             r_error,
-  output logic             r_last,
 
-  output logic         m_axi_arvalid,
-  input  logic         m_axi_arready,
-  output logic [39:0]  m_axi_araddr,
-  output logic [2:0]   m_axi_arid,
-  output logic [7:0]   m_axi_arlen,
-  output logic [2:0]   m_axi_arsize,
-  output logic [1:0]   m_axi_arburst,
-  input  logic         m_axi_rvalid,
-  output logic         m_axi_rready,
-  input  logic [255:0] m_axi_rdata,
-  input  logic [2:0]   m_axi_rid,
-  input  logic [1:0]   m_axi_rresp,
-  input  logic         m_axi_rlast
+  output logic [TILES-1:0] fill_valid,
+  output logic [63:0]      fill_word,
+  output logic [1:0]       fill_index,
+  output logic             fill_error,
+  output logic             fill_last,
+
+  output logic             m_axi_arvalid,
+  input  logic             m_axi_arready,
+  output logic [39:0]      m_axi_araddr,
+  output logic [2:0]       m_axi_arid,
+  output logic [7:0]       m_axi_arlen,
+  output logic [2:0]       m_axi_arsize,
+  output logic [1:0]       m_axi_arburst,
+  input  logic             m_axi_rvalid,
+  output logic             m_axi_rready,
+  input  logic [255:0]     m_axi_rdata,
+  input  logic [2:0]       m_axi_rid,
+  input  logic [1:0]       m_axi_rresp,
+  input  logic             m_axi_rlast
 );
 
   // address register, loaded only when empty so that arready reaches no arbiter
@@ -35,6 +36,7 @@ module axi_reader
   logic [2:0] ar_index;
   logic [2:0] ar_pointer;
   logic       ar_load;
+  logic       ar_clock;
 
   round_robin #(.N(TILES)) u_ar_pick (
     .request (ar_request),
@@ -54,13 +56,11 @@ module axi_reader
 
   assign m_axi_arsize = 3'b101;
   assign m_axi_arburst = 2'b01;
+  assign m_axi_arlen[7:1] = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
-      m_axi_araddr <= '0;
-      m_axi_arid <= '0;
-      m_axi_arlen <= '0;
       ar_pointer <= '0;
     end else begin
       if (m_axi_arvalid && m_axi_arready) begin
@@ -68,85 +68,92 @@ module axi_reader
       end
       if (ar_load) begin
         m_axi_arvalid <= 1'b1;
-        m_axi_araddr <= ar_address[ar_index];
-        m_axi_arid <= ar_index;
-        m_axi_arlen <= {7'd0, ar_two_beats[ar_index]};
         ar_pointer <= ar_index + 3'd1;
       end
     end
   end
 
-  // two-beat read buffer behind a registered rready
-  logic [255:0] buffer_data [2];
-  logic [2:0]   buffer_id [2];
-  logic [1:0]   buffer_error;
-  logic [1:0]   buffer_last;
-  logic         buffer_head;
-  logic         buffer_tail;
-  logic [1:0]   buffer_count;
-  logic [1:0]   buffer_count_next;
+  clock_gate u_ar_gate (
+    .clk       (clk),
+    .enable    (ar_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    if (!rst_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arid <= '0;
+      m_axi_arlen[0] <= 1'b0;
+    end else begin
+      m_axi_araddr <= ar_address[ar_index];
+      m_axi_arid <= ar_index;
+      m_axi_arlen[0] <= ar_two_beats[ar_index];
+    end
+  end
+
+  // One R beat is held while its bank writes one word a cycle. A bank port gives a fill priority,
+  // so a word is never refused. The beat register takes the next beat at the edge where its
+  // last word leaves, which keeps one beat every four cycles behind a registered rready.
+  logic         beat_valid;
+  logic         beat_clock;
+  logic [255:0] beat_data;
+  logic [2:0]   beat_id;
+  logic         beat_error;
+  logic         beat_last;
+  logic [1:0]   word;
   logic         r_push;
-  logic         r_pop;
+  logic         beat_leaves;
   logic         ready_q;
-  logic [2:0]   head_id;
 
   assign m_axi_rready = ready_q;
   assign r_push = m_axi_rvalid && ready_q;
-  assign head_id = buffer_id[buffer_head];
-  assign r_pop = (buffer_count != 2'd0) && r_ready[head_id];
-  assign buffer_count_next = buffer_count + {1'b0, r_push} - {1'b0, r_pop};
+  assign beat_leaves = beat_valid && (word == 2'd3);
 
-  assign buffer_tail = buffer_head ^ (buffer_count != 2'd0);
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (r_push || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clock)
+  );
 
-  // each buffer entry is clock gated to spare the hold multiplexers of 256 data bits
-  for (genvar e = 0; e < 2; e++) begin : gen_buffer
-    logic         entry_clock;
-    logic [255:0] data;
-
-    clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    ((r_push && buffer_tail == 1'(e)) || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      data <= m_axi_rdata;
-    end
-
-    assign buffer_data[e] = data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (r_push) begin
-      buffer_id[buffer_tail] <= m_axi_rid;
-      buffer_error[buffer_tail] <= m_axi_rresp[1];
-      buffer_last[buffer_tail] <= m_axi_rlast;
-    end
+  always_ff @(posedge beat_clock) begin
+    beat_data <= m_axi_rdata;
+    beat_id <= m_axi_rid;
+    beat_error <= m_axi_rresp[1];
+    beat_last <= m_axi_rlast;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_head <= 1'b0;
-      buffer_count <= '0;
+      beat_valid <= 1'b0;
+      word <= '0;
       ready_q <= 1'b0;
+      fill_valid <= '0;
     end else begin
-      buffer_head <= buffer_head ^ r_pop;
-      buffer_count <= buffer_count_next;
-      ready_q <= (buffer_count_next < 2'd2);
+      if (r_push) begin
+        beat_valid <= 1'b1;
+      end else if (beat_leaves) begin
+        beat_valid <= 1'b0;
+      end
+      if (beat_valid) begin
+        word <= word + 2'd1;
+      end
+      // ready when the next cycle finds the register empty or sending its last word
+      ready_q <= !(r_push || (beat_valid && !beat_leaves)) || (beat_valid && (word == 2'd2) && !r_push);
+      fill_valid <= '0;
+      if (beat_valid) begin
+        fill_valid[beat_id] <= 1'b1;
+      end
     end
   end
 
-  // beats go to the bank named by their ID
-  always_comb begin
-    r_valid = '0;
-    if (buffer_count != 2'd0) begin
-      r_valid[head_id] = 1'b1;
-    end
+  // qualified by fill_valid, so loaded every cycle without a hold multiplexer
+  always_ff @(posedge clk) begin
+    fill_word <= beat_data[64 * word +: 64];
+    fill_index <= word;
+    fill_error <= beat_error;
+    fill_last <= beat_last;
   end
-
-  assign r_data = buffer_data[buffer_head];
-  assign r_error = buffer_error[buffer_head];
-  assign r_last = buffer_last[buffer_head];
 
 endmodule

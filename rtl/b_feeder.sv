@@ -34,6 +34,8 @@ module b_feeder
   input  logic [1:0]   res_restart [TILES],
   input  logic [1:0]   res_qhigh [TILES],
 
+  input  logic         row_done,
+
   input  logic         cfg_valid,
   input  logic         cfg_enable,
   input  logic         cfg_allow_restart,
@@ -57,42 +59,46 @@ module b_feeder
   logic [63:0] queue_rdata [2];
   logic        invalidate_all;
 
-  // dealing and nonzero reads
+  // dealing, nonzero reads and A-queue space
   logic [CHAINS-1:0] feeder_idle;
   logic [CHAINS-1:0] deal_valid;
   logic [15:0]       deal_row;
-  logic [8:0]        deal_start;
+  logic [5:0]        deal_start;
   logic              deal_empty;
-  logic [4:0]        deal_entry;
-  logic [CHAINS-1:0] finish_valid;
-  logic [4:0]        finish_entry [CHAINS];
+  logic [CHAINS-1:0] release_valid;
+  logic [5:0]        release_first [CHAINS];
+  logic [5:0]        release_last [CHAINS];
+  logic [CHAINS-1:0] release_grant;
   logic [CHAINS-1:0] read_request;
-  logic [8:0]        read_pointer [CHAINS];
+  logic [7:0]        read_pointer [CHAINS];
+  logic [CHAINS-1:0] read_urgent;
   logic [CHAINS-1:0] read_grant;
   logic [CHAINS-1:0] read_return;
   logic [CHAINS-1:0] read_return_odd;
 
   // chain to bank
-  logic [1:0]          lookup_request [TILES];
-  logic [34:0]         lookup_address [TILES][2];
-  logic [4:0]          lookup_entries [TILES][2];
-  logic [1:0]          lookup_accept [TILES];
-  logic [1:0]          lookup_done [TILES];
-  logic [1:0]          lookup_retry [TILES];
-  logic [4:0]          lookup_segment [TILES];
-  logic                lookup_ready [TILES];
-  logic                lookup_faulted [TILES];
-  logic [SEGMENTS-1:0] segment_ready [TILES];
-  logic [SEGMENTS-1:0] segment_faulted [TILES];
-  logic [1:0]          release_valid [TILES];
-  logic [4:0]          release_segment [TILES][2];
-  logic [1:0]          port_request [TILES];
-  logic [1:0]          port_kind [TILES][2];
-  logic [7:0]          port_address [TILES][2];
-  logic [1:0]          port_mask [TILES][2];
-  logic [7:0]          port_value [TILES][2];
-  logic [16:0]         port_token [TILES][2];
-  logic [1:0]          port_grant [TILES];
+  logic [1:0]  lookup_request [TILES];
+  logic [34:0] lookup_address [TILES][2];
+  logic [1:0]  lookup_two [TILES];
+  logic [1:0]  lookup_accept [TILES];
+  logic [1:0]  lookup_done [TILES];
+  logic [1:0]  lookup_retry [TILES];
+  logic [4:0]  lookup_segment [TILES];
+  logic        lookup_ready [TILES];
+  logic        lookup_faulted [TILES];
+  logic [2:0]  hold_valid [TILES][2];
+  logic [4:0]  hold_segment [TILES][2][3];
+  logic        filled [TILES];
+  logic [4:0]  filled_segment [TILES];
+  logic        filled_fault [TILES];
+  logic [34:0] filled_address [TILES];
+  logic [1:0]  port_request [TILES];
+  logic [1:0]  port_kind [TILES][2];
+  logic [7:0]  port_address [TILES][2];
+  logic [1:0]  port_mask [TILES][2];
+  logic [7:0]  port_value [TILES][2];
+  logic [16:0] port_token [TILES][2];
+  logic [1:0]  port_grant [TILES];
 
   // bank SRAMs
   logic        bank_enable [TILES];
@@ -101,56 +107,58 @@ module b_feeder
   logic [63:0] bank_wdata [TILES];
   logic [63:0] bank_rdata [TILES];
 
-  // AXI
+  // AXI, with one R beat held for the bank that writes it
   logic [TILES-1:0] ar_request;
   logic [39:0]      ar_address [TILES];
   logic [TILES-1:0] ar_two_beats;
   logic [TILES-1:0] ar_grant;
-  logic [TILES-1:0] r_ready;
-  logic [TILES-1:0] r_valid;
-  logic [255:0]     r_data;
-  logic             r_error;
-  logic             r_last;
+  logic [TILES-1:0] fill_valid;
+  logic [63:0]      fill_word;
+  logic [1:0]       fill_index;
+  logic             fill_error;
+  logic             fill_last;
 
   // records and events
   logic [CHAINS-1:0] record_valid;
   logic [15:0]       record_row [CHAINS];
-  logic [34:0]       record_base [CHAINS];
-  logic [7:0]        record_piece [CHAINS];
+  logic [34:0]       record_address [CHAINS];
   logic [CHAINS-1:0] record_taken;
   logic [CHAINS-1:0] restart_started;
   logic [4:0]        restart_total;
 
   a_ingress u_ingress (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .a_valid           (a_valid),
-    .a_data            (a_data),
-    .a_ready           (a_ready),
-    .cfg_valid         (cfg_valid),
-    .cfg_enable        (cfg_enable),
-    .cfg_allow_restart (cfg_allow_restart),
-    .cfg_refresh       (cfg_refresh),
-    .ev_stream_error   (ev_stream_error),
-    .ev_matrix_done    (ev_matrix_done),
-    .invalidate_all    (invalidate_all),
-    .queue_enable      (queue_enable),
-    .queue_write       (queue_write),
-    .queue_address     (queue_address),
-    .queue_wdata       (queue_wdata),
-    .feeder_idle       (feeder_idle),
-    .deal_valid        (deal_valid),
-    .deal_row          (deal_row),
-    .deal_start        (deal_start),
-    .deal_empty        (deal_empty),
-    .deal_entry        (deal_entry),
-    .finish_valid      (finish_valid),
-    .finish_entry      (finish_entry),
-    .read_request      (read_request),
-    .read_pointer      (read_pointer),
-    .read_grant        (read_grant),
-    .read_return       (read_return),
-    .read_return_odd   (read_return_odd)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .a_valid         (a_valid),
+    .a_data          (a_data),
+    .a_ready         (a_ready),
+    .cfg_valid       (cfg_valid),
+    .cfg_enable      (cfg_enable),
+    .cfg_refresh     (cfg_refresh),
+    .ev_stream_error (ev_stream_error),
+    .ev_matrix_done  (ev_matrix_done),
+    .invalidate_all  (invalidate_all),
+    .row_done        (row_done),
+    .queue_enable    (queue_enable),
+    .queue_write     (queue_write),
+    .queue_address   (queue_address),
+    .queue_wdata     (queue_wdata),
+    .feeder_idle     (feeder_idle),
+    .deal_valid      (deal_valid),
+    .deal_row        (deal_row),
+    .deal_start      (deal_start),
+    .deal_empty      (deal_empty),
+    .release_valid   (release_valid),
+    .release_first   (release_first),
+    .release_last    (release_last),
+    .release_grant   (release_grant),
+    .read_request    (read_request),
+    .read_pointer    (read_pointer),
+    .read_urgent     (read_urgent),
+    .read_grant      (read_grant),
+    .read_return     (read_return),
+    .read_return_odd (read_return_odd)
   );
 
   sram_128x64 u_aq0 (
@@ -183,28 +191,32 @@ module b_feeder
       .deal_row          (deal_row),
       .deal_start        (deal_start),
       .deal_empty        (deal_empty),
-      .deal_entry        (deal_entry),
-      .finish_valid      (finish_valid[c]),
-      .finish_entry      (finish_entry[c]),
+      .release_valid     (release_valid[c]),
+      .release_first     (release_first[c]),
+      .release_last      (release_last[c]),
+      .release_grant     (release_grant[c]),
       .read_request      (read_request[c]),
       .read_pointer      (read_pointer[c]),
+      .read_urgent       (read_urgent[c]),
       .read_grant        (read_grant[c]),
       .read_return       (read_return[c]),
       .read_return_odd   (read_return_odd[c]),
       .queue_rdata       (queue_rdata),
       .lookup_request    (lookup_request[c / 2][c % 2]),
       .lookup_address    (lookup_address[c / 2][c % 2]),
-      .lookup_entries    (lookup_entries[c / 2][c % 2]),
+      .lookup_two        (lookup_two[c / 2][c % 2]),
       .lookup_accept     (lookup_accept[c / 2][c % 2]),
       .lookup_done       (lookup_done[c / 2][c % 2]),
       .lookup_retry      (lookup_retry[c / 2][c % 2]),
       .lookup_segment    (lookup_segment[c / 2]),
       .lookup_ready      (lookup_ready[c / 2]),
       .lookup_faulted    (lookup_faulted[c / 2]),
-      .segment_ready     (segment_ready[c / 2]),
-      .segment_faulted   (segment_faulted[c / 2]),
-      .release_valid     (release_valid[c / 2][c % 2]),
-      .release_segment   (release_segment[c / 2][c % 2]),
+      .hold_valid        (hold_valid[c / 2][c % 2]),
+      .hold_segment      (hold_segment[c / 2][c % 2]),
+      .filled            (filled[c / 2]),
+      .filled_segment    (filled_segment[c / 2]),
+      .filled_fault      (filled_fault[c / 2]),
+      .filled_address    (filled_address[c / 2]),
       .port_request      (port_request[c / 2][c % 2]),
       .port_kind         (port_kind[c / 2][c % 2]),
       .port_address      (port_address[c / 2][c % 2]),
@@ -219,8 +231,7 @@ module b_feeder
       .restart_started   (restart_started[c]),
       .record_valid      (record_valid[c]),
       .record_row        (record_row[c]),
-      .record_base       (record_base[c]),
-      .record_piece      (record_piece[c]),
+      .record_address    (record_address[c]),
       .record_taken      (record_taken[c])
     );
   end
@@ -233,17 +244,19 @@ module b_feeder
       .invalidate_all  (invalidate_all),
       .lookup_request  (lookup_request[t]),
       .lookup_address  (lookup_address[t]),
-      .lookup_entries  (lookup_entries[t]),
+      .lookup_two      (lookup_two[t]),
       .lookup_accept   (lookup_accept[t]),
       .lookup_done     (lookup_done[t]),
       .lookup_retry    (lookup_retry[t]),
       .lookup_segment  (lookup_segment[t]),
       .lookup_ready    (lookup_ready[t]),
       .lookup_faulted  (lookup_faulted[t]),
-      .segment_ready   (segment_ready[t]),
-      .segment_faulted (segment_faulted[t]),
-      .release_valid   (release_valid[t]),
-      .release_segment (release_segment[t]),
+      .hold_valid      (hold_valid[t]),
+      .hold_segment    (hold_segment[t]),
+      .filled          (filled[t]),
+      .filled_segment  (filled_segment[t]),
+      .filled_fault    (filled_fault[t]),
+      .filled_address  (filled_address[t]),
       .port_request    (port_request[t]),
       .port_kind       (port_kind[t]),
       .port_address    (port_address[t]),
@@ -266,11 +279,11 @@ module b_feeder
       .ar_address      (ar_address[t]),
       .ar_two_beats    (ar_two_beats[t]),
       .ar_grant        (ar_grant[t]),
-      .r_ready         (r_ready[t]),
-      .r_valid         (r_valid[t]),
-      .r_data          (r_data),
-      .r_error         (r_error),
-      .r_last          (r_last)
+      .fill_valid      (fill_valid[t]),
+      .fill_word       (fill_word),
+      .fill_index      (fill_index),
+      .fill_error      (fill_error),
+      .fill_last       (fill_last)
     );
   end
 
@@ -355,11 +368,11 @@ module b_feeder
     .ar_address    (ar_address),
     .ar_two_beats  (ar_two_beats),
     .ar_grant      (ar_grant),
-    .r_ready       (r_ready),
-    .r_valid       (r_valid),
-    .r_data        (r_data),
-    .r_error       (r_error),
-    .r_last        (r_last),
+    .fill_valid    (fill_valid),
+    .fill_word     (fill_word),
+    .fill_index    (fill_index),
+    .fill_error    (fill_error),
+    .fill_last     (fill_last),
     .m_axi_arvalid (m_axi_arvalid),
     .m_axi_arready (m_axi_arready),
     .m_axi_araddr  (m_axi_araddr),
@@ -378,10 +391,10 @@ module b_feeder
   record_arbiter u_records (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .record_valid   (record_valid),
     .record_row     (record_row),
-    .record_base    (record_base),
-    .record_piece   (record_piece),
+    .record_address (record_address),
     .record_taken   (record_taken),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),

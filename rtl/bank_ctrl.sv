@@ -1,153 +1,148 @@
 module bank_ctrl
   import rajgir_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                invalidate_all,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         invalidate_all,
 
-  input  logic [1:0]          lookup_request,
-  input  logic [34:0]         lookup_address [2],
-  input  logic [4:0]          lookup_entries [2],
-  output logic [1:0]          lookup_accept,
-  output logic [1:0]          lookup_done,
-  output logic [1:0]          lookup_retry,
-  output logic [4:0]          lookup_segment,
-  output logic                lookup_ready,
-  output logic                lookup_faulted,
-  output logic [SEGMENTS-1:0] segment_ready,
-  output logic [SEGMENTS-1:0] segment_faulted,
-  input  logic [1:0]          release_valid,
-  input  logic [4:0]          release_segment [2],
+  input  logic [1:0]   lookup_request,
+  input  logic [34:0]  lookup_address [2],
+  input  logic [1:0]   lookup_two,
+  output logic [1:0]   lookup_accept,
+  output logic [1:0]   lookup_done,
+  output logic [1:0]   lookup_retry,
+  output logic [4:0]   lookup_segment,
+  output logic         lookup_ready,
+  output logic         lookup_faulted,
+  input  logic [2:0]   hold_valid [2],
+  input  logic [4:0]   hold_segment [2][3],
 
-  input  logic [1:0]          port_request,
-  input  logic [1:0]          port_kind [2],
-  input  logic [7:0]          port_address [2],
-  input  logic [1:0]          port_mask [2],
-  input  logic [7:0]          port_value [2],
-  input  logic [16:0]         port_token [2],
-  output logic [1:0]          port_grant,
+  output logic         filled,
+  output logic [4:0]   filled_segment,
+  output logic         filled_fault,
+  output logic [34:0]  filled_address,
 
-  output logic                sram_enable,
-  output logic                sram_write,
-  output logic [7:0]          sram_address,
-  output logic [63:0]         sram_wdata,
-  input  logic [63:0]         sram_rdata,
+  input  logic [1:0]   port_request,
+  input  logic [1:0]   port_kind [2],
+  input  logic [7:0]   port_address [2],
+  input  logic [1:0]   port_mask [2],
+  input  logic [7:0]   port_value [2],
+  input  logic [16:0]  port_token [2],
+  output logic [1:0]   port_grant,
 
-  output logic                feed_valid,
-  output logic                feed_chain,
-  output logic [1:0]          feed_kind,
-  output logic [1:0]          feed_mask,
-  output logic [7:0]          feed_value,
-  output logic [63:0]         feed_data,
+  output logic         sram_enable,
+  output logic         sram_write,
+  output logic [7:0]   sram_address,
+  output logic [63:0]  sram_wdata,
+  input  logic [63:0]  sram_rdata,
 
-  output logic                ar_request,
-  output logic [39:0]         ar_address,
-  output logic                ar_two_beats,
-  input  logic                ar_grant,
-  output logic                r_ready,
-  input  logic                r_valid,
-  input  logic [255:0]        r_data,
-  input  logic                r_error,
-  input  logic                r_last
+  output logic         feed_valid,
+  output logic         feed_chain,
+  output logic [1:0]   feed_kind,
+  output logic [1:0]   feed_mask,
+  output logic [7:0]   feed_value,
+  output logic [63:0]  feed_data,
+
+  output logic         ar_request,
+  output logic [39:0]  ar_address,
+  output logic         ar_two_beats,
+  input  logic         ar_grant,
+  input  logic         fill_valid,
+  input  logic [63:0]  fill_word,
+  input  logic [1:0]   fill_index,
+  input  logic         fill_error,
+  input  logic         fill_last
 );
 
   localparam logic [1:0] TAG_INVALID = 2'd0;
   localparam logic [1:0] TAG_PENDING = 2'd1;
   localparam logic [1:0] TAG_READY = 2'd2;
   localparam logic [1:0] TAG_FAULTED = 2'd3;
-  localparam int FETCH_DEPTH = 4;
-
-  // segment tags
-  logic [34:0] tag_address [SEGMENTS];
-  logic [4:0]  tag_entries [SEGMENTS];
-  logic [1:0]  tag_state [SEGMENTS];
-  logic [3:0]  tag_users [SEGMENTS];
-  logic [SEGMENTS-1:0] tag_clock;
-  logic [SEGMENTS-1:0] tag_write;
-
-  // lookup pipeline: accept, compare, resolve
-  logic        lookup_side;
-  logic        lookup_found;
-  logic        lookup_pick;
-  logic        compare_valid;
-  logic        compare_chain;
-  logic [34:0] compare_address;
-  logic [4:0]  compare_entries;
-  logic        resolve_valid;
-  logic        resolve_chain;
-  logic [34:0] resolve_address;
-  logic [4:0]  resolve_entries;
-  logic [SEGMENTS-1:0] resolve_match;
-  logic        resolve_free;
-  logic [4:0]  resolve_victim;
-  logic [SEGMENTS-1:0] free_invalid;
-  logic [SEGMENTS-1:0] free_unused;
-  logic        invalid_found;
-  logic [4:0]  invalid_index;
-  logic        unused_found;
-  logic [4:0]  unused_index;
-  logic [4:0]  victim_pointer;
-  logic        hit;
-  logic [SEGMENTS-1:0] dropped_vector;
-  logic [SEGMENTS-1:0] compare_match;
-  logic [SEGMENTS-1:0] resolve_victim_select;
-  logic        resolve_hit;
-  logic        resolve_room;
-  logic [4:0]  hit_segment;
-  logic        allocate;
-
-  // fetch queue and AXI burst
-  logic [4:0]  fetch_queue [FETCH_DEPTH];
-  logic [34:0] fetch_queue_address [FETCH_DEPTH];
-  logic        fetch_queue_two_beats [FETCH_DEPTH];
-  logic [2:0]  fetch_head;
-  logic [2:0]  fetch_tail;
-  logic        fetch_queue_full;
-  logic        fetch_queue_empty;
-  logic [1:0]  fetch_state;
-  logic [4:0]  fetch_segment;
-  logic [34:0] fetch_address;
-  logic        fetch_two_beats;
-  logic        fetch_split;
-  logic        fetch_beat;
-  logic        fetch_fault;
   localparam logic [1:0] FETCH_IDLE = 2'd0;
   localparam logic [1:0] FETCH_ADDRESS = 2'd1;
   localparam logic [1:0] FETCH_DATA = 2'd2;
 
-  // fill buffer, one R beat written as four words
-  logic         fill_valid;
-  logic         fill_clock;
-  logic [255:0] fill_data;
-  logic [4:0]   fill_segment;
-  logic         fill_beat;
-  logic [1:0]   fill_word;
-  logic         fill_final;
-  logic         fill_fault;
-  logic         fill_complete;
-  logic         r_take;
+  // segment tags
+  logic [34:0]         tag_address [SEGMENTS];
+  logic                tag_two [SEGMENTS];
+  logic [1:0]          tag_state [SEGMENTS];
+  logic [SEGMENTS-1:0] tag_write;
+  logic [SEGMENTS-1:0] in_use;
+  logic [SEGMENTS-1:0] tag_invalid;
+  logic [SEGMENTS-1:0] tag_ready;
+  logic [SEGMENTS-1:0] tag_faulted;
+  logic [SEGMENTS-1:0] matchable;
+  logic [SEGMENTS-1:0] free;
+
+  // lookup: accept, compare, resolve
+  logic                lookup_pick;
+  logic                lookup_side;
+  logic                lookup_found;
+  logic                compare_valid;
+  logic                resolve_valid;
+  logic                look_clock;
+  logic                look_chain;
+  logic [34:0]         look_address;
+  logic                look_two;
+  logic [SEGMENTS-1:0] low_match;
+  logic [SEGMENTS-1:0] pick_from;
+  logic [SEGMENTS-1:0] pick_first;
+  logic [SEGMENTS-1:0] candidates;
+  logic [SEGMENTS-1:0] selected;
+  logic [34:8]         selected_high;
+  logic                selected_hit;
+  logic                more;
+  logic                iterate;
+  logic                resolve_free;
+  logic [4:0]          resolve_victim;
+  logic [4:0]          victim_pointer;
+  logic [4:0]          hit_segment;
+  logic                hit;
+  logic                allocate;
+
+  // fetch, one burst at a time
+  logic                fetch_clock;
+  logic [1:0]          fetch_state;
+  logic [4:0]          fetch_segment;
+  logic [34:0]         fetch_address;
+  logic                fetch_two;
+  logic                fetch_split;
+  logic                fetch_beat;
+  logic                fetch_fault;
+  logic                fill_complete;
 
   // bank port
-  logic        port_priority;
-  logic [1:0]  port_eligible;
-  logic        port_any;
-  logic        port_chosen;
-  logic        read_now;
-  logic        token_select;
-  logic [16:0] token_word;
+  logic                port_priority;
+  logic [1:0]          port_eligible;
+  logic                port_any;
+  logic                port_chosen;
+  logic                read_now;
+  logic                token_select;
+  logic [16:0]         token_word;
 
-  // users
-  logic [3:0]  users_next [SEGMENTS];
-  logic [3:0]  users_delta [SEGMENTS];
-  logic [SEGMENTS-1:0] users_up;
-  logic [1:0]  users_down [SEGMENTS];
-
-  // segment state vectors for the feeders
+  // segments held by the chains' queued pieces
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
-      segment_ready[i] = (tag_state[i] == TAG_READY);
-      segment_faulted[i] = (tag_state[i] == TAG_FAULTED);
+      in_use[i] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        for (int e = 0; e < 3; e++) begin
+          if (hold_valid[k][e] && (hold_segment[k][e] == 5'(i))) begin
+            in_use[i] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // A faulted piece that nobody holds is not matched again, so its next use fetches it anew.
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      tag_invalid[i] = (tag_state[i] == TAG_INVALID);
+      tag_ready[i] = (tag_state[i] == TAG_READY);
+      tag_faulted[i] = (tag_state[i] == TAG_FAULTED);
+      matchable[i] = !tag_invalid[i] && !(tag_faulted[i] && !in_use[i]);
+      free[i] = !in_use[i] && (tag_state[i] != TAG_PENDING);
     end
   end
 
@@ -159,7 +154,8 @@ module bank_ctrl
     end
   end
 
-  assign lookup_found = (|lookup_request) && !compare_valid && !invalidate_all;
+  // no accept while a resolve may go on to a further candidate
+  assign lookup_found = (|lookup_request) && !compare_valid && !(resolve_valid && (|candidates)) && !invalidate_all;
 
   always_comb begin
     lookup_accept = '0;
@@ -168,53 +164,46 @@ module bank_ctrl
     end
   end
 
-  // compare stage, the associative match and the victim choice
+  // The lookup registers hold through compare and resolve. The next accept may load them in the
+  // last resolve cycle, since the tag written there takes their old value at the same edge.
+  clock_gate u_look_gate (
+    .clk       (clk),
+    .enable    (lookup_found || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (look_clock)
+  );
+
+  always_ff @(posedge look_clock) begin
+    look_chain <= lookup_pick;
+    look_address <= lookup_address[lookup_pick];
+    look_two <= lookup_two[lookup_pick];
+  end
+
+  // The compare takes the low address bits of every tag at once. Each candidate's upper bits are
+  // then checked through one multiplexer in the resolve cycle, the lowest candidate first.
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
-      free_invalid[i] = (tag_state[i] == TAG_INVALID);
-      free_unused[i] = ((tag_state[i] == TAG_READY) || (tag_state[i] == TAG_FAULTED)) && (tag_users[i] == 4'd0) && !users_up[i];
+      low_match[i] = matchable[i] && (tag_address[i][7:0] == look_address[7:0]) && (tag_two[i] == look_two);
     end
   end
 
+  assign pick_from = compare_valid ? low_match : candidates;
+
   always_comb begin
+    logic seen;
+    seen = 1'b0;
     for (int i = 0; i < SEGMENTS; i++) begin
-      compare_match[i] = (tag_state[i] != TAG_INVALID) && (tag_address[i] == compare_address) && (tag_entries[i] == compare_entries);
+      pick_first[i] = pick_from[i] && !seen;
+      seen = seen || pick_from[i];
     end
   end
 
-  round_robin #(.N(SEGMENTS)) u_invalid_pick (
-    .request (free_invalid),
-    .pointer (victim_pointer),
-    .found   (invalid_found),
-    .index   (invalid_index)
-  );
-
-  round_robin #(.N(SEGMENTS)) u_unused_pick (
-    .request (free_unused),
-    .pointer (victim_pointer),
-    .found   (unused_found),
-    .index   (unused_index)
-  );
-
+  // only read in the cycle after a compare or a further candidate, so loaded every cycle
   always_ff @(posedge clk) begin
-    if (lookup_found) begin
-      compare_chain <= lookup_pick;
-      compare_address <= lookup_address[lookup_pick];
-      compare_entries <= lookup_entries[lookup_pick];
-    end
-    if (compare_valid) begin
-      resolve_chain <= compare_chain;
-      resolve_address <= compare_address;
-      resolve_entries <= compare_entries;
-      resolve_free <= invalid_found || unused_found;
-      resolve_victim <= invalid_found ? invalid_index : unused_index;
-      // no allocation happens in the compare cycle, so the fetch queue can only drain before the resolve
-      resolve_room <= !fetch_queue_full;
-      for (int i = 0; i < SEGMENTS; i++) begin
-        resolve_match[i] <= compare_match[i];
-        resolve_victim_select[i] <= invalid_found ? (invalid_index == 5'(i)) : (unused_index == 5'(i));
-      end
-    end
+    selected <= pick_first;
+    candidates <= pick_from & ~pick_first;
+    resolve_free <= free[victim_pointer];
+    resolve_victim <= victim_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -224,166 +213,135 @@ module bank_ctrl
       resolve_valid <= 1'b0;
     end else begin
       compare_valid <= lookup_found;
-      resolve_valid <= compare_valid;
+      resolve_valid <= compare_valid || iterate;
       if (lookup_found) begin
         lookup_side <= !lookup_pick;
       end
     end
   end
 
-  // resolve stage, where a faulted segment dropped since the compare makes the lookup retry
+  // resolve
   always_comb begin
+    selected_high = '0;
     hit_segment = '0;
     for (int i = 0; i < SEGMENTS; i++) begin
-      dropped_vector[i] = resolve_match[i] && (tag_state[i] == TAG_INVALID);
-      if (resolve_match[i]) begin
+      if (selected[i]) begin
+        selected_high = selected_high | tag_address[i][34:8];
         hit_segment = hit_segment | 5'(i);
       end
     end
   end
 
-  assign resolve_hit = |resolve_match;
-  assign hit = resolve_valid && resolve_hit && !(|dropped_vector);
+  assign selected_hit = (|selected) && (selected_high == look_address[34:8]);
+  assign more = |candidates;
+  assign hit = resolve_valid && selected_hit;
+  assign iterate = resolve_valid && !selected_hit && more;
+  assign allocate = resolve_valid && !selected_hit && !more && resolve_free && (fetch_state == FETCH_IDLE);
 
-  assign allocate = resolve_valid && !resolve_hit && resolve_free && resolve_room;
-  // the answer to the chain leaves a register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_done <= '0;
-      lookup_retry <= '0;
-      lookup_segment <= '0;
-      lookup_ready <= 1'b0;
-      lookup_faulted <= 1'b0;
-    end else begin
-      lookup_done <= '0;
-      lookup_retry <= '0;
-      if (hit || allocate) begin
-        lookup_done[resolve_chain] <= 1'b1;
-      end else if (resolve_valid) begin
-        lookup_retry[resolve_chain] <= 1'b1;
-      end
-      lookup_segment <= hit ? hit_segment : resolve_victim;
-      lookup_ready <= hit && |(resolve_match & segment_ready);
-      lookup_faulted <= hit && |(resolve_match & segment_faulted);
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      tag_write[i] = allocate && (resolve_victim == 5'(i));
     end
   end
 
+  // The answer goes to the chain in the resolve cycle. The chain holds the segment from the next
+  // cycle on, which the next compare sees.
+  always_comb begin
+    lookup_done = '0;
+    lookup_retry = '0;
+    if (hit || allocate) begin
+      lookup_done[look_chain] = 1'b1;
+    end else if (resolve_valid && !iterate) begin
+      lookup_retry[look_chain] = 1'b1;
+    end
+  end
+
+  assign lookup_segment = hit ? hit_segment : resolve_victim;
+  assign lookup_ready = selected_hit && (|(selected & tag_ready));
+  assign lookup_faulted = selected_hit && (|(selected & tag_faulted));
+
   // tag fields behind per-segment clock gates
   for (genvar i = 0; i < SEGMENTS; i++) begin : gen_tag
+    logic        tag_clock;
     logic [34:0] address;
-    logic [4:0]  entries;
-
-    assign tag_write[i] = allocate && resolve_victim_select[i];
+    logic        two;
 
     clock_gate u_tag_gate (
       .clk       (clk),
       .enable    (tag_write[i] || !rst_n),
       .scan_en   (scan_en),
-      .gated_clk (tag_clock[i])
+      .gated_clk (tag_clock)
     );
 
     // the gate is the load enable, so no hold multiplexer is built
-    always_ff @(posedge tag_clock[i]) begin
-      address <= resolve_address;
-      entries <= resolve_entries;
+    always_ff @(posedge tag_clock) begin
+      address <= look_address;
+      two <= look_two;
     end
 
     assign tag_address[i] = address;
-    assign tag_entries[i] = entries;
+    assign tag_two[i] = two;
   end
 
-  // user counts and tag states
-  // A new user is counted a cycle after the resolve, and until then the segment is not free.
-  always_comb begin
-    for (int i = 0; i < SEGMENTS; i++) begin
-      users_down[i][0] = release_valid[0] && (release_segment[0] == 5'(i));
-      users_down[i][1] = release_valid[1] && (release_segment[1] == 5'(i));
-      case ({users_up[i], users_down[i]})
-        3'b100: users_delta[i] = 4'd1;
-        3'b001, 3'b010, 3'b111: users_delta[i] = 4'hf;
-        3'b011: users_delta[i] = 4'he;
-        default: users_delta[i] = 4'd0;
-      endcase
-      users_next[i] = tag_users[i] + users_delta[i];
-    end
-  end
-
+  // tag states
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_pointer <= '0;
-      users_up <= '0;
       for (int i = 0; i < SEGMENTS; i++) begin
         tag_state[i] <= TAG_INVALID;
-        tag_users[i] <= '0;
       end
     end else begin
-      if (allocate) begin
-        victim_pointer <= resolve_victim + 5'd1;
+      // the victim pointer moves on after each allocation and past any segment that is not free
+      if (allocate || !free[victim_pointer]) begin
+        victim_pointer <= victim_pointer + 5'd1;
       end
       for (int i = 0; i < SEGMENTS; i++) begin
-        users_up[i] <= (hit && resolve_match[i]) || tag_write[i];
-        tag_users[i] <= users_next[i];
-        if (tag_write[i]) begin
+        if (invalidate_all) begin
+          tag_state[i] <= TAG_INVALID;
+        end else if (tag_write[i]) begin
           tag_state[i] <= TAG_PENDING;
-        end else if (fill_complete && fill_segment == 5'(i)) begin
-          tag_state[i] <= fill_fault ? TAG_FAULTED : TAG_READY;
-        end else if (tag_state[i] == TAG_FAULTED && tag_users[i] == 4'd0 && !users_up[i] && !(resolve_valid && resolve_match[i])) begin
-          tag_state[i] <= TAG_INVALID;
-        end
-      end
-      if (invalidate_all) begin
-        users_up <= '0;
-        for (int i = 0; i < SEGMENTS; i++) begin
-          tag_state[i] <= TAG_INVALID;
-          tag_users[i] <= '0;
+        end else if (fill_complete && (fetch_segment == 5'(i))) begin
+          tag_state[i] <= (fetch_fault || fill_error) ? TAG_FAULTED : TAG_READY;
         end
       end
     end
   end
 
-  // fetch queue
-  assign fetch_queue_full = (fetch_tail[2] != fetch_head[2]) && (fetch_tail[1:0] == fetch_head[1:0]);
-  assign fetch_queue_empty = (fetch_tail == fetch_head);
-
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      fetch_queue[fetch_tail[1:0]] <= resolve_victim;
-      fetch_queue_address[fetch_tail[1:0]] <= resolve_address;
-      fetch_queue_two_beats[fetch_tail[1:0]] <= (resolve_entries > 5'd8);
-    end
-  end
-
-  // One burst at a time. A two-beat piece that would cross a 4 KB boundary goes as two single beats.
+  // fetch
+  // A two-beat piece that would cross a 4 KB boundary goes as two single-beat bursts.
   assign ar_request = (fetch_state == FETCH_ADDRESS);
   assign ar_address = {fetch_address + {34'd0, fetch_beat}, 5'd0};
-  assign ar_two_beats = fetch_two_beats && !fetch_split;
+  assign ar_two_beats = fetch_two && !fetch_split;
+  assign fill_complete = fill_valid && (fill_index == 2'd3) && fill_last && !(fetch_split && !fetch_beat);
+
+  clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (allocate || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetch_segment <= resolve_victim;
+    fetch_address <= look_address;
+    fetch_two <= look_two;
+    fetch_split <= look_two && (&look_address[6:0]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_head <= '0;
-      fetch_tail <= '0;
       fetch_state <= FETCH_IDLE;
-      fetch_segment <= '0;
-      fetch_address <= '0;
-      fetch_two_beats <= 1'b0;
-      fetch_split <= 1'b0;
       fetch_beat <= 1'b0;
       fetch_fault <= 1'b0;
+      filled <= 1'b0;
     end else begin
-      if (allocate) begin
-        fetch_tail <= fetch_tail + 3'd1;
-      end
+      filled <= fill_complete;
       case (fetch_state)
         FETCH_IDLE: begin
-          if (!fetch_queue_empty) begin
-            fetch_head <= fetch_head + 3'd1;
-            fetch_segment <= fetch_queue[fetch_head[1:0]];
-            fetch_address <= fetch_queue_address[fetch_head[1:0]];
-            fetch_two_beats <= fetch_queue_two_beats[fetch_head[1:0]];
-            fetch_split <= fetch_queue_two_beats[fetch_head[1:0]] && (&fetch_queue_address[fetch_head[1:0]][6:0]);
+          if (allocate) begin
+            fetch_state <= FETCH_ADDRESS;
             fetch_beat <= 1'b0;
             fetch_fault <= 1'b0;
-            fetch_state <= FETCH_ADDRESS;
           end
         end
         FETCH_ADDRESS: begin
@@ -392,62 +350,26 @@ module bank_ctrl
           end
         end
         default: begin
-          if (r_take) begin
-            fetch_beat <= 1'b1;
-            fetch_fault <= fetch_fault | r_error;
-            if (r_last) begin
-              if (fetch_split && !fetch_beat) begin
-                fetch_state <= FETCH_ADDRESS;
-              end else begin
+          if (fill_valid) begin
+            fetch_fault <= fetch_fault || fill_error;
+            if (fill_index == 2'd3) begin
+              fetch_beat <= 1'b1;
+              if (fill_complete) begin
                 fetch_state <= FETCH_IDLE;
+              end else if (fill_last) begin
+                fetch_state <= FETCH_ADDRESS;
               end
             end
           end
         end
       endcase
-      if (invalidate_all) begin
-        fetch_head <= '0;
-        fetch_tail <= '0;
-      end
     end
   end
 
-  // fill takes the SRAM port first
-  assign r_ready = (fetch_state == FETCH_DATA) && (!fill_valid || fill_word == 2'd3);
-  assign r_take = r_valid && r_ready;
-  assign fill_complete = fill_valid && (fill_word == 2'd3) && fill_final;
-
-  clock_gate u_fill_gate (
-    .clk       (clk),
-    .enable    (r_take || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (fill_clock)
-  );
-
-  always_ff @(posedge fill_clock) begin
-    fill_data <= r_data;
-    fill_segment <= fetch_segment;
-    fill_beat <= fetch_beat;
-    fill_final <= r_last && !(fetch_split && !fetch_beat);
-    fill_fault <= fetch_fault | r_error;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= 1'b0;
-      fill_word <= '0;
-    end else begin
-      if (r_take) begin
-        fill_valid <= 1'b1;
-        fill_word <= '0;
-      end else if (fill_valid) begin
-        fill_word <= fill_word + 2'd1;
-        if (fill_word == 2'd3) begin
-          fill_valid <= 1'b0;
-        end
-      end
-    end
-  end
+  // the completed fetch stays in its registers for the cycle of the filled pulse
+  assign filled_segment = fetch_segment;
+  assign filled_fault = fetch_fault;
+  assign filled_address = fetch_address;
 
   // bank port, fill first, then the chains alternately (tokens need no SRAM access)
   always_comb begin
@@ -468,32 +390,30 @@ module bank_ctrl
   assign read_now = port_any && (port_kind[port_chosen] == FEED_DATA);
   assign sram_enable = fill_valid || read_now;
   assign sram_write = fill_valid;
-  assign sram_address = fill_valid ? {fill_segment, fill_beat, fill_word} : port_address[port_chosen];
-  assign sram_wdata = fill_data[64 * fill_word +: 64];
+  assign sram_address = fill_valid ? {fetch_segment, fetch_beat, fill_index} : port_address[port_chosen];
+  assign sram_wdata = fill_word;
 
   // feed port, registered to line up with the SRAM read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_priority <= 1'b0;
       feed_valid <= 1'b0;
-      feed_chain <= 1'b0;
-      feed_kind <= FEED_DATA;
-      feed_mask <= '0;
-      feed_value <= '0;
-      token_select <= 1'b0;
-      token_word <= '0;
     end else begin
       feed_valid <= port_any;
       if (port_any) begin
         port_priority <= !port_chosen;
-        feed_chain <= port_chosen;
-        feed_kind <= port_kind[port_chosen];
-        feed_mask <= port_mask[port_chosen];
-        feed_value <= port_value[port_chosen];
-        token_select <= (port_kind[port_chosen] != FEED_DATA);
-        token_word <= port_token[port_chosen];
       end
     end
+  end
+
+  // qualified by feed_valid, so loaded every cycle without a hold multiplexer
+  always_ff @(posedge clk) begin
+    feed_chain <= port_chosen;
+    feed_kind <= port_kind[port_chosen];
+    feed_mask <= port_mask[port_chosen];
+    feed_value <= port_value[port_chosen];
+    token_select <= (port_kind[port_chosen] != FEED_DATA);
+    token_word <= port_token[port_chosen];
   end
 
   assign feed_data = token_select ? {47'd0, token_word} : sram_rdata;

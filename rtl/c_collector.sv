@@ -29,341 +29,263 @@ module c_collector
 
   localparam int GROUPS = 2;
   localparam int GROUP_TILES = TILES / GROUPS;
-  localparam int FOLD_BEATS = (SLOTS + C_LANES - 1) / C_LANES;
-  localparam int FOLD_ENTRIES = SLOTS;
-  localparam int INDEX_BITS = $clog2(FOLD_ENTRIES + 1);
-  localparam int BEAT_BITS = FOLD_BEATS > 1 ? $clog2(FOLD_BEATS) : 1;
   localparam int TILE_BITS = $clog2(GROUP_TILES);
+  localparam int ENTRY_BITS = 69;
 
-  // tile port queues, two entries each, placed beside the tile
-  logic [15:0] port_col [TILES][2];
-  logic [31:0] port_sum [TILES][2];
-  logic [15:0] port_row [TILES][2];
-  logic [1:0]  port_status [TILES][2];
-  logic        port_last [TILES][2];
-  logic        port_row_last [TILES][2];
-  logic        port_empty [TILES][2];
-  logic [1:0]  port_count [TILES];
-  logic        port_head [TILES];
-  logic        port_tail [TILES];
-  logic        port_push [TILES];
-  logic        port_pop [TILES];
+  // entry fields
+  localparam int LAST = 0;
+  localparam int EMPTY = 1;
+  localparam int ROW_LAST = 2;
+  localparam int STATUS = 3;
+  localparam int ROW = 5;
+  localparam int SUM = 21;
+  localparam int COL = 53;
 
-  for (genvar t = 0; t < TILES; t++) begin : g_port
-    assign res_ready[t] = port_count[t] != 2'd2;
-    assign port_push[t] = res_valid[t] && res_ready[t];
+  logic [ENTRY_BITS-1:0] tile_entry [TILES];
 
-    always_ff @(posedge clk) begin
-      if (port_push[t]) begin
-        port_col[t][port_tail[t]] <= res_col[t];
-        port_sum[t][port_tail[t]] <= res_sum[t];
-        port_row[t][port_tail[t]] <= res_row[t];
-        port_status[t][port_tail[t]] <= res_status[t];
-        port_last[t][port_tail[t]] <= res_last[t];
-        port_row_last[t][port_tail[t]] <= res_row_last[t];
-        port_empty[t][port_tail[t]] <= res_empty[t];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        port_count[t] <= 2'd0;
-        port_head[t] <= 1'b0;
-        port_tail[t] <= 1'b0;
-      end else begin
-        if (port_push[t]) begin
-          port_tail[t] <= !port_tail[t];
-        end
-        if (port_pop[t]) begin
-          port_head[t] <= !port_head[t];
-        end
-        if (port_push[t] && !port_pop[t]) begin
-          port_count[t] <= port_count[t] + 2'd1;
-        end else if (port_pop[t] && !port_push[t]) begin
-          port_count[t] <= port_count[t] - 2'd1;
-        end
-      end
-    end
+  for (genvar t = 0; t < TILES; t++) begin : g_entry
+    assign tile_entry[t] = {res_col[t], res_sum[t], res_row[t], res_status[t], res_row_last[t], res_empty[t], res_last[t]};
   end
 
-  // fold buffers, two per group so that one fills while the other drains
-  logic [47:0]           fold_lane [GROUPS][2][FOLD_ENTRIES];
-  logic [INDEX_BITS-1:0] fold_count [GROUPS][2];
-  logic [15:0]           fold_row [GROUPS][2];
-  logic [1:0]            fold_status [GROUPS][2];
-  logic                  fold_row_last [GROUPS][2];
-  logic                  fold_full [GROUPS][2];
-  logic                  fill_select [GROUPS];
-  logic                  drain_select [GROUPS];
-  logic [INDEX_BITS-1:0] fill_index [GROUPS];
-
   // intake, one group for each half of the tile row
-  logic                  owner_valid [GROUPS];
+  logic [ENTRY_BITS-1:0] entry [GROUPS];
+  logic                  arrive [GROUPS];
+  logic                  fold_open [GROUPS];
+  logic                  fold_open_next [GROUPS];
   logic [TILE_BITS-1:0]  owner [GROUPS];
-  logic                  next_valid [GROUPS];
-  logic [TILE_BITS-1:0]  next_tile [GROUPS];
+  logic [TILE_BITS-1:0]  owner_next [GROUPS];
   logic [TILE_BITS-1:0]  candidate [GROUPS][GROUP_TILES];
-  logic                  pick_valid [GROUPS];
-  logic [TILE_BITS-1:0]  pick_tile [GROUPS];
-  logic                  take_valid [GROUPS];
-  logic [TILE_BITS-1:0]  take_tile [GROUPS];
-  logic                  take [GROUPS];
-  logic [15:0]           take_col [GROUPS];
-  logic [31:0]           take_sum [GROUPS];
-  logic [15:0]           take_row [GROUPS];
-  logic [1:0]            take_status [GROUPS];
-  logic                  take_last [GROUPS];
-  logic                  take_row_last [GROUPS];
-  logic                  take_empty [GROUPS];
+  logic                  room_next [GROUPS];
+  logic                  full_bound [GROUPS];
 
-  // beat drain
-  logic                  drain_fold [GROUPS];
-  logic                  drain_last [GROUPS];
+  // beat packing, one entry a cycle into ten lanes
+  logic [47:0]           lane [GROUPS][C_LANES];
+  logic [3:0]            lane_count [GROUPS];
+  logic [3:0]            lane_count_next [GROUPS];
+  logic                  beat_full [GROUPS];
+  logic                  beat_full_next [GROUPS];
+  logic [15:0]           beat_row [GROUPS];
+  logic [1:0]            beat_status [GROUPS];
+  logic                  beat_row_last [GROUPS];
+  logic                  beat_fold_last [GROUPS];
+  logic                  beat_move [GROUPS];
+  logic                  beat_sure_move [GROUPS];
+  logic                  spare_valid [GROUPS];
+  logic                  spare_valid_next [GROUPS];
+  logic [ENTRY_BITS-1:0] spare [GROUPS];
+  logic                  drain [GROUPS];
+  logic                  join_beat [GROUPS];
+  logic                  take_join [GROUPS];
+  logic                  take_spare [GROUPS];
+  logic [3:0]            write_index [GROUPS];
+  logic [3:0]            spare_count [GROUPS];
+  logic [3:0]            join_count [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    // res_ready is a register and is high for the owner alone, so the arriving entry is
+    // the OR of the tiles' entries under their ready
+    always_comb begin
+      arrive[g] = 1'b0;
+      entry[g] = '0;
+      for (int i = 0; i < GROUP_TILES; i++) begin
+        arrive[g] = arrive[g] || (res_valid[g * GROUP_TILES + i] && res_ready[g * GROUP_TILES + i]);
+        entry[g] = entry[g] | (res_ready[g * GROUP_TILES + i] ? tile_entry[g * GROUP_TILES + i] : '0);
+      end
+    end
 
+    // ownership changes only between folds, in round robin among the tiles that wait
     for (genvar step = 0; step < GROUP_TILES; step++) begin : g_candidate
       assign candidate[g][step] = owner[g] + TILE_BITS'(step + 1);
     end
 
-    // The next owner is chosen while a fold is taken so that it follows without a gap. It is
-    // chosen among the other tiles only, because the owner's port may hold no further fold.
     always_comb begin
-      pick_valid[g] = 1'b0;
-      pick_tile[g] = owner[g];
-      for (int step = GROUP_TILES - 1; step >= 0; step--) begin
-        if (port_count[g * GROUP_TILES + int'(candidate[g][step])] != 2'd0 && !(owner_valid[g] && step == GROUP_TILES - 1)) begin
-          pick_valid[g] = 1'b1;
-          pick_tile[g] = candidate[g][step];
+      fold_open_next[g] = fold_open[g];
+      if (arrive[g]) begin
+        fold_open_next[g] = !entry[g][LAST];
+      end
+      owner_next[g] = owner[g];
+      if (!fold_open_next[g]) begin
+        for (int step = GROUP_TILES - 1; step >= 0; step--) begin
+          if (res_valid[g * GROUP_TILES + int'(candidate[g][step])]) begin
+            owner_next[g] = candidate[g][step];
+          end
         end
       end
     end
 
-    assign take_tile[g] = owner[g];
-    assign take_valid[g] = owner_valid[g] && port_count[g * GROUP_TILES + int'(owner[g])] != 2'd0;
-    assign take[g] = take_valid[g] && !fold_full[g][fill_select[g]];
+    // An entry after a full beat waits in the spare register, and it becomes lane 0 once
+    // the beat has left. An entry arriving while both are full would be lost, so the
+    // ready given for the next cycle covers that case.
+    assign drain[g] = spare_valid[g] && !beat_full[g];
+    assign join_beat[g] = !beat_full[g] && !(spare_valid[g] && spare[g][LAST]);
+    assign take_join[g] = arrive[g] && join_beat[g];
+    assign take_spare[g] = arrive[g] && !join_beat[g];
+    assign write_index[g] = spare_valid[g] ? 4'd1 : lane_count[g];
+    assign spare_count[g] = spare[g][EMPTY] ? 4'd0 : 4'd1;
+    assign join_count[g] = entry[g][EMPTY] ? write_index[g] : write_index[g] + 4'd1;
 
     always_comb begin
-      take_col[g] = '0;
-      take_sum[g] = '0;
-      take_row[g] = '0;
-      take_status[g] = '0;
-      take_last[g] = 1'b0;
-      take_row_last[g] = 1'b0;
-      take_empty[g] = 1'b0;
-      for (int i = 0; i < GROUP_TILES; i++) begin
-        if (take_tile[g] == TILE_BITS'(i)) begin
-          take_col[g] = port_col[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-          take_sum[g] = port_sum[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-          take_row[g] = port_row[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-          take_status[g] = port_status[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-          take_last[g] = port_last[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-          take_row_last[g] = port_row_last[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-          take_empty[g] = port_empty[g * GROUP_TILES + i][port_head[g * GROUP_TILES + i]];
-        end
+      lane_count_next[g] = lane_count[g];
+      beat_full_next[g] = beat_full[g];
+      if (beat_move[g]) begin
+        lane_count_next[g] = '0;
+        beat_full_next[g] = 1'b0;
+      end else if (take_join[g]) begin
+        lane_count_next[g] = join_count[g];
+        beat_full_next[g] = entry[g][LAST] || join_count[g] == 4'(C_LANES);
+      end else if (drain[g]) begin
+        lane_count_next[g] = spare_count[g];
+        beat_full_next[g] = spare[g][LAST];
       end
     end
 
-    for (genvar i = 0; i < GROUP_TILES; i++) begin : g_pop
-      assign port_pop[g * GROUP_TILES + i] = take[g] && take_tile[g] == TILE_BITS'(i);
+    // The ready for the next cycle must not wait for c_ready, which arrives late and far
+    // from here. It counts a full beat as leaving only when the C register is empty.
+    always_comb begin
+      full_bound[g] = beat_full[g];
+      if (beat_sure_move[g]) begin
+        full_bound[g] = 1'b0;
+      end else if (take_join[g]) begin
+        full_bound[g] = entry[g][LAST] || join_count[g] == 4'(C_LANES);
+      end else if (drain[g]) begin
+        full_bound[g] = spare[g][LAST];
+      end
     end
+
+    assign spare_valid_next[g] = take_spare[g] || (spare_valid[g] && !drain[g]);
+    assign room_next[g] = !(full_bound[g] && spare_valid_next[g]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        owner_valid[g] <= 1'b0;
         owner[g] <= TILE_BITS'(GROUP_TILES - 1);
-        next_valid[g] <= 1'b0;
-        next_tile[g] <= '0;
-        fill_select[g] <= 1'b0;
-        fill_index[g] <= '0;
-      end else if (!owner_valid[g]) begin
-        owner_valid[g] <= pick_valid[g];
-        owner[g] <= pick_tile[g];
-        next_valid[g] <= 1'b0;
-      end else if (take[g] && take_last[g]) begin
-        owner_valid[g] <= next_valid[g];
-        if (next_valid[g]) begin
-          owner[g] <= next_tile[g];
+        fold_open[g] <= 1'b0;
+        lane_count[g] <= '0;
+        beat_full[g] <= 1'b0;
+        spare_valid[g] <= 1'b0;
+        for (int i = 0; i < GROUP_TILES; i++) begin
+          res_ready[g * GROUP_TILES + i] <= 1'b0;
         end
-        next_valid[g] <= 1'b0;
-        fill_select[g] <= !fill_select[g];
-        fill_index[g] <= '0;
       end else begin
-        next_valid[g] <= pick_valid[g];
-        next_tile[g] <= pick_tile[g];
-        if (take[g]) begin
-          fill_index[g] <= fill_index[g] + INDEX_BITS'(1);
-        end
-      end
-    end
-
-    // fold buffer write
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
-      for (genvar e = 0; e < FOLD_ENTRIES; e++) begin : g_entry
-        always_ff @(posedge clk) begin
-          if (take[g] && fill_select[g] == b[0] && fill_index[g] == INDEX_BITS'(e) && !take_empty[g]) begin
-            fold_lane[g][b][e] <= {take_sum[g], take_col[g]};
-          end
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (take[g] && fill_select[g] == b[0] && take_last[g]) begin
-          fold_count[g][b] <= take_empty[g] ? fill_index[g] : fill_index[g] + INDEX_BITS'(1);
-          fold_row[g][b] <= take_row[g];
-          fold_status[g][b] <= take_row_last[g] ? take_status[g] : STATUS_OK;
-          fold_row_last[g][b] <= take_row_last[g];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          fold_full[g][b] <= 1'b0;
-        end else if (take[g] && fill_select[g] == b[0] && take_last[g]) begin
-          fold_full[g][b] <= 1'b1;
-        end else if (drain_fold[g] && drain_last[g] && drain_select[g] == b[0]) begin
-          fold_full[g][b] <= 1'b0;
+        owner[g] <= owner_next[g];
+        fold_open[g] <= fold_open_next[g];
+        lane_count[g] <= lane_count_next[g];
+        beat_full[g] <= beat_full_next[g];
+        spare_valid[g] <= spare_valid_next[g];
+        for (int i = 0; i < GROUP_TILES; i++) begin
+          res_ready[g * GROUP_TILES + i] <= room_next[g] && owner_next[g] == TILE_BITS'(i);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        drain_select[g] <= 1'b0;
-      end else if (drain_fold[g] && drain_last[g]) begin
-        drain_select[g] <= !drain_select[g];
+      if (drain[g] && !spare[g][EMPTY]) begin
+        lane[g][0] <= {spare[g][SUM +: 32], spare[g][COL +: 16]};
+      end else if (take_join[g] && !entry[g][EMPTY] && write_index[g] == 4'd0) begin
+        lane[g][0] <= {entry[g][SUM +: 32], entry[g][COL +: 16]};
       end
     end
-  end
 
-  // beat assembly: the beats of one fold leave back to back
-  logic                  beat_owner_valid;
-  logic                  beat_owner;
-  logic                  last_group;
-  logic [BEAT_BITS-1:0]  beat_index;
-  logic                  beat_valid;
-  logic                  beat_group;
-  logic [511:0]          beat_data;
-  logic                  beat_take;
-  logic                  stage_ready;
-  logic                  drain_buffer;
-  logic [INDEX_BITS-1:0] drain_count;
-  logic [INDEX_BITS-1:0] beat_base;
-  logic [3:0]            beat_lanes;
-  logic                  beat_last;
-
-  always_comb begin
-    beat_valid = 1'b0;
-    beat_group = beat_owner;
-    if (beat_owner_valid) begin
-      beat_valid = 1'b1;
-    end else if (fold_full[0][drain_select[0]] && fold_full[1][drain_select[1]]) begin
-      beat_valid = 1'b1;
-      beat_group = !last_group;
-    end else if (fold_full[0][drain_select[0]]) begin
-      beat_valid = 1'b1;
-      beat_group = 1'b0;
-    end else if (fold_full[1][drain_select[1]]) begin
-      beat_valid = 1'b1;
-      beat_group = 1'b1;
-    end
-  end
-
-  assign drain_buffer = drain_select[beat_group];
-  assign drain_count = fold_count[beat_group][drain_buffer];
-  assign beat_base = INDEX_BITS'(int'(beat_index) * C_LANES);
-
-  always_comb begin
-    if (drain_count - beat_base > INDEX_BITS'(C_LANES)) begin
-      beat_lanes = 4'(C_LANES);
-      beat_last = 1'b0;
-    end else begin
-      beat_lanes = 4'(drain_count - beat_base);
-      beat_last = 1'b1;
-    end
-  end
-
-  always_comb begin
-    beat_data = '0;
-    for (int j = 0; j < C_LANES; j++) begin
-      for (int b = 0; b < FOLD_BEATS; b++) begin
-        if (b * C_LANES + j < FOLD_ENTRIES) begin
-          if (int'(beat_index) == b && 4'(j) < beat_lanes) begin
-            beat_data[48 * j +: 48] = fold_lane[beat_group][drain_buffer][(b * C_LANES + j) % FOLD_ENTRIES];
-          end
+    for (genvar j = 1; j < C_LANES; j++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (take_join[g] && !entry[g][EMPTY] && write_index[g] == 4'(j)) begin
+          lane[g][j] <= {entry[g][SUM +: 32], entry[g][COL +: 16]};
         end
       end
     end
-    beat_data[483:480] = beat_lanes;
-    beat_data[499:484] = fold_row[beat_group][drain_buffer];
-    if (beat_last && fold_row_last[beat_group][drain_buffer]) begin
-      beat_data[501:500] = fold_status[beat_group][drain_buffer];
-      beat_data[502] = 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (take_spare[g]) begin
+        spare[g] <= entry[g];
+      end
     end
-  end
 
-  assign beat_take = beat_valid && stage_ready;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_drain
-    assign drain_fold[g] = beat_take && beat_group == g[0];
-    assign drain_last[g] = beat_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_owner_valid <= 1'b0;
-      beat_owner <= 1'b0;
-      last_group <= 1'b1;
-      beat_index <= '0;
-    end else if (beat_take) begin
-      beat_owner <= beat_group;
-      if (beat_last) begin
-        beat_owner_valid <= 1'b0;
-        last_group <= beat_group;
-        beat_index <= '0;
-      end else begin
-        beat_owner_valid <= 1'b1;
-        beat_index <= beat_index + BEAT_BITS'(1);
+    // header of the beat, from its latest entry
+    always_ff @(posedge clk) begin
+      if (take_join[g]) begin
+        beat_row[g] <= entry[g][ROW +: 16];
+        beat_status[g] <= entry[g][LAST] ? entry[g][STATUS +: 2] : STATUS_OK;
+        beat_row_last[g] <= entry[g][ROW_LAST];
+        beat_fold_last[g] <= entry[g][LAST];
+      end else if (drain[g]) begin
+        beat_row[g] <= spare[g][ROW +: 16];
+        beat_status[g] <= spare[g][LAST] ? spare[g][STATUS +: 2] : STATUS_OK;
+        beat_row_last[g] <= spare[g][ROW_LAST];
+        beat_fold_last[g] <= spare[g][LAST];
       end
     end
   end
 
-  // output register with one skid beat, so c_ready only loads the port flops
-  logic         skid_valid;
-  logic [511:0] skid_data;
-  logic         output_load;
+  // Beats of one fold stay together on the C port, so a group that has started a fold
+  // keeps the port until the fold's last beat. Otherwise the groups alternate.
+  logic          lock_valid;
+  logic          lock_group;
+  logic          last_group;
+  logic          output_load;
+  logic          c_accept;
+  logic          eligible [GROUPS];
+  logic          pick_valid;
+  logic          pick;
+  logic          picked [GROUPS];
+  logic [511:0]  beat_data [GROUPS];
 
-  assign stage_ready = !skid_valid;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_eligible
+    assign eligible[g] = beat_full[g] && (!lock_valid || lock_group == g[0]);
+  end
+
+  always_comb begin
+    pick_valid = eligible[0] || eligible[1];
+    if (eligible[0] && eligible[1]) begin
+      pick = !last_group;
+    end else begin
+      pick = eligible[1];
+    end
+  end
+
   assign output_load = !c_valid || c_ready;
+  assign c_accept = c_valid && c_ready;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_move
+    assign picked[g] = pick_valid && pick == g[0];
+    assign beat_move[g] = output_load && picked[g];
+    assign beat_sure_move[g] = !c_valid && picked[g];
+  end
+
+  // beat format, zero unless moving, with lanes past the count read as zero
+  for (genvar g = 0; g < GROUPS; g++) begin : g_beat
+    for (genvar j = 0; j < C_LANES; j++) begin : g_beat_lane
+      assign beat_data[g][48 * j +: 48] = beat_move[g] && lane_count[g] > 4'(j) ? lane[g][j] : 48'd0;
+    end
+    assign beat_data[g][483:480] = beat_move[g] ? lane_count[g] : 4'd0;
+    assign beat_data[g][499:484] = beat_move[g] ? beat_row[g] : 16'd0;
+    assign beat_data[g][501:500] = beat_move[g] && beat_fold_last[g] && beat_row_last[g] ? beat_status[g] : STATUS_OK;
+    assign beat_data[g][502] = beat_move[g] && beat_fold_last[g] && beat_row_last[g];
+    assign beat_data[g][511:503] = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      lock_valid <= 1'b0;
+      lock_group <= 1'b0;
+      last_group <= 1'b1;
     end else if (output_load) begin
-      c_valid <= skid_valid || beat_take;
-      skid_valid <= 1'b0;
-    end else if (beat_take) begin
-      skid_valid <= 1'b1;
+      c_valid <= pick_valid;
+      if (pick_valid) begin
+        lock_valid <= !(pick ? beat_fold_last[1] : beat_fold_last[0]);
+        lock_group <= pick;
+        last_group <= pick;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      c_data <= skid_valid ? skid_data : beat_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!output_load && beat_take) begin
-      skid_data <= beat_data;
-    end
+    c_data <= (output_load ? '0 : c_data) | beat_data[0] | beat_data[1];
   end
 
   // events of accepted beats
-  logic c_accept;
+  logic overflow_done;
 
-  assign c_accept = c_valid && c_ready;
+  assign overflow_done = c_accept && c_data[502] && c_data[501:500] == STATUS_OVERFLOW;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,8 +298,8 @@ module c_collector
       ev_cbeat <= c_accept;
       ev_row_done <= c_accept && c_data[502];
       ev_fault_row <= c_accept && c_data[502] && c_data[501:500] == STATUS_FAULT;
-      ev_overflow_row <= c_accept && c_data[502] && c_data[501:500] == STATUS_OVERFLOW;
-      if (c_accept && c_data[502] && c_data[501:500] == STATUS_OVERFLOW) begin
+      ev_overflow_row <= overflow_done;
+      if (overflow_done) begin
         rec2_valid <= 1'b1;
       end else if (rec2_ready) begin
         rec2_valid <= 1'b0;
@@ -386,7 +308,7 @@ module c_collector
   end
 
   always_ff @(posedge clk) begin
-    if (c_accept && c_data[502] && c_data[501:500] == STATUS_OVERFLOW) begin
+    if (overflow_done) begin
       rec2_row <= c_data[499:484];
     end
   end

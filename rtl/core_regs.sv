@@ -99,7 +99,36 @@ module core_regs (
     end
   end
 
-  // events and records are registered on arrival, since they come from across the engine
+  // The feeder's events and records cross the engine, so they are registered twice on
+  // arrival. Those of the collector are registered once.
+  logic        stream_error_arrival;
+  logic        matrix_done_arrival;
+  logic [4:0]  restart_arrival;
+  logic        fault_arrival_valid;
+  logic [1:0]  fault_arrival_kind;
+  logic [15:0] fault_arrival_row;
+  logic [39:0] fault_arrival_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_error_arrival <= 1'b0;
+      matrix_done_arrival <= 1'b0;
+      restart_arrival <= '0;
+      fault_arrival_valid <= 1'b0;
+    end else begin
+      stream_error_arrival <= ev_stream_error;
+      matrix_done_arrival <= ev_matrix_done;
+      restart_arrival <= ev_restarts;
+      fault_arrival_valid <= rec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fault_arrival_kind <= rec_kind;
+    fault_arrival_row <= rec_row;
+    fault_arrival_addr <= rec_addr;
+  end
+
   logic        stream_error_event;
   logic        matrix_done_event;
   logic [4:0]  restart_events;
@@ -126,55 +155,69 @@ module core_regs (
       fault_record_valid <= 1'b0;
       overflow_record_valid <= 1'b0;
     end else begin
-      stream_error_event <= ev_stream_error;
-      matrix_done_event <= ev_matrix_done;
-      restart_events <= ev_restarts;
+      stream_error_event <= stream_error_arrival;
+      matrix_done_event <= matrix_done_arrival;
+      restart_events <= restart_arrival;
       row_done_event <= ev_row_done;
       cbeat_event <= ev_cbeat;
       fault_row_event <= ev_fault_row;
       overflow_row_event <= ev_overflow_row;
-      fault_record_valid <= rec_valid;
+      fault_record_valid <= fault_arrival_valid;
       overflow_record_valid <= rec2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rec_valid) begin
-      fault_record_kind <= rec_kind;
-      fault_record_row <= rec_row;
-      fault_record_addr <= rec_addr;
+    if (fault_arrival_valid) begin
+      fault_record_kind <= fault_arrival_kind;
+      fault_record_row <= fault_arrival_row;
+      fault_record_addr <= fault_arrival_addr;
     end
     if (rec2_valid) begin
       overflow_record_row <= rec2_row;
     end
   end
 
-  // event counters
-  logic [31:0] rows;
-  logic [31:0] cbeats;
-  logic [31:0] stream_errors;
-  logic [31:0] fault_rows;
-  logic [31:0] overflow_rows;
-  logic [31:0] restarts;
-  logic [31:0] matrices;
+  // Event counters. The upper half of each takes the carry of the lower half a cycle
+  // later, which keeps the add short, and a snapshot adds a carry still pending.
+  localparam int COUNTERS = 7;
+  localparam int ROWS = 0;
+  localparam int CBEATS = 1;
+  localparam int STREAM_ERRORS = 2;
+  localparam int FAULT_ROWS = 3;
+  localparam int OVERFLOW_ROWS = 4;
+  localparam int RESTARTS = 5;
+  localparam int MATRICES = 6;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rows <= '0;
-      cbeats <= '0;
-      stream_errors <= '0;
-      fault_rows <= '0;
-      overflow_rows <= '0;
-      restarts <= '0;
-      matrices <= '0;
-    end else begin
-      rows <= rows + 32'(row_done_event);
-      cbeats <= cbeats + 32'(cbeat_event);
-      stream_errors <= stream_errors + 32'(stream_error_event);
-      fault_rows <= fault_rows + 32'(fault_row_event);
-      overflow_rows <= overflow_rows + 32'(overflow_row_event);
-      restarts <= restarts + 32'(restart_events);
-      matrices <= matrices + 32'(matrix_done_event);
+  logic [4:0]  count_step [COUNTERS];
+  logic [15:0] count_low [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic        count_carry [COUNTERS];
+  logic [16:0] low_sum [COUNTERS];
+  logic [31:0] count_value [COUNTERS];
+
+  assign count_step[ROWS] = 5'(row_done_event);
+  assign count_step[CBEATS] = 5'(cbeat_event);
+  assign count_step[STREAM_ERRORS] = 5'(stream_error_event);
+  assign count_step[FAULT_ROWS] = 5'(fault_row_event);
+  assign count_step[OVERFLOW_ROWS] = 5'(overflow_row_event);
+  assign count_step[RESTARTS] = restart_events;
+  assign count_step[MATRICES] = 5'(matrix_done_event);
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    assign low_sum[c] = {1'b0, count_low[c]} + 17'(count_step[c]);
+    assign count_value[c] = {count_high[c] + 16'(count_carry[c]), count_low[c]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_low[c] <= '0;
+        count_high[c] <= '0;
+        count_carry[c] <= 1'b0;
+      end else begin
+        count_low[c] <= low_sum[c][15:0];
+        count_carry[c] <= low_sum[c][16];
+        count_high[c] <= count_high[c] + 16'(count_carry[c]);
+      end
     end
   end
 
@@ -193,6 +236,7 @@ module core_regs (
   logic        record_pop;
   logic [2:0]  overflow_slot;
   logic [1:0]  lost_now;
+  logic [16:0] lost_sum;
 
   assign rec_ready = 1'b1;
   assign rec2_ready = 1'b1;
@@ -203,6 +247,7 @@ module core_regs (
   assign overflow_push = overflow_record_valid && overflow_fits;
   assign overflow_slot = record_tail + 3'(fault_push);
   assign lost_now = 2'(fault_record_valid && !fault_fits) + 2'(overflow_record_valid && !overflow_fits);
+  assign lost_sum = {1'b0, records_lost} + 17'(lost_now);
 
   always_ff @(posedge clk) begin
     if (fault_push) begin
@@ -231,10 +276,10 @@ module core_regs (
       end
 
       // the lost count saturates rather than wrapping back to a small value
-      if (records_lost > 16'hffff - 16'(lost_now)) begin
+      if (lost_sum[16]) begin
         records_lost <= 16'hffff;
       end else begin
-        records_lost <= records_lost + 16'(lost_now);
+        records_lost <= lost_sum[15:0];
       end
     end
   end
@@ -274,13 +319,13 @@ module core_regs (
       snap_record_row <= '0;
       snap_record_addr <= '0;
     end else if (cmd_busy && !cmd_ack && cmd_snapshot) begin
-      snap_rows <= rows;
-      snap_cbeats <= cbeats;
-      snap_stream_errors <= stream_errors;
-      snap_fault_rows <= fault_rows;
-      snap_overflow_rows <= overflow_rows;
-      snap_restarts <= restarts;
-      snap_matrices <= matrices;
+      snap_rows <= count_value[ROWS];
+      snap_cbeats <= count_value[CBEATS];
+      snap_stream_errors <= count_value[STREAM_ERRORS];
+      snap_fault_rows <= count_value[FAULT_ROWS];
+      snap_overflow_rows <= count_value[OVERFLOW_ROWS];
+      snap_restarts <= count_value[RESTARTS];
+      snap_matrices <= count_value[MATRICES];
       snap_records_held <= record_count;
       snap_records_lost <= records_lost;
       snap_record_valid <= record_count != '0;

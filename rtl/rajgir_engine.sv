@@ -484,6 +484,7 @@ module rajgir_engine
     .a_valid           (a_valid),
     .a_data            (a_data),
     .a_ready           (a_ready_flop),
+    .row_done          (ev_row_done),
     .m_axi_arvalid     (arvalid_flop),
     .m_axi_arready     (m_axi_arready),
     .m_axi_araddr      (m_axi_araddr),

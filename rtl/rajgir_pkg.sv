@@ -1,7 +1,7 @@
 package rajgir_pkg;
 
   // sizing
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 20;
   localparam int TILES = 8;
   localparam int CHAINS = 2 * TILES;
   localparam int SLOT_BITS = $clog2(SLOTS + 1);

@@ -3,11 +3,11 @@ module record_arbiter
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [CHAINS-1:0] record_valid,
   input  logic [15:0]       record_row [CHAINS],
-  input  logic [34:0]       record_base [CHAINS],
-  input  logic [7:0]        record_piece [CHAINS],
+  input  logic [34:0]       record_address [CHAINS],
   output logic [CHAINS-1:0] record_taken,
 
   output logic              rec_valid,
@@ -17,15 +17,11 @@ module record_arbiter
   output logic [39:0]       rec_addr
 );
 
-  logic        found;
-  logic [3:0]  index;
-  logic [3:0]  pointer;
-  logic        load;
-  logic        staged_valid;
-  logic [15:0] staged_row;
-  logic [34:0] staged_base;
-  logic [7:0]  staged_piece;
-  logic        move;
+  logic       found;
+  logic [3:0] index;
+  logic [3:0] pointer;
+  logic       load;
+  logic       record_clock;
 
   round_robin #(.N(CHAINS)) u_record_pick (
     .request (record_valid),
@@ -34,10 +30,9 @@ module record_arbiter
     .index   (index)
   );
 
-  // a staging register ahead of the piece address add
-  assign move = staged_valid && (!rec_valid || rec_ready);
-  assign load = found && (!staged_valid || move);
+  assign load = found && (!rec_valid || rec_ready);
   assign rec_kind = RECORD_FAULT;
+  assign rec_addr[4:0] = '0;
 
   always_comb begin
     record_taken = '0;
@@ -48,32 +43,29 @@ module record_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staged_valid <= 1'b0;
-      staged_row <= '0;
-      staged_base <= '0;
-      staged_piece <= '0;
       rec_valid <= 1'b0;
-      rec_row <= '0;
-      rec_addr <= '0;
       pointer <= '0;
     end else begin
       if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
       end
-      if (move) begin
-        staged_valid <= 1'b0;
-        rec_valid <= 1'b1;
-        rec_row <= staged_row;
-        rec_addr <= {staged_base + {26'd0, staged_piece, 1'b0}, 5'd0};
-      end
       if (load) begin
-        staged_valid <= 1'b1;
-        staged_row <= record_row[index];
-        staged_base <= record_base[index];
-        staged_piece <= record_piece[index];
+        rec_valid <= 1'b1;
         pointer <= index + 4'd1;
       end
     end
+  end
+
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    rec_row <= record_row[index];
+    rec_addr[39:5] <= record_address[index];
   end
 
 endmodule

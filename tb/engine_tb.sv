@@ -1,0 +1,1912 @@
+`timescale 1ns/1ps
+
+module engine_tb;
+  import engine_model::*;
+
+  typedef struct {
+    int a;
+    longint addr;
+    int len;
+  } nonzero_t;
+
+  // clocks
+  real period_ns = 0.709;
+  longint clk_half_ps = 355;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic prst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half_ps = longint'(period_ns * 500.0);
+    forever begin
+      #(clk_half_ps * 1ps);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5ns;
+      pclk = ~pclk;
+    end
+  end
+
+  // design
+  logic scan_en = 1'b0;
+  logic [71:0] scan_in = '0;
+  wire [71:0] scan_out;
+  wire m_axi_arvalid;
+  logic m_axi_arready = 1'b0;
+  wire [39:0] m_axi_araddr;
+  wire [2:0] m_axi_arid;
+  wire [7:0] m_axi_arlen;
+  wire [2:0] m_axi_arsize;
+  wire [1:0] m_axi_arburst;
+  logic m_axi_rvalid = 1'b0;
+  wire m_axi_rready;
+  logic [255:0] m_axi_rdata = '0;
+  logic [2:0] m_axi_rid = '0;
+  logic [1:0] m_axi_rresp = '0;
+  logic m_axi_rlast = 1'b0;
+  logic a_valid = 1'b0;
+  wire a_ready;
+  logic [63:0] a_data = '0;
+  wire c_valid;
+  logic c_ready = 1'b0;
+  wire [511:0] c_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic [511:0] rbus_in = '0;
+  wire [511:0] rbus_out;
+
+  rajgir_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .prst_n(prst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .a_valid(a_valid),
+    .a_ready(a_ready),
+    .a_data(a_data),
+    .c_valid(c_valid),
+    .c_ready(c_ready),
+    .c_data(c_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .rbus_in(rbus_in),
+    .rbus_out(rbus_out)
+  );
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_CMD = 12'h008;
+  localparam bit [11:0] REG_STATUS = 12'h00C;
+  localparam bit [11:0] REG_ROWS = 12'h010;
+  localparam bit [11:0] REG_CBEATS = 12'h014;
+  localparam bit [11:0] REG_STREAM_ERR = 12'h018;
+  localparam bit [11:0] REG_FAULT_ROWS = 12'h01C;
+  localparam bit [11:0] REG_OVERFLOW_ROWS = 12'h020;
+  localparam bit [11:0] REG_RESTARTS = 12'h024;
+  localparam bit [11:0] REG_MATRICES = 12'h028;
+  localparam bit [11:0] REG_ERR_COUNT = 12'h02C;
+  localparam bit [11:0] REG_ERR_INFO = 12'h030;
+  localparam bit [11:0] REG_ERR_ADDR_LO = 12'h034;
+  localparam bit [11:0] REG_ERR_ADDR_HI = 12'h038;
+
+  // bench state
+  string test_name = "random";
+  int errors = 0;
+  longint cycle = 0;
+  real watchdog_ns = 2.0e6;
+  int slots = 16;
+  chain model;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("MISMATCH at %s (cycle %0d): %s", now_text(), cycle, message);
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // B memory
+  bit [31:0] b_memory [longint];
+  bit b_error_beat [longint];
+  bit b_known_beat [longint];
+  longint b_next_addr = 64'h10_0000;
+  int exokay_pct = 0;
+
+  function automatic bit [31:0] b_entry(longint entry_addr);
+    if (b_memory.exists(entry_addr))
+      return b_memory[entry_addr];
+    return 32'(entry_addr * 64'h9e37_79b1);
+  endfunction
+
+  function automatic longint b_alloc(int len, int page_offset = -1);
+    longint bytes = ((longint'(len) * 4 + 31) / 32) * 32;
+    longint addr;
+    if (page_offset >= 0) begin
+      b_next_addr = ((b_next_addr + 4095) / 4096) * 4096 + page_offset;
+    end
+    addr = b_next_addr;
+    b_next_addr = b_next_addr + bytes + 32 * rand_range(0, 2);
+    return addr;
+  endfunction
+
+  function automatic void b_write(longint addr, int cols[$], int values[$]);
+    foreach (cols[e]) begin
+      longint entry = (addr >> 2) + e;
+      b_memory[entry] = {8'($urandom), values[e][7:0], cols[e][15:0]};
+      b_known_beat[(addr + 4 * e) >> 5] = 1;
+    end
+  endfunction
+
+  function automatic void random_columns(int len, int low, int high, output int cols[$]);
+    int span = high - low + 1;
+    cols.delete();
+    if (span < len) begin
+      span = len;
+      high = low + len - 1;
+    end
+    for (int c = low; c <= high && cols.size() < len; c++) begin
+      int remaining = high - c + 1;
+      int needed = len - cols.size();
+      if ($urandom % remaining < needed)
+        cols.push_back(c);
+    end
+  endfunction
+
+  function automatic int random_value();
+    int v = rand_range(-128, 127);
+    return v;
+  endfunction
+
+  // B row with distinct ascending random columns in [low, high]
+  function automatic longint b_row_random(int len, int low, int high, int page_offset = -1);
+    int cols[$];
+    int values[$];
+    longint addr = b_alloc(len, page_offset);
+    random_columns(len, low, high, cols);
+    foreach (cols[i])
+      values.push_back(random_value());
+    b_write(addr, cols, values);
+    return addr;
+  endfunction
+
+  function automatic longint b_row_given(int cols[$], int values[$], int page_offset = -1);
+    longint addr = b_alloc(cols.size(), page_offset);
+    b_write(addr, cols, values);
+    return addr;
+  endfunction
+
+  // rewrite a B row in place with new columns and values
+  function automatic void b_rewrite(longint addr, int len, int low, int high);
+    int cols[$];
+    int values[$];
+    random_columns(len, low, high, cols);
+    foreach (cols[i])
+      values.push_back(random_value());
+    b_write(addr, cols, values);
+  endfunction
+
+  function automatic nonzero_t nz(int a, longint addr, int len);
+    nonzero_t n;
+    n.a = a;
+    n.addr = addr;
+    n.len = len;
+    return n;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // AXI4 read slave
+  typedef struct {
+    int id;
+    longint addr;
+    int beats;
+    int sent;
+    longint ready_cycle;
+  } burst_t;
+
+  burst_t bursts[$];
+  bit id_busy[8];
+  int axi_latency_min = 2;
+  int axi_latency_max = 10;
+  int axi_ar_ready_pct = 100;
+  int axi_r_gap_pct = 0;
+  int axi_bursts = 0;
+  longint axi_beats = 0;
+  int axi_error_beats = 0;
+  int axi_max_outstanding = 0;
+  int axi_interleaves = 0;
+  int axi_last_id = -1;
+  bit axi_last_done = 1;
+  bit fetched [longint];
+  int fetched_count[8];
+  bit fetch_watch [longint];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bursts.delete();
+      foreach (id_busy[i])
+        id_busy[i] = 0;
+      m_axi_arready <= 1'b0;
+      m_axi_rvalid <= 1'b0;
+      m_axi_rlast <= 1'b0;
+      axi_last_done = 1;
+    end else begin
+      // read data beat taken
+      if (m_axi_rvalid && m_axi_rready) begin
+        automatic int index = -1;
+        axi_beats++;
+        foreach (bursts[i])
+          if (bursts[i].id == m_axi_rid && index < 0)
+            index = i;
+        if (index >= 0) begin
+          bursts[index].sent++;
+          if (bursts[index].sent == bursts[index].beats) begin
+            id_busy[bursts[index].id] = 0;
+            bursts.delete(index);
+            axi_last_done = 1;
+          end else begin
+            axi_last_done = 0;
+          end
+        end
+      end
+
+      // address taken
+      if (m_axi_arvalid && m_axi_arready) begin
+        automatic burst_t b;
+        automatic longint addr = longint'(m_axi_araddr);
+        automatic int beats = int'(m_axi_arlen) + 1;
+        if (m_axi_arburst !== 2'b01)
+          fail($sformatf("AR burst type %b is not INCR", m_axi_arburst));
+        if (m_axi_arsize !== 3'b101)
+          fail($sformatf("AR size %b is not 32 bytes", m_axi_arsize));
+        if (addr[4:0] != 0)
+          fail($sformatf("AR address %h is not 32-byte aligned", addr));
+        if (m_axi_arlen > 1)
+          fail($sformatf("AR length %0d beats exceeds one 64-byte piece", beats));
+        if ((addr & 4095) + 32 * beats > 4096)
+          fail($sformatf("AR address %h with %0d beats crosses a 4 KB boundary", addr, beats));
+        if (id_busy[m_axi_arid])
+          fail($sformatf("AR ID %0d issued while a burst with that ID is outstanding", m_axi_arid));
+        for (int k = 0; k < beats; k++)
+          if (!b_known_beat.exists((addr >> 5) + k))
+            fail($sformatf("AR address %h beat %0d reads outside every B row", addr, k));
+        b.id = m_axi_arid;
+        b.addr = addr;
+        b.beats = beats;
+        b.sent = 0;
+        b.ready_cycle = cycle + rand_range(axi_latency_min, axi_latency_max);
+        bursts.push_back(b);
+        id_busy[m_axi_arid] = 1;
+        axi_bursts++;
+        if (bursts.size() > axi_max_outstanding)
+          axi_max_outstanding = bursts.size();
+        if (fetch_watch.exists(addr) && !fetched.exists(addr * 8 + m_axi_arid)) begin
+          fetched[addr * 8 + m_axi_arid] = 1;
+          fetched_count[m_axi_arid]++;
+        end
+      end
+      m_axi_arready <= chance(axi_ar_ready_pct);
+
+      // next read data beat, any ready burst, so IDs interleave
+      if (!m_axi_rvalid || m_axi_rready) begin
+        automatic int ready_list[$];
+        foreach (bursts[i])
+          if (bursts[i].ready_cycle <= cycle)
+            ready_list.push_back(i);
+        if (ready_list.size() > 0 && !chance(axi_r_gap_pct)) begin
+          automatic int pick = ready_list[$urandom % ready_list.size()];
+          automatic longint beat_addr = bursts[pick].addr + 32 * bursts[pick].sent;
+          automatic logic [255:0] data;
+          for (int e = 0; e < 8; e++)
+            data[32 * e +: 32] = b_entry((beat_addr >> 2) + e);
+          if (!axi_last_done && bursts[pick].id != axi_last_id)
+            axi_interleaves++;
+          axi_last_id = bursts[pick].id;
+          m_axi_rvalid <= 1'b1;
+          m_axi_rid <= 3'(bursts[pick].id);
+          m_axi_rdata <= data;
+          m_axi_rlast <= (bursts[pick].sent == bursts[pick].beats - 1);
+          if (b_error_beat.exists(beat_addr >> 5)) begin
+            m_axi_rresp <= chance(50) ? 2'b10 : 2'b11;
+            axi_error_beats++;
+          end else begin
+            m_axi_rresp <= chance(exokay_pct) ? 2'b01 : 2'b00;
+          end
+        end else begin
+          m_axi_rvalid <= 1'b0;
+          m_axi_rlast <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // A stream source
+  logic [63:0] a_queue[$];
+  int a_queue_len[$];
+  int a_gap_pct = 0;
+  int a_generation = 0;
+  int a_presented_generation = 0;
+  longint a_accepted = 0;
+  longint a_enqueued = 0;
+  longint a_products = 0;
+  longint last_end_index = 0;
+
+  always @(posedge clk) begin
+    if (a_valid && a_ready) begin
+      if (!rst_n)
+        fail("A beat accepted during rst_n");
+      if (a_presented_generation != a_generation) begin
+        fail("A beat accepted after the source restarted");
+      end else if (a_queue.size() > 0) begin
+        void'(a_queue.pop_front());
+        a_products += a_queue_len.pop_front();
+        a_accepted++;
+      end
+    end
+    if (a_valid && !a_ready && a_presented_generation == a_generation) begin
+      a_valid <= 1'b1;
+    end else if (a_queue.size() > 0 && !chance(a_gap_pct)) begin
+      a_valid <= 1'b1;
+      a_data <= a_queue[0];
+      a_presented_generation <= a_generation;
+    end else begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  // restart the source at a matrix boundary, only while rst_n holds the engine
+  function automatic void a_restart();
+    a_queue.delete();
+    a_queue_len.delete();
+    a_generation++;
+  endfunction
+
+  function automatic void a_push(logic [63:0] beat, int products);
+    a_queue.push_back(beat);
+    a_queue_len.push_back(products);
+    a_enqueued++;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // scoreboard
+  class expected_row;
+    int row;
+    int matrix;
+    string label;
+    bit [511:0] beats[$];
+    bit fold_end[$];
+    int next;
+  endclass
+
+  class record_t;
+    int kind;
+    int row;
+    longint addr;
+    bit optional;
+    bit seen;
+  endclass
+
+  expected_row outstanding[$];
+  expected_row mid_fold;
+  record_t records[$];
+  int matrix_number = 0;
+  int row_next = 0;
+  bit matrix_allow = 1;
+  bit [31:0] ctrl_shadow = 32'h3;
+
+  int exp_rows = 0;
+  int exp_cbeats = 0;
+  int exp_stream_err = 0;
+  int exp_fault_rows = 0;
+  int exp_overflow_rows = 0;
+  int exp_restarts = 0;
+  int exp_matrices = 0;
+  int lost_seen = 0;
+  int rows_checked = 0;
+  int beats_checked = 0;
+  int c_ready_pct = 100;
+  int c_stall_pct = 0;
+  int c_stall_left = 0;
+
+  function automatic string beat_text(bit [511:0] beat);
+    string s;
+    int lanes = beat[483:480];
+    s = $sformatf("row %0d lanes %0d status %0d last %0d", beat[499:484], lanes, beat[501:500], beat[502]);
+    for (int j = 0; j < 10; j++)
+      if (j < lanes || beat[48 * j +: 48] != 0)
+        s = {s, $sformatf(" [%0d]=%0d", beat[48 * j +: 16], $signed(beat[48 * j + 16 +: 32]))};
+    if (beat[511:503] != 0)
+      s = {s, $sformatf(" top=%h", beat[511:503])};
+    return s;
+  endfunction
+
+  function automatic void take_beat(bit [511:0] beat);
+    int row = beat[499:484];
+    expected_row match;
+    beats_checked++;
+    if (mid_fold != null) begin
+      match = mid_fold;
+      if (row != match.row)
+        fail($sformatf("beat of row %0d arrived inside a fold of row %0d", row, match.row));
+    end else begin
+      foreach (outstanding[i])
+        if (match == null && outstanding[i].row == row && outstanding[i].beats[outstanding[i].next] == beat)
+          match = outstanding[i];
+      if (match == null)
+        foreach (outstanding[i])
+          if (match == null && outstanding[i].row == row)
+            match = outstanding[i];
+    end
+    if (match == null) begin
+      fail($sformatf("C beat for no outstanding row: %s", beat_text(beat)));
+      return;
+    end
+    if (match.beats[match.next] != beat)
+      fail($sformatf("C row %0d (%s) beat %0d of %0d\n    expected %s\n    received %s", match.row, match.label,
+                     match.next, match.beats.size(), beat_text(match.beats[match.next]), beat_text(beat)));
+    mid_fold = match.fold_end[match.next] ? null : match;
+    match.next++;
+    if (match.next == match.beats.size()) begin
+      rows_checked++;
+      foreach (outstanding[i])
+        if (outstanding[i] == match) begin
+          outstanding.delete(i);
+          break;
+        end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (c_valid && c_ready) begin
+      if (!rst_n)
+        fail("C beat offered during rst_n");
+      else
+        take_beat(c_data);
+    end
+    if (c_stall_left > 0) begin
+      c_stall_left--;
+      c_ready <= 1'b0;
+    end else if (chance(c_stall_pct)) begin
+      c_stall_left = rand_range(20, 200);
+      c_ready <= 1'b0;
+    end else begin
+      c_ready <= chance(c_ready_pct);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // reset monitors
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (a_ready !== 1'b0)
+        fail("a_ready not low during rst_n");
+      if (c_valid !== 1'b0)
+        fail("c_valid not low during rst_n");
+      if (m_axi_arvalid !== 1'b0)
+        fail("m_axi_arvalid not low during rst_n");
+      if (m_axi_rready !== 1'b0)
+        fail("m_axi_rready not low during rst_n");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!prst_n && apb_pready !== 1'b0)
+      fail("apb_pready not low during prst_n");
+  end
+
+  // reduction bus: exactly ten clk cycles, no reset
+  logic [511:0] rbus_history[$];
+  int rbus_checked = 0;
+
+  always @(posedge clk) begin
+    automatic logic [511:0] next_value;
+    rbus_history.push_back(rbus_in);
+    if (rbus_history.size() > 10) begin
+      if (rbus_out !== rbus_history[0])
+        fail($sformatf("rbus_out differs from rbus_in of ten cycles before (%h)", rbus_out[31:0]));
+      rbus_checked++;
+      void'(rbus_history.pop_front());
+    end
+    for (int w = 0; w < 16; w++)
+      next_value[32 * w +: 32] = $urandom;
+    rbus_in <= next_value;
+  end
+
+  // ---------------------------------------------------------------------
+  // row model
+  function automatic bit piece_faulted(longint addr, int len, int piece);
+    int count = len - 16 * piece;
+    longint first;
+    longint last;
+    if (count > 16)
+      count = 16;
+    first = (addr + 64 * piece) >> 5;
+    last = (addr + 64 * piece + 4 * count - 1) >> 5;
+    for (longint beat = first; beat <= last; beat++)
+      if (b_error_beat.exists(beat))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void add_record(int kind, int row, longint addr, bit optional);
+    record_t r = new;
+    r.kind = kind;
+    r.row = row;
+    r.addr = addr;
+    r.optional = optional;
+    records.push_back(r);
+  endfunction
+
+  function automatic void pack_row(expected_row e, row_result result);
+    foreach (result.folds[f]) begin
+      int count = result.folds[f].col.size();
+      int beats = (count == 0) ? 1 : (count + LANES - 1) / LANES;
+      for (int b = 0; b < beats; b++) begin
+        bit [511:0] beat = '0;
+        int lanes = count - LANES * b;
+        bit row_last = (f == result.folds.size() - 1) && (b == beats - 1);
+        if (lanes > LANES)
+          lanes = LANES;
+        for (int j = 0; j < lanes; j++) begin
+          beat[48 * j +: 16] = result.folds[f].col[LANES * b + j][15:0];
+          beat[48 * j + 16 +: 32] = result.folds[f].sum[LANES * b + j];
+        end
+        beat[483:480] = lanes[3:0];
+        beat[499:484] = e.row[15:0];
+        if (row_last) begin
+          beat[501:500] = result.status[1:0];
+          beat[502] = 1'b1;
+        end
+        e.beats.push_back(beat);
+        e.fold_end.push_back(b == beats - 1);
+      end
+    end
+  endfunction
+
+  // check the chain model against plain sorted sums
+  function automatic void model_self_check(row_result result, int item_col[$], int item_value[$], string label);
+    int cols[$];
+    int sums[$];
+    int all_col[$];
+    int all_sum[$];
+    foreach (result.folds[f])
+      foreach (result.folds[f].col[i]) begin
+        all_col.push_back(result.folds[f].col[i]);
+        all_sum.push_back(result.folds[f].sum[i]);
+      end
+    sorted_sums(item_col, item_value, cols, sums);
+    if (!result.truncated && (all_col != cols || all_sum != sums))
+      fail($sformatf("bench model disagrees with sorted sums for %s", label));
+    for (int i = 1; i < all_col.size(); i++)
+      if (all_col[i] <= all_col[i - 1])
+        fail($sformatf("bench model folds not ascending for %s", label));
+  endfunction
+
+  // queue one nonzero row (its A beats) and its expected C row
+  function automatic row_result send_row(nonzero_t nzs[$], string label = "", int reserved_inside = 0);
+    int item_col[$];
+    int item_value[$];
+    bit faulted = 0;
+    longint fault_addr = 0;
+    bit restartable;
+    row_result result;
+    expected_row e = new;
+    foreach (nzs[i]) begin
+      int pieces = (nzs[i].len + 15) / 16;
+      for (int p = 0; p < pieces; p++) begin
+        if (piece_faulted(nzs[i].addr, nzs[i].len, p)) begin
+          if (!faulted)
+            fault_addr = nzs[i].addr + 64 * p;
+          faulted = 1;
+          continue;
+        end
+        for (int k = 16 * p; k < nzs[i].len && k < 16 * p + 16; k++) begin
+          bit [31:0] entry = b_entry((nzs[i].addr >> 2) + k);
+          item_col.push_back(int'(entry[15:0]));
+          item_value.push_back(nzs[i].a * int'($signed(entry[23:16])));
+        end
+      end
+    end
+    restartable = matrix_allow && nzs.size() <= RESTART_LIMIT;
+    result = model.run_row(item_col, item_value, restartable, faulted);
+    model_self_check(result, item_col, item_value, label);
+    e.row = row_next;
+    e.matrix = matrix_number;
+    e.label = (label == "") ? $sformatf("matrix %0d", matrix_number) : label;
+    pack_row(e, result);
+    outstanding.push_back(e);
+    exp_rows++;
+    exp_cbeats += e.beats.size();
+    exp_restarts += result.restarts;
+    if (result.status == STATUS_FAULT) begin
+      exp_fault_rows++;
+      add_record(1, row_next, fault_addr, 0);
+      if (result.truncated)
+        add_record(2, row_next, 0, 1);
+    end
+    if (result.status == STATUS_OVERFLOW) begin
+      exp_overflow_rows++;
+      add_record(2, row_next, 0, 0);
+    end
+    foreach (nzs[i]) begin
+      logic [63:0] beat = '0;
+      beat[63:62] = 2'd0;
+      beat[61] = (i == nzs.size() - 1);
+      beat[60:53] = nzs[i].a[7:0];
+      beat[52:41] = 12'(nzs[i].len - 1);
+      beat[40:6] = nzs[i].addr[39:5];
+      a_push(beat, nzs[i].len);
+      if (i == 0 && reserved_inside > 0)
+        repeat (reserved_inside)
+          send_reserved();
+    end
+    row_next = (row_next + 1) & 16'hffff;
+    return result;
+  endfunction
+
+  function automatic void send_empty(string label = "empty row");
+    expected_row e = new;
+    bit [511:0] beat = '0;
+    e.row = row_next;
+    e.matrix = matrix_number;
+    e.label = label;
+    beat[499:484] = row_next[15:0];
+    beat[502] = 1'b1;
+    e.beats.push_back(beat);
+    e.fold_end.push_back(1);
+    outstanding.push_back(e);
+    exp_rows++;
+    exp_cbeats++;
+    a_push({2'd1, 62'($urandom)}, 0);
+    row_next = (row_next + 1) & 16'hffff;
+  endfunction
+
+  function automatic void send_reserved();
+    a_push({2'd3, 30'($urandom), 32'($urandom)}, 0);
+    exp_stream_err++;
+  endfunction
+
+  // the copy for the next matrix is taken after this end beat, so CTRL is read now
+  function automatic void send_end();
+    a_push({2'd2, 30'($urandom), 32'($urandom)}, 0);
+    last_end_index = a_enqueued;
+    exp_matrices++;
+    matrix_number++;
+    row_next = 0;
+    matrix_allow = ctrl_shadow[1];
+  endfunction
+
+  // bench state that rst_n clears along with the engine
+  function automatic void bench_core_reset();
+    a_restart();
+    a_accepted = 0;
+    a_enqueued = 0;
+    last_end_index = 0;
+    outstanding.delete();
+    mid_fold = null;
+    records.delete();
+    exp_rows = 0;
+    exp_cbeats = 0;
+    exp_stream_err = 0;
+    exp_fault_rows = 0;
+    exp_overflow_rows = 0;
+    exp_restarts = 0;
+    exp_matrices = 0;
+    lost_seen = 0;
+    matrix_number++;
+    row_next = 0;
+    matrix_allow = ctrl_shadow[1];
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // APB master
+  // inputs change on the falling edge, so the order of processes at the rising edge never matters
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output int waits,
+                            output bit aborted, input bit at_falling_edge = 0);
+    aborted = 0;
+    waits = 0;
+    rdata = '0;
+    slverr = 0;
+    if (!at_falling_edge)
+      @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!prst_n) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 3000) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        aborted = 1;
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data);
+    bit slverr;
+    int waits;
+    bit aborted;
+    apb_access(0, addr, 0, data, slverr, waits, aborted);
+    if (slverr)
+      fail($sformatf("APB read of %h gave PSLVERR", addr));
+    if (waits != 0 && !aborted)
+      fail($sformatf("APB read of %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    bit slverr;
+    int waits;
+    bit aborted;
+    apb_access(1, addr, data, unused, slverr, waits, aborted);
+    if (slverr)
+      fail($sformatf("APB write of %h gave PSLVERR", addr));
+    if (waits != 0 && !aborted)
+      fail($sformatf("APB write of %h took %0d wait states", addr, waits));
+    if (addr == REG_CTRL && !aborted)
+      ctrl_shadow = data & 32'h3;
+  endtask
+
+  task automatic apb_command(input bit [31:0] value, output bit slverr, output int waits);
+    bit [31:0] unused;
+    bit aborted;
+    apb_access(1, REG_CMD, value, unused, slverr, waits, aborted);
+  endtask
+
+  task automatic snapshot();
+    bit slverr;
+    int waits;
+    bit [31:0] status;
+    apb_command(1, slverr, waits);
+    if (slverr)
+      fail("snapshot command gave PSLVERR with the core running");
+    apb_read(REG_STATUS, status);
+    if (!status[1])
+      fail("STATUS snapshot-valid bit low after a snapshot");
+    if (status[0])
+      fail("STATUS reports the core in reset while it runs");
+  endtask
+
+  task automatic check_counter(bit [11:0] addr, string name, int expected);
+    bit [31:0] value;
+    apb_read(addr, value);
+    if (value != expected)
+      fail($sformatf("counter %s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  task automatic check_counters();
+    snapshot();
+    check_counter(REG_ROWS, "ROWS", exp_rows);
+    check_counter(REG_CBEATS, "CBEATS", exp_cbeats);
+    check_counter(REG_STREAM_ERR, "STREAM_ERR", exp_stream_err);
+    check_counter(REG_FAULT_ROWS, "FAULT_ROWS", exp_fault_rows);
+    check_counter(REG_OVERFLOW_ROWS, "OVERFLOW_ROWS", exp_overflow_rows);
+    check_counter(REG_RESTARTS, "RESTARTS", exp_restarts);
+    check_counter(REG_MATRICES, "MATRICES", exp_matrices);
+  endtask
+
+  // pop every held record and match it against the expected ones
+  task automatic check_records();
+    bit [31:0] count;
+    bit [31:0] info;
+    bit [31:0] addr_lo;
+    bit [31:0] addr_hi;
+    bit slverr;
+    int waits;
+    int held;
+    int lost;
+    int required = 0;
+    int optional = 0;
+    snapshot();
+    apb_read(REG_ERR_COUNT, count);
+    held = count[3:0];
+    lost = int'(count[31:16]) - lost_seen;
+    lost_seen = count[31:16];
+    foreach (records[i])
+      if (records[i].optional)
+        optional++;
+      else
+        required++;
+    if (held > 8)
+      fail($sformatf("ERR_COUNT holds %0d records, the FIFO has 8", held));
+    if (held + lost < required || held + lost > required + optional)
+      fail($sformatf("ERR_COUNT: %0d held and %0d lost, expected %0d records (%0d more optional)",
+                     held, lost, required, optional));
+    for (int n = 0; n < held && n < 16; n++) begin
+      bit found = 0;
+      longint addr;
+      apb_read(REG_ERR_INFO, info);
+      apb_read(REG_ERR_ADDR_LO, addr_lo);
+      apb_read(REG_ERR_ADDR_HI, addr_hi);
+      addr = {addr_hi[7:0], addr_lo};
+      if (!info[31])
+        fail("ERR_INFO not valid while ERR_COUNT holds records");
+      foreach (records[i])
+        if (!found && !records[i].seen && records[i].kind == info[17:16] && records[i].row == info[15:0] &&
+            records[i].addr == addr) begin
+          records[i].seen = 1;
+          found = 1;
+        end
+      if (!found)
+        fail($sformatf("unexpected error record: kind %0d row %0d address %h", info[17:16], info[15:0], addr));
+      apb_command(3, slverr, waits);
+      if (slverr)
+        fail("pop command gave PSLVERR");
+    end
+    apb_read(REG_ERR_COUNT, count);
+    if (count[3:0] != 0)
+      fail($sformatf("ERR_COUNT holds %0d records after popping all", count[3:0]));
+    apb_read(REG_ERR_INFO, info);
+    if (info[31])
+      fail("ERR_INFO valid with the record FIFO empty");
+    if (lost == 0)
+      foreach (records[i])
+        if (!records[i].optional && !records[i].seen)
+          fail($sformatf("missing error record: kind %0d row %0d address %h", records[i].kind, records[i].row,
+                         records[i].addr));
+    records.delete();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // flow helpers
+  task automatic wait_clk(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_drain(int limit, string phase);
+    longint start = cycle;
+    longint last_progress = cycle;
+    longint last_beats = beats_checked;
+    longint last_accepted = a_accepted;
+    longint last_axi = axi_beats;
+    while (a_queue.size() > 0 || outstanding.size() > 0) begin
+      @(posedge clk);
+      if (beats_checked != last_beats || a_accepted != last_accepted || axi_beats != last_axi) begin
+        last_beats = beats_checked;
+        last_accepted = a_accepted;
+        last_axi = axi_beats;
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > limit) begin
+        fail($sformatf("%s: no progress for %0d cycles, %0d A beats unsent, %0d rows outstanding, %0d AXI bursts open",
+                       phase, limit, a_queue.size(), outstanding.size(), bursts.size()));
+        foreach (outstanding[i])
+          if (i < 6)
+            $display("    outstanding row %0d (%s): %0d of %0d beats received", outstanding[i].row,
+                     outstanding[i].label, outstanding[i].next, outstanding[i].beats.size());
+        outstanding.delete();
+        a_restart();
+        return;
+      end
+    end
+    if (a_accepted != a_enqueued)
+      fail($sformatf("%s: source counted %0d handshakes for %0d beats", phase, a_accepted, a_enqueued));
+    wait_clk(200);
+  endtask
+
+  // the configuration copy for a matrix is taken before its first beat is accepted
+  task automatic wait_copy_taken();
+    longint start = cycle;
+    while (a_accepted <= last_end_index && cycle - start < 20000)
+      @(posedge clk);
+    if (a_accepted <= last_end_index)
+      fail("no beat after the last end beat was accepted");
+  endtask
+
+  task automatic release_resets();
+    #(97ns);
+    prst_n = 1'b1;
+    #(3.3ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic read_id();
+    bit [31:0] id;
+    apb_read(REG_ID, id);
+    if (id[31:16] != 16'h5253 || id[7:0] != 8'h10)
+      fail($sformatf("ID register reads %h", id));
+    slots = id[15:8];
+    if (slots < 8 || slots > 20) begin
+      fail($sformatf("ID register gives %0d slots per chain", slots));
+      slots = 16;
+    end
+    model = new(slots);
+    $display("ID %h: %0d slots per chain", id, slots);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // random matrices
+  longint pool[$];
+  int pool_len[$];
+
+  function automatic void make_pool(int count, int col_span, int long_pct);
+    pool.delete();
+    pool_len.delete();
+    for (int i = 0; i < count; i++) begin
+      int len;
+      int low = rand_range(0, 400);
+      if (chance(long_pct))
+        len = rand_range(17, 100);
+      else
+        len = rand_range(1, 16);
+      pool.push_back(b_row_random(len, low, low + col_span + len, chance(10) ? rand_range(1, 126) * 32 : -1));
+      pool_len.push_back(len);
+    end
+  endfunction
+
+  function automatic void fault_pool(int count);
+    repeat (count) begin
+      int i = $urandom % pool.size();
+      int beat = rand_range(0, (pool_len[i] * 4 - 1) / 32);
+      b_error_beat[(pool[i] >> 5) + beat] = 1;
+    end
+  endfunction
+
+  function automatic void random_rows(int rows, int max_nonzeros, int empty_pct, int reserved_pct);
+    if (pool.size() == 0) begin
+      fail("random rows asked for with no B rows");
+      return;
+    end
+    for (int r = 0; r < rows; r++) begin
+      nonzero_t nzs[$];
+      int count = rand_range(1, max_nonzeros);
+      if (chance(empty_pct)) begin
+        send_empty();
+        continue;
+      end
+      if (chance(5))
+        count = rand_range(5, 12);
+      repeat (count) begin
+        int i = $urandom % pool.size();
+        int a = random_value();
+        if (a == 0)
+          a = 1;
+        nzs.push_back(nz(a, pool[i], pool_len[i]));
+      end
+      void'(send_row(nzs, "", chance(reserved_pct) ? rand_range(1, 3) : 0));
+      if (chance(reserved_pct))
+        send_reserved();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // runs
+  task automatic run_random();
+    make_pool(48, 40, 25);
+    fault_pool(3);
+    for (int m = 0; m < 4; m++) begin
+      a_gap_pct = rand_range(0, 30);
+      c_ready_pct = rand_range(70, 100);
+      random_rows(rand_range(30, 50), 6, 8, 5);
+      if (m == 1)
+        apb_write(REG_CTRL, 32'h1);
+      if (m == 2)
+        apb_write(REG_CTRL, 32'h3);
+      send_end();
+      wait_drain(20000, $sformatf("random matrix %0d", m));
+      check_counters();
+      check_records();
+    end
+  endtask
+
+  task automatic run_fold();
+    nonzero_t nzs[$];
+    int cols[$];
+    int values[$];
+    longint base;
+    longint shared_rows[5];
+    longint hundred[4];
+    longint unit_rows[$];
+    longint low_row;
+    longint fix_row;
+    make_pool(16, 40, 20);
+
+    // R7 at the engine: {0..15} then {16} twice
+    cols.delete();
+    values.delete();
+    for (int c = 0; c < 16; c++) begin
+      cols.push_back(c);
+      values.push_back(random_value());
+    end
+    base = b_row_given(cols, values);
+    cols = '{16};
+    values = '{77};
+    fix_row = b_row_given(cols, values);
+    nzs = '{nz(3, base, 16), nz(-2, fix_row, 1), nz(5, fix_row, 1)};
+    void'(send_row(nzs, "B rows 0..15 then 16 twice"));
+
+    // I x B with 100-entry B rows
+    for (int i = 0; i < 4; i++) begin
+      hundred[i] = b_row_random(100, 50 * i, 50 * i + 400);
+      nzs = '{nz(i == 0 ? 1 : random_value() | 1, hundred[i], 100)};
+      void'(send_row(nzs, $sformatf("I x B, 100-entry B row %0d", i)));
+    end
+
+    // five nonzeros on 32 shared columns
+    random_columns(32, 1000, 1200, cols);
+    for (int i = 0; i < 5; i++) begin
+      values.delete();
+      foreach (cols[c])
+        values.push_back(random_value());
+      shared_rows[i] = b_row_given(cols, values);
+    end
+    nzs.delete();
+    for (int i = 0; i < 5; i++)
+      nzs.push_back(nz(random_value() | 1, shared_rows[i], 32));
+    void'(send_row(nzs, "five nonzeros on 32 shared columns"));
+
+    // 64 spill words, then replays that evict partial sums (replay never lengthens the queue)
+    cols.delete();
+    values.delete();
+    for (int c = 0; c < 68; c++) begin
+      cols.push_back(100 + c);
+      values.push_back(random_value());
+    end
+    base = b_row_given(cols, values);
+    cols.delete();
+    values.delete();
+    for (int c = 0; c < 16; c++) begin
+      cols.push_back(c);
+      values.push_back(random_value());
+    end
+    low_row = b_row_given(cols, values);
+    nzs = '{nz(7, base, 48 + slots), nz(-9, low_row, 16)};
+    void'(send_row(nzs, "queue filled exactly, replay evicts partial sums"));
+
+    // restart: column 3 gets products after many spills
+    cols.delete();
+    values.delete();
+    for (int c = 0; c < 16; c++) begin
+      cols.push_back(c);
+      values.push_back(random_value());
+    end
+    low_row = b_row_given(cols, values);
+    for (int i = 0; i < 130; i++) begin
+      cols = '{100 + i};
+      values = '{random_value()};
+      unit_rows.push_back(b_row_given(cols, values));
+    end
+    cols = '{3};
+    values = '{-61};
+    fix_row = b_row_given(cols, values);
+    nzs = '{nz(11, low_row, 16)};
+    for (int i = 0; i < 70; i++)
+      nzs.push_back(nz(random_value() | 1, unit_rows[i], 1));
+    nzs.push_back(nz(13, fix_row, 1));
+    void'(send_row(nzs, "restart, late product on column 3"));
+
+    nzs = '{nz(11, low_row, 16)};
+    for (int i = 0; i < 129; i++)
+      nzs.push_back(nz(random_value() | 1, unit_rows[i], 1));
+    nzs.push_back(nz(13, fix_row, 1));
+    void'(send_row(nzs, "131 nonzeros overflow, late product on column 3"));
+
+    // 128 nonzeros restart, 129 do not
+    for (int n = 128; n <= 129; n++) begin
+      nzs.delete();
+      for (int i = 0; i < n; i++)
+        nzs.push_back(nz(random_value() | 1, unit_rows[(i * 37) % 130], 1));
+      void'(send_row(nzs, $sformatf("%0d one-entry nonzeros", n)));
+    end
+
+    // a row that folds without overflow
+    nzs = '{nz(5, hundred[0], 40), nz(-3, shared_rows[1], 32)};
+    void'(send_row(nzs, "folds and replays"));
+
+    send_end();
+    wait_drain(30000, "fold matrix 1");
+    check_counters();
+    check_records();
+
+    // restarts not allowed
+    apb_write(REG_CTRL, 32'h1);
+    random_rows(4, 3, 0, 0);
+    send_end();
+    nzs = '{nz(1, hundred[1], 100)};
+    void'(send_row(nzs, "I x B overflow without restart"));
+    nzs.delete();
+    for (int i = 0; i < 5; i++)
+      nzs.push_back(nz(random_value() | 1, shared_rows[i], 32));
+    void'(send_row(nzs, "five nonzeros overflow without restart"));
+    nzs = '{nz(11, low_row, 16)};
+    for (int i = 0; i < 70; i++)
+      nzs.push_back(nz(random_value() | 1, unit_rows[i], 1));
+    nzs.push_back(nz(13, fix_row, 1));
+    void'(send_row(nzs, "overflow without restart, late product on column 3"));
+    nzs = '{nz(5, hundred[2], 40), nz(-3, shared_rows[2], 32)};
+    void'(send_row(nzs, "folds without restart"));
+    wait_copy_taken();
+    apb_write(REG_CTRL, 32'h3);
+    send_end();
+    wait_drain(30000, "fold matrix 3");
+    check_counters();
+    check_records();
+  endtask
+
+  task automatic run_axi();
+    nonzero_t nzs[$];
+    longint faulted_row;
+    longint second_fault;
+    longint multi_fault;
+    axi_latency_min = 1;
+    axi_latency_max = 80;
+    axi_ar_ready_pct = 40;
+    axi_r_gap_pct = 30;
+    exokay_pct = 20;
+
+    // R14: one faulted B row used by two rows
+    faulted_row = b_row_random(40, 10, 100);
+    b_error_beat[(faulted_row >> 5) + 2] = 1;
+    second_fault = b_row_random(20, 0, 60);
+    multi_fault = b_row_random(70, 0, 200);
+    b_error_beat[(multi_fault >> 5) + 3] = 1;
+    b_error_beat[(multi_fault >> 5) + 6] = 1;
+    make_pool(40, 60, 40);
+    nzs = '{nz(3, faulted_row, 40)};
+    void'(send_row(nzs, "faulted B row, first user"));
+    nzs = '{nz(-5, pool[0], pool_len[0]), nz(7, faulted_row, 40)};
+    void'(send_row(nzs, "faulted B row, second user"));
+    nzs = '{nz(9, second_fault, 20), nz(2, multi_fault, 70)};
+    void'(send_row(nzs, "two faulted pieces, one record"));
+    send_end();
+    wait_drain(30000, "axi fault matrix");
+    check_counters();
+    check_records();
+
+    // rows at 4 KB page ends, long rows, many banks outstanding
+    for (int i = 0; i < 12; i++) begin
+      int len = rand_range(9, 120);
+      pool.push_back(b_row_random(len, 0, 300, 4096 - 32 * rand_range(1, 3)));
+      pool_len.push_back(len);
+    end
+    random_rows(60, 4, 5, 0);
+    send_end();
+    wait_drain(30000, "axi matrix");
+    check_counters();
+    check_records();
+    $display("AXI: %0d bursts, %0d error beats, %0d interleaved beats, %0d bursts outstanding at most",
+             axi_bursts, axi_error_beats, axi_interleaves, axi_max_outstanding);
+    if (axi_interleaves == 0)
+      fail("no R beat interleaving took place");
+    if (axi_max_outstanding < 2)
+      fail("never more than one AXI burst outstanding");
+  endtask
+
+  task automatic run_errors();
+    nonzero_t nzs[$];
+    int cols[$];
+    int values[$];
+    longint column_row;
+    longint small_minus;
+    longint small_plus;
+
+    make_pool(20, 30, 10);
+
+    // an empty matrix, then a matrix of empty rows
+    send_end();
+    send_empty();
+    send_empty();
+    send_empty();
+    send_end();
+
+    // empty rows between nonzero rows, reserved beats inside a row
+    random_rows(3, 3, 0, 0);
+    send_empty();
+    nzs = '{nz(3, pool[0], pool_len[0]), nz(-4, pool[1], pool_len[1]), nz(5, pool[2], pool_len[2])};
+    void'(send_row(nzs, "reserved beats inside the row", 2));
+    send_empty();
+    random_rows(3, 3, 0, 0);
+
+    // 14 back-to-back reserved beats
+    repeat (14)
+      send_reserved();
+    random_rows(2, 2, 0, 0);
+    send_end();
+    send_end();
+    wait_drain(20000, "empty rows and reserved beats");
+    check_counters();
+    check_records();
+
+    // saturation both ways, then a few products back from each limit
+    a_gap_pct = 0;
+    c_ready_pct = 100;
+    axi_latency_min = 1;
+    axi_latency_max = 3;
+    cols.delete();
+    values.delete();
+    for (int e = 0; e < 4096; e++) begin
+      cols.push_back(7);
+      values.push_back(-128);
+    end
+    column_row = b_row_given(cols, values);
+    cols = '{7, 7, 7, 7, 9};
+    values = '{-1, -1, -1, -1, 3};
+    small_minus = b_row_given(cols, values);
+    cols = '{7, 7, 7, 7, 9};
+    values = '{1, 1, 1, 1, -3};
+    small_plus = b_row_given(cols, values);
+    nzs.delete();
+    repeat (33)
+      nzs.push_back(nz(-128, column_row, 4096));
+    nzs.push_back(nz(5, small_minus, 5));
+    void'(send_row(nzs, "positive saturation"));
+    nzs.delete();
+    repeat (33)
+      nzs.push_back(nz(127, column_row, 4096));
+    nzs.push_back(nz(6, small_plus, 5));
+    void'(send_row(nzs, "negative saturation"));
+    send_end();
+    wait_drain(40000, "saturation");
+    check_counters();
+    check_records();
+  endtask
+
+  task automatic run_apb();
+    bit [31:0] value;
+    bit slverr;
+    int waits;
+    bit aborted;
+    nonzero_t nzs[$];
+    longint faulted_row;
+
+    // plain registers
+    apb_read(REG_CTRL, value);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("CTRL reset value %h", value));
+    for (int v = 0; v < 4; v++) begin
+      apb_write(REG_CTRL, v);
+      apb_read(REG_CTRL, value);
+      if (value[1:0] != v)
+        fail($sformatf("CTRL wrote %0d, read %h", v, value));
+    end
+    apb_write(REG_CTRL, 32'h3);
+    apb_read(REG_CMD, value);
+    if (value != 0)
+      fail($sformatf("CMD reads %h", value));
+    apb_read(REG_STATUS, value);
+    if (value[0])
+      fail("STATUS reports the core in reset");
+    for (bit [11:0] addr = REG_ROWS; addr <= REG_ERR_ADDR_HI; addr += 4) begin
+      apb_read(addr, value);
+      if (value != 0)
+        fail($sformatf("snapshot register %h reads %h before any snapshot", addr, value));
+    end
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hffff_ffff);
+    apb_write(REG_ROWS, 32'h1234);
+    apb_write(12'h03C, 32'hffff_ffff);
+    apb_write(12'h100, 32'hffff_ffff);
+    apb_write(12'hFFC, 32'hffff_ffff);
+    apb_read(REG_ID, value);
+    if (value[31:16] != 16'h5253)
+      fail("ID changed by a write");
+    apb_read(REG_ROWS, value);
+    if (value != 0)
+      fail("ROWS changed by a write");
+    apb_read(REG_CTRL, value);
+    if (value[1:0] != 2'b11)
+      fail("CTRL changed by writes elsewhere");
+    apb_read(12'h03C, value);
+    if (value != 0)
+      fail("address 03C reads non-zero");
+    apb_read(12'h100, value);
+    if (value != 0)
+      fail("address 100 reads non-zero");
+    apb_read(12'hFFC, value);
+    if (value != 0)
+      fail("address FFC reads non-zero");
+
+    // pop of an empty record FIFO
+    apb_command(2, slverr, waits);
+    if (slverr)
+      fail("pop of an empty FIFO gave PSLVERR");
+    check_records();
+
+    // ten fault records overrun the FIFO of eight
+    make_pool(16, 30, 10);
+    faulted_row = b_row_random(12, 0, 30);
+    b_error_beat[faulted_row >> 5] = 1;
+    for (int r = 0; r < 10; r++) begin
+      nzs = '{nz(r + 1, pool[r], pool_len[r]), nz(-3, faulted_row, 12)};
+      void'(send_row(nzs, $sformatf("fault record %0d", r)));
+    end
+    send_end();
+    wait_drain(20000, "record overrun");
+    check_counters();
+    check_records();
+    if (lost_seen != 2)
+      fail($sformatf("records lost reads %0d, expected 2", lost_seen));
+
+    // snapshot holds until the next command
+    random_rows(6, 3, 10, 0);
+    send_end();
+    wait_drain(20000, "snapshot matrix");
+    apb_read(REG_ROWS, value);
+    if (value != 10)
+      fail($sformatf("ROWS changed without a snapshot: %0d", value));
+    check_counters();
+    check_records();
+  endtask
+
+  task automatic run_backpressure();
+    make_pool(40, 40, 30);
+    fault_pool(2);
+    axi_latency_min = 1;
+    axi_latency_max = 120;
+    axi_ar_ready_pct = 30;
+    axi_r_gap_pct = 50;
+    for (int m = 0; m < 3; m++) begin
+      a_gap_pct = 50;
+      c_ready_pct = 40;
+      c_stall_pct = 2;
+      random_rows(30, 6, 8, 3);
+      send_end();
+      wait_drain(40000, $sformatf("back-pressure matrix %0d", m));
+      check_counters();
+      check_records();
+    end
+  endtask
+
+  task automatic run_reused();
+    nonzero_t nzs[$];
+    longint fault_addr;
+    make_pool(24, 40, 40);
+    fault_addr = pool[3];
+    b_error_beat[pool[3] >> 5] = 1;
+    for (int r = 0; r < 24; r++) begin
+      nzs = '{nz(random_value() | 1, pool[r], pool_len[r]), nz(random_value() | 1, pool[(r + 5) % 24], pool_len[(r + 5) % 24])};
+      void'(send_row(nzs, $sformatf("matrix 1 row %0d", r)));
+    end
+    send_end();
+    wait_drain(20000, "reused matrix 1");
+
+    // host rewrites B after every C row of matrix 1 was taken
+    foreach (pool[i])
+      b_rewrite(pool[i], pool_len[i], rand_range(0, 300), 600);
+    b_error_beat.delete(fault_addr >> 5);
+    for (int r = 0; r < 24; r++) begin
+      nzs = '{nz(random_value() | 1, pool[r], pool_len[r]), nz(random_value() | 1, pool[(r + 7) % 24], pool_len[(r + 7) % 24])};
+      void'(send_row(nzs, $sformatf("matrix 2 row %0d, rewritten B", r)));
+    end
+    nzs = '{nz(3, pool[0], pool_len[0] > 1 ? pool_len[0] - 1 : 1)};
+    void'(send_row(nzs, "matrix 2, reused address shorter"));
+    send_end();
+    wait_drain(20000, "reused matrix 2");
+    check_counters();
+    check_records();
+  endtask
+
+  // sustained workload within and just outside the envelope
+  longint window_start = 0;
+  longint window_products = 0;
+
+  task automatic run_workload(string name, int short_len, int short_pct, int min_nonzeros, int max_nonzeros,
+                              int window_cycles);
+    int cols[$];
+    longint rows[32];
+    int lens[32];
+    int generated = 0;
+    longint warm_start;
+    longint products_start;
+    real figure;
+    bit stop = 0;
+    a_gap_pct = 0;
+    c_ready_pct = 100;
+    axi_latency_min = 4;
+    axi_latency_max = 8;
+    random_columns(16, 0, 4000, cols);
+    for (int i = 0; i < 32; i++) begin
+      int values[$];
+      int row_cols[$];
+      lens[i] = (short_len < 16 && (i % 100) < short_pct * 32 / 100) ? short_len : 16;
+      if (lens[i] == 16)
+        row_cols = cols;
+      else
+        for (int k = 0; k < 16 && row_cols.size() < lens[i]; k++)
+          if ($urandom % (16 - k) < lens[i] - row_cols.size())
+            row_cols.push_back(cols[k]);
+      foreach (row_cols[k])
+        values.push_back(random_value());
+      rows[i] = b_row_given(row_cols, values);
+      fetch_watch[rows[i]] = 1;
+    end
+    fork
+      begin
+        while (!stop) begin
+          if (a_queue.size() < 64) begin
+            nonzero_t nzs[$];
+            int count = rand_range(min_nonzeros, max_nonzeros);
+            repeat (count) begin
+              int i = $urandom % 32;
+              nzs.push_back(nz(random_value() | 1, rows[i], lens[i]));
+            end
+            void'(send_row(nzs, $sformatf("%s row %0d", name, generated)));
+            generated++;
+          end else begin
+            @(posedge clk);
+          end
+        end
+      end
+      begin
+        bit warm = 0;
+        warm_start = cycle;
+        while (!warm && cycle - warm_start < 40000) begin
+          @(posedge clk);
+          warm = 1;
+          for (int b = 0; b < 8; b++)
+            if (fetched_count[b] < 32)
+              warm = 0;
+        end
+        if (!warm)
+          fail("warm-up: some bank never fetched all 32 B rows");
+        $display("%s: warm after %0d cycles, %0d rows generated", name, cycle - warm_start, generated);
+        window_start = cycle;
+        products_start = a_products;
+        wait_clk(window_cycles);
+        window_products = a_products - products_start;
+        figure = real'(window_products) / real'(window_cycles);
+        $display("%s: %0d products in %0d cycles", name, window_products, window_cycles);
+        $display("FIGURE products_per_cycle %0.2f", figure);
+        stop = 1;
+      end
+    join
+    send_end();
+    wait_drain(20000, name);
+    check_counters();
+    check_records();
+  endtask
+
+  // reset helpers
+  real reset_low_ns = 40.0;
+
+  function automatic real min_reset_ns();
+    real clk_part = 16.0 * period_ns;
+    return (clk_part > 40.0) ? clk_part : 40.0;
+  endfunction
+
+  // a reset that falls in the same time step as a clock edge races the monitors, so it moves by 1 ps
+  task automatic off_edge();
+    longint now_ps = longint'($realtime * 1000.0);
+    if (now_ps % clk_half_ps == 0 || now_ps % 5000 == 0)
+      #1ps;
+  endtask
+
+  // assert rst_n now, hold it for the specification's minimum, restart the bench side
+  task automatic pulse_core_reset(real low_ns);
+    off_edge();
+    rst_n = 1'b0;
+    bench_core_reset();
+    #(low_ns * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic small_matrix(string phase);
+    nonzero_t nzs[$];
+    nzs = '{nz(random_value() | 1, pool[0], pool_len[0])};
+    void'(send_row(nzs, {phase, " row 0"}));
+    nzs = '{nz(random_value() | 1, pool[1], pool_len[1]), nz(random_value() | 1, pool[2], pool_len[2])};
+    void'(send_row(nzs, {phase, " row 1"}));
+    send_end();
+  endtask
+
+  // rewrite the pool so that data kept across a reset would show
+  function automatic void rewrite_pool();
+    foreach (pool[i])
+      b_rewrite(pool[i], pool_len[i], rand_range(0, 200), 500);
+  endfunction
+
+  task automatic mid_traffic_core_reset(string phase, bit before_edge);
+    random_rows(20, 4, 5, 2);
+    send_end();
+    wait_clk(rand_range(150, 400));
+    if (before_edge) begin
+      @(posedge clk);
+      #((clk_half_ps * 2 - 3) * 1ps);
+    end else begin
+      #(rand_range(0, 700) * 1ps);
+    end
+    fork
+      pulse_core_reset(min_reset_ns());
+      begin
+        // the source offers the new matrix at once, so a beat waits for the first cycle after release
+        #1ps;
+        rewrite_pool();
+        random_rows(8, 3, 5, 0);
+        send_end();
+      end
+    join
+    wait_drain(20000, phase);
+    check_counters();
+    check_records();
+  endtask
+
+  task automatic command_timed(output int pclk_cycles, output longint clk_cycles);
+    bit slverr;
+    int waits;
+    longint start_clk = cycle;
+    apb_command(1, slverr, waits);
+    pclk_cycles = waits + 2;
+    clk_cycles = cycle - start_clk;
+    if (slverr)
+      fail("snapshot gave PSLVERR");
+  endtask
+
+  task automatic run_reset();
+    bit [31:0] value;
+    bit slverr;
+    int waits;
+    bit aborted;
+    int handshake_pclk;
+    longint handshake_clk;
+    nonzero_t nzs[$];
+    longint hundred;
+    make_pool(24, 40, 20);
+    hundred = b_row_random(100, 0, 400);
+    axi_latency_min = 2;
+    axi_latency_max = 30;
+
+    // rst_n alone, mid-traffic, at a random phase and just before an edge
+    mid_traffic_core_reset("rst_n alone", 0);
+    mid_traffic_core_reset("rst_n just before an edge", 1);
+
+    // prst_n alone: CTRL resets, the core keeps its copy until the next matrix starts
+    apb_write(REG_CTRL, 32'h1);
+    send_end();
+    wait_drain(20000, "copy without restarts");
+    random_rows(12, 4, 5, 0);
+    nzs = '{nz(1, hundred, 100)};
+    void'(send_row(nzs, "overflow under the kept copy"));
+    wait_copy_taken();
+    wait_clk(rand_range(100, 200));
+    @(posedge pclk);
+    #(rand_range(100, 9000) * 1ps);
+    prst_n = 1'b0;
+    ctrl_shadow = 32'h3;
+    #(min_reset_ns() * 1ns);
+    @(negedge pclk);
+    prst_n = 1'b1;
+    apb_access(0, REG_CTRL, 0, value, slverr, waits, aborted, 1);
+    if (value[1:0] != 2'b11 || slverr)
+      fail($sformatf("CTRL after prst_n reads %h", value));
+    random_rows(5, 3, 0, 0);
+    send_end();
+    nzs = '{nz(1, hundred, 100)};
+    void'(send_row(nzs, "restart after the copy is refreshed"));
+    send_end();
+    wait_drain(30000, "prst_n alone");
+    check_counters();
+    check_records();
+
+    // both resets together in mid-traffic
+    random_rows(15, 4, 5, 0);
+    send_end();
+    wait_clk(rand_range(150, 300));
+    #(rand_range(0, 700) * 1ps);
+    prst_n = 1'b0;
+    fork
+      pulse_core_reset(min_reset_ns());
+      begin
+        #1ps;
+        rewrite_pool();
+        random_rows(6, 3, 5, 0);
+        send_end();
+      end
+    join
+    @(negedge pclk);
+    prst_n = 1'b1;
+    ctrl_shadow = 32'h3;
+    apb_access(0, REG_ID, 0, value, slverr, waits, aborted, 1);
+    if (value[31:16] != 16'h5253 || slverr)
+      fail($sformatf("ID in the first cycle after prst_n reads %h", value));
+    wait_drain(20000, "both resets");
+    check_counters();
+    check_records();
+
+    // one and two CTRL writes before a core reset alone
+    apb_write(REG_CTRL, 32'h1);
+    fork
+      pulse_core_reset(min_reset_ns());
+      begin
+        #1ps;
+        nzs = '{nz(1, hundred, 100)};
+        void'(send_row(nzs, "one CTRL write, then rst_n: no restart"));
+        send_end();
+      end
+    join
+    wait_drain(20000, "one CTRL write");
+    check_counters();
+    check_records();
+    apb_write(REG_CTRL, 32'h3);
+    apb_write(REG_CTRL, 32'h3);
+    fork
+      pulse_core_reset(min_reset_ns());
+      begin
+        #1ps;
+        nzs = '{nz(1, hundred, 100)};
+        void'(send_row(nzs, "two CTRL writes, then rst_n: restart"));
+        send_end();
+      end
+    join
+    wait_drain(20000, "two CTRL writes");
+    check_counters();
+    check_records();
+
+    // ENABLE low in the copy keeps a_ready low
+    apb_write(REG_CTRL, 32'h0);
+    fork
+      pulse_core_reset(min_reset_ns());
+      begin
+        #1ps;
+        small_matrix("ENABLE low");
+      end
+    join
+    wait_clk(300);
+    if (a_accepted != 0)
+      fail("A beats accepted with ENABLE low in the copy");
+    apb_write(REG_CTRL, 32'h3);
+    fork
+      pulse_core_reset(min_reset_ns());
+      begin
+        #1ps;
+        small_matrix("ENABLE back");
+      end
+    join
+    wait_drain(20000, "ENABLE back");
+    check_counters();
+
+    // command write during rst_n
+    off_edge();
+    rst_n = 1'b0;
+    bench_core_reset();
+    waits = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      waits++;
+    end while (!value[0] && waits < 20);
+    if (!value[0])
+      fail("STATUS never reported the core in reset");
+    apb_command(1, slverr, waits);
+    if (!slverr)
+      fail("command write during rst_n did not give PSLVERR");
+    if (waits != 0)
+      fail($sformatf("command write during rst_n took %0d wait states", waits));
+    apb_write(REG_CTRL, 32'h3);
+    apb_read(REG_CTRL, value);
+    if (value[1:0] != 2'b11)
+      fail("CTRL not writable during rst_n");
+    rst_n = 1'b1;
+    waits = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      waits++;
+    end while (value[0] && waits < 20);
+    if (value[0])
+      fail("STATUS still reports the core in reset after release");
+    small_matrix("after command in reset");
+    wait_drain(20000, "after command in reset");
+    check_counters();
+
+    // a reset in each cycle of a command handshake
+    command_timed(handshake_pclk, handshake_clk);
+    $display("command handshake: %0d pclk cycles, %0d clk cycles", handshake_pclk, handshake_clk);
+    for (int offset = 0; offset <= handshake_pclk + 1; offset++) begin
+      fork
+        begin
+          apb_command(1, slverr, waits);
+        end
+        begin
+          @(posedge pclk);
+          repeat (offset)
+            @(posedge pclk);
+          #(rand_range(100, 9000) * 1ps);
+          prst_n = 1'b0;
+          ctrl_shadow = 32'h3;
+          #(min_reset_ns() * 1ns);
+          @(negedge pclk);
+          prst_n = 1'b1;
+        end
+      join
+      apb_access(0, REG_ID, 0, value, slverr, waits, aborted, 1);
+      if (value[31:16] != 16'h5253 || slverr || aborted)
+        fail($sformatf("ID after prst_n at handshake cycle %0d reads %h", offset, value));
+      snapshot();
+      check_counter(REG_ROWS, "ROWS", exp_rows);
+    end
+    for (longint offset = 0; offset <= handshake_clk + 4; offset++) begin
+      fork
+        begin
+          apb_command(1, slverr, waits);
+        end
+        begin
+          @(posedge pclk);
+          repeat (offset)
+            @(posedge clk);
+          #(rand_range(10, clk_half_ps * 2 - 10) * 1ps);
+          pulse_core_reset(min_reset_ns());
+        end
+      join
+      if (offset % 16 == 0) begin
+        small_matrix($sformatf("rst_n at handshake clk cycle %0d", offset));
+        wait_drain(20000, $sformatf("rst_n at handshake clk cycle %0d", offset));
+      end else begin
+        wait_clk(80);
+      end
+      snapshot();
+      check_counter(REG_ROWS, "ROWS", exp_rows);
+    end
+    check_counters();
+
+    // a reset in each cycle of the configuration copy after rst_n
+    for (int offset = 0; offset <= 8; offset++) begin
+      pulse_core_reset(min_reset_ns());
+      repeat (offset)
+        @(posedge pclk);
+      #(rand_range(100, 9000) * 1ps);
+      prst_n = 1'b0;
+      ctrl_shadow = 32'h3;
+      #(min_reset_ns() * 1ns);
+      prst_n = 1'b1;
+      small_matrix($sformatf("prst_n at copy cycle %0d", offset));
+      wait_drain(20000, $sformatf("prst_n at copy cycle %0d", offset));
+    end
+    check_counters();
+    for (int offset = 0; offset <= 70; offset++) begin
+      pulse_core_reset(min_reset_ns());
+      repeat (offset)
+        @(posedge clk);
+      #(rand_range(10, clk_half_ps * 2 - 10) * 1ps);
+      pulse_core_reset(min_reset_ns());
+      if (offset % 10 == 0) begin
+        small_matrix($sformatf("rst_n at copy cycle %0d", offset));
+        wait_drain(20000, $sformatf("rst_n at copy cycle %0d", offset));
+      end
+    end
+    small_matrix("after the copy sweep");
+    wait_drain(20000, "after the copy sweep");
+    check_counters();
+
+    // prst_n in each cycle of the copy at a matrix start
+    for (int offset = 0; offset <= 8; offset++) begin
+      small_matrix($sformatf("matrix before prst_n at copy cycle %0d", offset));
+      wait (a_queue.size() == 0);
+      repeat (offset)
+        @(posedge pclk);
+      #(rand_range(100, 9000) * 1ps);
+      prst_n = 1'b0;
+      ctrl_shadow = 32'h3;
+      #(min_reset_ns() * 1ns);
+      prst_n = 1'b1;
+    end
+    small_matrix("after prst_n at matrix copy");
+    wait_drain(20000, "prst_n at matrix copy");
+    check_counters();
+    check_records();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main
+  initial begin
+    automatic int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    // a falling edge at start, so the reset acts from a random state too
+    #1ns;
+    rst_n = 1'b0;
+    prst_n = 1'b0;
+    case (test_name)
+      "errors": watchdog_ns = 400000.0;
+      "reset": watchdog_ns = 400000.0;
+      default: watchdog_ns = 200000.0;
+    endcase
+    release_resets();
+    wait_clk(20);
+    read_id();
+    case (test_name)
+      "random": run_random();
+      "fold": run_fold();
+      "axi": run_axi();
+      "errors": run_errors();
+      "reset": run_reset();
+      "apb": run_apb();
+      "backpressure": run_backpressure();
+      "reused": run_reused();
+      "sustained": run_workload("sustained", 16, 0, 3, 16, 3000);
+      "outside_b10": run_workload("outside_b10", 10, 50, 3, 16, 3000);
+      "outside_long": run_workload("outside_long", 16, 0, 24, 24, 3000);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s: %0d C rows and %0d C beats checked, %0d A beats accepted, %0d reduction bus cycles checked",
+             test_name, rows_checked, beats_checked, a_accepted, rbus_checked);
+    if (rows_checked == 0 && test_name != "apb")
+      fail("no C row was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches", errors);
+    $finish;
+  end
+
+  initial begin
+    #1ns;
+    forever begin
+      #1000ns;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL: watchdog at %s, %0d rows outstanding, %0d A beats unsent", now_text(),
+                 outstanding.size(), a_queue.size());
+        $finish;
+      end
+    end
+  end
+
+endmodule

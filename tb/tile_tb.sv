@@ -1,0 +1,834 @@
+`timescale 1ns/1ps
+
+module tile_tb;
+  import engine_model::*;
+
+  localparam int FEED_DEPTH = 6;
+  localparam int FEED_DATA = 0;
+  localparam int FEED_START = 1;
+  localparam int FEED_END = 2;
+
+  // clock
+  real period_ns = 0.709;
+  longint clk_half_ps = 355;
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half_ps = longint'(period_ns * 500.0);
+    forever begin
+      #(clk_half_ps * 1ps);
+      clk = ~clk;
+    end
+  end
+
+  // design
+  logic scan_en = 1'b0;
+  logic [5:0] scan_in = '0;
+  wire [5:0] scan_out;
+  logic [511:0] rbus_in = '0;
+  wire [511:0] rbus_out;
+  logic feed_valid = 1'b0;
+  logic feed_chain = 1'b0;
+  logic [1:0] feed_kind = '0;
+  logic [1:0] feed_mask = '0;
+  logic [7:0] feed_value = '0;
+  logic [63:0] feed_data = '0;
+  wire [1:0] credit_ret;
+  wire res_valid;
+  logic res_ready = 1'b0;
+  wire res_chain;
+  wire [15:0] res_col;
+  wire [31:0] res_sum;
+  wire [15:0] res_row;
+  wire [1:0] res_status;
+  wire res_last;
+  wire res_row_last;
+  wire res_empty;
+  wire [1:0] res_verdict;
+  wire [1:0] res_restart;
+  wire [1:0] res_qhigh;
+  wire spill_valid;
+  logic spill_ready = 1'b0;
+  wire spill_write;
+  wire [6:0] spill_addr;
+  wire [63:0] spill_data;
+  logic replay_valid = 1'b0;
+  logic replay_chain = 1'b0;
+  logic [63:0] replay_data = '0;
+
+  rajgir_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rbus_in(rbus_in),
+    .rbus_out(rbus_out),
+    .feed_valid(feed_valid),
+    .feed_chain(feed_chain),
+    .feed_kind(feed_kind),
+    .feed_mask(feed_mask),
+    .feed_value(feed_value),
+    .feed_data(feed_data),
+    .credit_ret(credit_ret),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_chain(res_chain),
+    .res_col(res_col),
+    .res_sum(res_sum),
+    .res_row(res_row),
+    .res_status(res_status),
+    .res_last(res_last),
+    .res_row_last(res_row_last),
+    .res_empty(res_empty),
+    .res_verdict(res_verdict),
+    .res_restart(res_restart),
+    .res_qhigh(res_qhigh),
+    .spill_valid(spill_valid),
+    .spill_ready(spill_ready),
+    .spill_write(spill_write),
+    .spill_addr(spill_addr),
+    .spill_data(spill_data),
+    .replay_valid(replay_valid),
+    .replay_chain(replay_chain),
+    .replay_data(replay_data)
+  );
+
+  string test_name = "random";
+  int errors = 0;
+  longint cycle = 0;
+  int slots = 16;
+  chain model;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("MISMATCH at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // rows and their expected results
+  class tile_row;
+    int chain_index;
+    int row;
+    string label;
+    bit restart_allowed;
+    bit faulted;
+    logic [63:0] word_data[$];
+    logic [1:0] word_mask[$];
+    int word_value[$];
+    row_result result;
+  endclass
+
+  // one result transfer: empty, row_last, last, status, row, col, sum
+  typedef bit [68:0] entry_t;
+
+  function automatic entry_t make_entry(bit empty, bit row_last, bit last, int status, int row, int col, int sum);
+    return {empty, row_last, last, 2'(status), 16'(row), 16'(col), 32'(sum)};
+  endfunction
+
+  function automatic string entry_text(entry_t e);
+    return $sformatf("row %0d col %0d sum %0d last %0d row_last %0d status %0d empty %0d", e[63:48], e[47:32],
+                     $signed(e[31:0]), e[66], e[67], e[65:64], e[68]);
+  endfunction
+
+  tile_row rows[2][$];
+  entry_t expected_results[2][$];
+  int expected_spill_col[2][$];
+  int expected_spill_value[2][$];
+  bit expected_verdicts[2][$];
+  bit model_qhigh[2];
+  int row_counter[2];
+  int results_checked = 0;
+  int rows_done[2];
+  int rows_total[2];
+
+  function automatic tile_row new_row(int chain_index, string label);
+    tile_row r = new;
+    r.chain_index = chain_index;
+    r.row = row_counter[chain_index];
+    r.label = label;
+    row_counter[chain_index] = (row_counter[chain_index] + 1 + rand_range(0, 3)) & 16'hffff;
+    return r;
+  endfunction
+
+  function automatic void add_word(tile_row r, int a, int col0, int b0, bit valid1 = 0, int col1 = 0, int b1 = 0);
+    logic [63:0] data;
+    data[15:0] = col0[15:0];
+    data[23:16] = b0[7:0];
+    data[31:24] = 8'($urandom);
+    data[47:32] = col1[15:0];
+    data[55:48] = b1[7:0];
+    data[63:56] = 8'($urandom);
+    r.word_data.push_back(data);
+    r.word_mask.push_back({valid1, 1'b1});
+    r.word_value.push_back(a);
+  endfunction
+
+  // items as a list, two to a word, one a value for the whole list
+  function automatic void add_items(tile_row r, int a, int cols[$], int values[$]);
+    for (int i = 0; i < cols.size(); i += 2)
+      if (i + 1 < cols.size())
+        add_word(r, a, cols[i], values[i], 1, cols[i + 1], values[i + 1]);
+      else
+        add_word(r, a, cols[i], values[i]);
+  endfunction
+
+  // a word with only its second entry valid is legal and is added now and then
+  function automatic void add_word_second_only(tile_row r, int a, int col, int b);
+    logic [63:0] data;
+    data = {8'($urandom), 8'(b), 16'(col), 32'($urandom)};
+    r.word_data.push_back(data);
+    r.word_mask.push_back(2'b10);
+    r.word_value.push_back(a);
+  endfunction
+
+  function automatic void row_items(tile_row r, output int item_col[$], output int item_value[$]);
+    item_col.delete();
+    item_value.delete();
+    foreach (r.word_data[w])
+      for (int e = 0; e < 2; e++)
+        if (r.word_mask[w][e]) begin
+          item_col.push_back(int'(r.word_data[w][32 * e +: 16]));
+          item_value.push_back(r.word_value[w] * int'($signed(r.word_data[w][32 * e + 16 +: 8])));
+        end
+  endfunction
+
+  function automatic void row_entries(tile_row r, output entry_t entries[$]);
+    entries.delete();
+    foreach (r.result.folds[f]) begin
+      bit final_fold = (f == r.result.folds.size() - 1);
+      int count = r.result.folds[f].col.size();
+      if (count == 0)
+        entries.push_back(make_entry(1, final_fold, 1, final_fold ? r.result.status : 0, r.row, 0, 0));
+      for (int i = 0; i < count; i++)
+        entries.push_back(make_entry(0, final_fold, i == count - 1,
+                                     (final_fold && i == count - 1) ? r.result.status : 0, r.row,
+                                     r.result.folds[f].col[i], r.result.folds[f].sum[i]));
+    end
+  endfunction
+
+  function automatic void finish_row(tile_row r, bit restart_allowed, bit faulted);
+    int item_col[$];
+    int item_value[$];
+    entry_t entries[$];
+    int k = r.chain_index;
+    r.restart_allowed = restart_allowed;
+    r.faulted = faulted;
+    row_items(r, item_col, item_value);
+    r.result = model.run_row(item_col, item_value, restart_allowed, faulted);
+    row_entries(r, entries);
+    foreach (entries[i])
+      expected_results[k].push_back(entries[i]);
+    foreach (r.result.spill_col[i]) begin
+      expected_spill_col[k].push_back(r.result.spill_col[i]);
+      expected_spill_value[k].push_back(r.result.spill_value[i]);
+    end
+    if (restart_allowed) begin
+      repeat (r.result.restarts)
+        expected_verdicts[k].push_back(1);
+      expected_verdicts[k].push_back(0);
+    end
+    if (r.result.max_queue >= 32)
+      model_qhigh[k] = 1;
+    rows[k].push_back(r);
+    rows_total[k]++;
+  endfunction
+
+  // results and spills of the row that finds the slot count
+  bit calibrating = 0;
+  entry_t calibration_results[$];
+  logic [63:0] calibration_spills[$];
+
+  // ---------------------------------------------------------------------
+  // feeder
+  int credits[2] = '{FEED_DEPTH, FEED_DEPTH};
+  tile_row current[2];
+  logic [63:0] pass_data[2][$];
+  logic [1:0] pass_kind[2][$];
+  logic [1:0] pass_mask[2][$];
+  int pass_value[2][$];
+  bit waiting_verdict[2];
+  int feed_gap_pct = 0;
+  bit prefer = 0;
+  longint words_sent[2];
+  longint data_sent[2];
+  longint first_data_cycle[2];
+  longint last_data_cycle[2];
+  longint credit_waits[2];
+
+  function automatic void build_pass(int k, bit restart);
+    tile_row r = current[k];
+    pass_data[k].delete();
+    pass_kind[k].delete();
+    pass_mask[k].delete();
+    pass_value[k].delete();
+    pass_data[k].push_back({47'h0, restart, 16'(r.row)});
+    pass_kind[k].push_back(2'(FEED_START));
+    pass_mask[k].push_back(2'b00);
+    pass_value[k].push_back(0);
+    foreach (r.word_data[w]) begin
+      pass_data[k].push_back(r.word_data[w]);
+      pass_kind[k].push_back(2'(FEED_DATA));
+      pass_mask[k].push_back(r.word_mask[w]);
+      pass_value[k].push_back(r.word_value[w]);
+    end
+    pass_data[k].push_back({62'h0, r.faulted, r.restart_allowed});
+    pass_kind[k].push_back(2'(FEED_END));
+    pass_mask[k].push_back(2'b00);
+    pass_value[k].push_back(0);
+  endfunction
+
+  function automatic bit can_send(int k);
+    if (!rst_n || waiting_verdict[k])
+      return 0;
+    if (current[k] == null) begin
+      if (rows[k].size() == 0)
+        return 0;
+      current[k] = rows[k].pop_front();
+      build_pass(k, 0);
+    end
+    if (pass_data[k].size() == 0)
+      return 0;
+    if (credits[k] == 0) begin
+      credit_waits[k]++;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin
+    automatic int k;
+    automatic bit sent = 0;
+    for (int c = 0; c < 2; c++)
+      if (credit_ret[c] && rst_n) begin
+        credits[c]++;
+        if (credits[c] > FEED_DEPTH)
+          fail($sformatf("chain %0d returned more credits than words sent", c));
+      end
+    for (int c = 0; c < 2; c++)
+      if (res_verdict[c] && rst_n) begin
+        if (!waiting_verdict[c] || expected_verdicts[c].size() == 0) begin
+          fail($sformatf("chain %0d verdict with no END awaiting one", c));
+        end else begin
+          automatic bit restart = expected_verdicts[c].pop_front();
+          if (res_restart[c] != restart)
+            fail($sformatf("chain %0d row %0d (%s) verdict restart %0d, expected %0d", c, current[c].row,
+                           current[c].label, res_restart[c], restart));
+          waiting_verdict[c] = 0;
+          if (res_restart[c])
+            build_pass(c, 1);
+          else
+            current[c] = null;
+        end
+      end
+    feed_valid <= 1'b0;
+    if (!chance(feed_gap_pct)) begin
+      for (int n = 0; n < 2 && !sent; n++) begin
+        k = n == 0 ? int'(prefer) : int'(!prefer);
+        if (can_send(k)) begin
+          automatic logic [1:0] kind = pass_kind[k].pop_front();
+          feed_valid <= 1'b1;
+          feed_chain <= k[0];
+          feed_kind <= kind;
+          feed_mask <= pass_mask[k].pop_front();
+          feed_value <= 8'(pass_value[k].pop_front());
+          feed_data <= pass_data[k].pop_front();
+          credits[k]--;
+          words_sent[k]++;
+          sent = 1;
+          if (kind == 2'(FEED_DATA)) begin
+            if (data_sent[k] == 0)
+              first_data_cycle[k] = cycle;
+            last_data_cycle[k] = cycle;
+            data_sent[k]++;
+          end
+          if (kind == 2'(FEED_END)) begin
+            if (current[k].restart_allowed)
+              waiting_verdict[k] = 1;
+            else
+              current[k] = null;
+          end
+        end
+      end
+    end
+    prefer = !prefer;
+  end
+
+  // ---------------------------------------------------------------------
+  // spill store: in-order reads with random delay, no back-pressure on replay
+  logic [63:0] spill_memory[128];
+  bit spill_written[128];
+  int spill_ready_pct = 100;
+  int replay_delay_min = 1;
+  int replay_delay_max = 4;
+  logic [63:0] read_data[$];
+  bit read_chain[$];
+  longint read_due[$];
+  longint last_due = 0;
+  bit qhigh_seen[2];
+  int spill_writes = 0;
+  int spill_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && spill_valid && spill_ready) begin
+      automatic int k = spill_addr[6];
+      if (spill_write) begin
+        spill_writes++;
+        if (spill_data[63:48] != 0)
+          fail($sformatf("spill word %h has non-zero bits 63:48", spill_data));
+        if (calibrating) begin
+          calibration_spills.push_back(spill_data);
+        end else if (expected_spill_col[k].size() == 0) begin
+          fail($sformatf("chain %0d spilled column %0d value %0d, no spill expected", k, spill_data[15:0],
+                         $signed(spill_data[47:16])));
+        end else begin
+          automatic int col = expected_spill_col[k].pop_front();
+          automatic int value = expected_spill_value[k].pop_front();
+          if (spill_data[15:0] != col[15:0] || $signed(spill_data[47:16]) != value)
+            fail($sformatf("chain %0d spilled column %0d value %0d, expected column %0d value %0d", k,
+                           spill_data[15:0], $signed(spill_data[47:16]), col, value));
+        end
+        spill_memory[spill_addr] = spill_data;
+        spill_written[spill_addr] = 1;
+      end else begin
+        automatic longint due = cycle + rand_range(replay_delay_min, replay_delay_max);
+        spill_reads++;
+        if (!spill_written[spill_addr])
+          fail($sformatf("chain %0d reads spill word %0d that holds no unread item", k, spill_addr[5:0]));
+        spill_written[spill_addr] = 0;
+        if (due <= last_due)
+          due = last_due + 1;
+        last_due = due;
+        read_data.push_back(spill_memory[spill_addr]);
+        read_chain.push_back(k[0]);
+        read_due.push_back(due);
+      end
+    end
+    spill_ready <= chance(spill_ready_pct);
+    if (read_due.size() > 0 && read_due[0] <= cycle) begin
+      replay_valid <= 1'b1;
+      replay_chain <= read_chain.pop_front();
+      replay_data <= read_data.pop_front();
+      void'(read_due.pop_front());
+    end else begin
+      replay_valid <= 1'b0;
+    end
+    for (int c = 0; c < 2; c++)
+      if (rst_n && res_qhigh[c])
+        qhigh_seen[c] = 1;
+  end
+
+  // ---------------------------------------------------------------------
+  // result sink
+  int res_ready_pct = 100;
+  longint first_result_cycle = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && res_valid && res_ready) begin
+      automatic int k = res_chain;
+      automatic entry_t got = make_entry(res_empty, res_row_last, res_last, res_status, res_row, res_col, res_sum);
+      if (first_result_cycle < 0)
+        first_result_cycle = cycle;
+      results_checked++;
+      if (calibrating) begin
+        calibration_results.push_back(got);
+      end else if (expected_results[k].size() == 0) begin
+        fail($sformatf("chain %0d result with none expected: %s", k, entry_text(got)));
+      end else begin
+        automatic entry_t want = expected_results[k].pop_front();
+        if (got != want)
+          fail($sformatf("chain %0d result\n    expected %s\n    received %s", k, entry_text(want),
+                         entry_text(got)));
+        if (want[67] && want[66])
+          rows_done[k]++;
+      end
+    end
+    res_ready <= chance(res_ready_pct);
+  end
+
+  // reduction bus: one register, no reset
+  logic [511:0] rbus_previous = '0;
+  int rbus_cycles = 0;
+
+  always @(posedge clk) begin
+    automatic logic [511:0] next_value;
+    if (rbus_cycles > 1 && rbus_out !== rbus_previous)
+      fail("rbus_out is not rbus_in of the cycle before");
+    rbus_previous = rbus_in;
+    rbus_cycles++;
+    for (int w = 0; w < 16; w++)
+      next_value[32 * w +: 32] = $urandom;
+    rbus_in <= next_value;
+  end
+
+  // ---------------------------------------------------------------------
+  task automatic wait_clk(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_done(int limit, string phase);
+    longint last_progress = cycle;
+    int last_checked = results_checked;
+    longint last_words = words_sent[0] + words_sent[1];
+    while (expected_results[0].size() > 0 || expected_results[1].size() > 0 || rows[0].size() > 0 ||
+           rows[1].size() > 0 || current[0] != null || current[1] != null) begin
+      @(posedge clk);
+      if (results_checked != last_checked || words_sent[0] + words_sent[1] != last_words) begin
+        last_checked = results_checked;
+        last_words = words_sent[0] + words_sent[1];
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > limit) begin
+        fail($sformatf("%s: no result for %0d cycles; results left %0d/%0d, rows left %0d/%0d", phase, limit,
+                       expected_results[0].size(), expected_results[1].size(), rows[0].size(), rows[1].size()));
+        for (int k = 0; k < 2; k++)
+          if (current[k] != null)
+            $display("    chain %0d row %0d (%s): waiting for verdict %0d, %0d words left in the pass", k,
+                     current[k].row, current[k].label, waiting_verdict[k], pass_data[k].size());
+        return;
+      end
+    end
+    wait_clk(20);
+    for (int k = 0; k < 2; k++)
+      if (expected_spill_col[k].size() != 0)
+        fail($sformatf("%s: chain %0d has %0d expected spills never written", phase, k,
+                       expected_spill_col[k].size()));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // row builders
+  function automatic void random_row(int k, int words, int col_low, int col_high, bit restart_allowed,
+                                     bit faulted, string label);
+    tile_row r = new_row(k, label);
+    for (int w = 0; w < words; w++) begin
+      int a = rand_range(-128, 127);
+      if (chance(5))
+        add_word(r, a, rand_range(col_low, col_high), rand_range(-128, 127));
+      else if (chance(3))
+        add_word_second_only(r, a, rand_range(col_low, col_high), rand_range(-128, 127));
+      else
+        add_word(r, a, rand_range(col_low, col_high), rand_range(-128, 127), 1, rand_range(col_low, col_high),
+                 rand_range(-128, 127));
+    end
+    finish_row(r, restart_allowed, faulted);
+  endfunction
+
+  function automatic void listed_row(int k, int a, int cols[$], int values[$], string label,
+                                     bit restart_allowed = 0, bit faulted = 0);
+    tile_row r = new_row(k, label);
+    add_items(r, a, cols, values);
+    finish_row(r, restart_allowed, faulted);
+  endfunction
+
+  function automatic void fill_values(int count, output int values[$]);
+    values.delete();
+    repeat (count)
+      values.push_back(rand_range(-128, 127));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // runs
+  task automatic run_chain_hazards();
+    int cols[$];
+    int values[$];
+    for (int k = 0; k < 2; k++) begin
+      // hit in a middle slot with larger tail slots, chain not full
+      cols = '{3, 5, 9, 12, 14, 4, 5, 3, 14, 13, 5, 4, 12};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "middle hits, chain not full");
+
+      // the same with a full chain
+      cols.delete();
+      for (int c = 0; c < slots; c++)
+        cols.push_back(2 * c);
+      cols = {cols, 10, 11, 12, 12, 11, 2 * slots - 4, 1, 2 * slots - 6, 2 * slots - 6, 0};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "middle hits, chain full");
+
+      // deferred accumulate followed by a shift of that slot
+      cols = '{10, 20, 30, 20, 15, 20, 5, 20, 12, 30};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "accumulate then shift");
+
+      // deferred accumulate followed by hits on the same slot
+      cols = '{8, 8, 8, 8, 9, 9, 8, 9, 8, 8, 8};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "accumulate then hit");
+
+      // deferred accumulate on the tail followed by its spill
+      cols.delete();
+      for (int c = 0; c < slots; c++)
+        cols.push_back(100 + c);
+      cols = {cols, 100 + slots - 1, 50, 100 + slots - 2, 51, 100 + slots - 3, 100 + slots - 3, 52};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "accumulate then spill of the slot");
+
+      // deferred accumulate followed by the fold emission
+      cols = '{40, 41, 42, 41};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "accumulate then fold emission");
+      cols = '{40, 41, 42, 42, 42};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "accumulate then fold emission, same word");
+    end
+    wait_done(3000, "hazard rows");
+
+    // random rows on a narrow column range
+    for (int n = 0; n < 30; n++)
+      for (int k = 0; k < 2; k++)
+        random_row(k, rand_range(1, 24), 0, rand_range(4, slots + 6), 0, 0, "narrow random row");
+    wait_done(3000, "narrow random rows");
+  endtask
+
+  task automatic run_fold_rules();
+    int cols[$];
+    int values[$];
+    for (int k = 0; k < 2; k++) begin
+      // B rows {0..15} then {16} twice
+      cols.delete();
+      for (int c = 0; c < 16; c++)
+        cols.push_back(c);
+      cols = {cols, 16, 16};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "0..15 then 16 twice");
+
+      // a column above a full chain's tail is queued, below it evicts the tail
+      cols.delete();
+      for (int c = 0; c < slots; c++)
+        cols.push_back(20 + c);
+      cols = {cols, 60, 61, 5, 60, 6, 20 + slots - 2, 70, 7};
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "above and below a full chain's tail");
+
+      // descending columns: every item evicts the tail
+      cols.delete();
+      for (int c = 3 * slots; c > 0; c--)
+        cols.push_back(c);
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "descending columns");
+
+      // several folds with repeats
+      cols.delete();
+      for (int i = 0; i < 90; i++)
+        cols.push_back(rand_range(0, 2 * slots + 10));
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "three folds with repeats");
+
+      // overflow of the queue, restart allowed and not
+      cols.delete();
+      for (int i = 0; i < 100; i++)
+        cols.push_back(200 - i);
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "overflow, restart allowed", 1, 0);
+      listed_row(k, rand_range(-128, 127), cols, values, "overflow, no restart", 0, 0);
+      listed_row(k, rand_range(-128, 127), cols, values, "overflow, no restart, faulted", 0, 1);
+      cols.delete();
+      for (int i = 0; i < 30; i++)
+        cols.push_back(i);
+      fill_values(cols.size(), values);
+      listed_row(k, rand_range(-128, 127), cols, values, "restart allowed, not needed", 1, 0);
+    end
+    wait_done(5000, "fold rules");
+  endtask
+
+  task automatic run_replay_boundary();
+    int cols[$];
+    int values[$];
+    for (int n = 0; n < 6; n++)
+      for (int k = 0; k < 2; k++) begin
+        // the first spill is the last product, the next row follows at once
+        cols.delete();
+        for (int c = 0; c < slots; c++)
+          cols.push_back(10 + c);
+        cols.push_back(n % 2 == 0 ? 10 + slots + n : 2 + n);
+        fill_values(cols.size(), values);
+        listed_row(k, rand_range(-128, 127), cols, values, "first spill on the last product");
+        cols.delete();
+        for (int c = 0; c < 8; c++)
+          cols.push_back(rand_range(0, 12));
+        fill_values(cols.size(), values);
+        listed_row(k, rand_range(-128, 127), cols, values, "row waiting behind a replay");
+      end
+    wait_done(5000, "replay at a row boundary");
+
+    // longer replays behind which rows wait, with a slow spill store
+    spill_ready_pct = 50;
+    replay_delay_max = 12;
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 2; k++) begin
+        random_row(k, rand_range(10, 40), 0, rand_range(20, 60), 0, 0, "replaying row");
+        random_row(k, rand_range(1, 6), 0, 10, 0, 0, "row behind a replay");
+      end
+    wait_done(8000, "replays with a slow spill store");
+  endtask
+
+  task automatic run_latency();
+    int cols[$];
+    int values[$];
+    longint feed_cycle;
+    longint span[2];
+    int words = 200;
+
+    // one word on an idle tile
+    data_sent[0] = 0;
+    first_result_cycle = -1;
+    listed_row(0, 3, '{5, 5}, '{7, -9}, "single word");
+    wait_done(500, "single word");
+    feed_cycle = first_data_cycle[0];
+    $display("FIGURE tile_result_latency %0d", first_result_cycle - feed_cycle);
+    if (first_result_cycle - feed_cycle < 6)
+      fail($sformatf("result %0d cycles after its only word, earlier than the insert stage allows",
+                     first_result_cycle - feed_cycle));
+    if (first_result_cycle - feed_cycle > 40)
+      fail($sformatf("result %0d cycles after its only word", first_result_cycle - feed_cycle));
+
+    // both chains at full rate: one word every two cycles each, hits back to back
+    for (int k = 0; k < 2; k++) begin
+      tile_row r = new_row(k, "full rate");
+      for (int w = 0; w < words; w++)
+        add_word(r, rand_range(-128, 127), rand_range(0, 15), rand_range(-128, 127), 1, rand_range(0, 15),
+                 rand_range(-128, 127));
+      data_sent[k] = 0;
+      credit_waits[k] = 0;
+      finish_row(r, 0, 0);
+    end
+    wait_done(2000, "full rate");
+    for (int k = 0; k < 2; k++) begin
+      span[k] = last_data_cycle[k] - first_data_cycle[k] + 1;
+      $display("chain %0d: %0d words in %0d cycles, %0d cycles without a credit", k, words, span[k],
+               credit_waits[k]);
+      if (span[k] > 2 * words + 12)
+        fail($sformatf("chain %0d took %0d cycles for %0d words, one product a cycle needs %0d", k, span[k],
+                       words, 2 * words));
+    end
+  endtask
+
+  task automatic run_random();
+    feed_gap_pct = 20;
+    res_ready_pct = 70;
+    spill_ready_pct = 70;
+    replay_delay_max = 10;
+    for (int n = 0; n < 40; n++)
+      for (int k = 0; k < 2; k++) begin
+        int span = chance(50) ? rand_range(4, 24) : rand_range(20, 120);
+        random_row(k, rand_range(1, chance(10) ? 80 : 30), rand_range(0, 100), 100 + span, chance(30), chance(10),
+                   "random row");
+      end
+    wait_done(8000, "random rows");
+  endtask
+
+  // the tile has no ID register, so the slot count is the size of the first fold of a 21-column row
+  task automatic calibrate();
+    tile_row r = new_row(0, "slot count");
+    int cols[$];
+    int values[$];
+    int item_col[$];
+    int item_value[$];
+    entry_t entries[$];
+    longint start = cycle;
+    for (int c = 0; c < 21; c++) begin
+      cols.push_back(3 * c + 1);
+      values.push_back(c - 10);
+    end
+    add_items(r, 1, cols, values);
+    r.restart_allowed = 0;
+    r.faulted = 0;
+    calibrating = 1;
+    rows[0].push_back(r);
+    while (cycle - start < 3000 &&
+           !(calibration_results.size() > 0 && calibration_results[calibration_results.size() - 1][67:66] == 2'b11))
+      @(posedge clk);
+    wait_clk(10);
+    calibrating = 0;
+    slots = 0;
+    while (slots < calibration_results.size() && !calibration_results[slots][66])
+      slots++;
+    slots++;
+    if (calibration_results.size() == 0 || slots < 8 || slots > 20) begin
+      fail($sformatf("slot count from the first fold is %0d (%0d results)", slots, calibration_results.size()));
+      slots = 16;
+    end
+    $display("%0d slots per chain", slots);
+    model = new(slots);
+    row_items(r, item_col, item_value);
+    r.result = model.run_row(item_col, item_value, 0, 0);
+    row_entries(r, entries);
+    if (entries.size() != calibration_results.size())
+      fail($sformatf("slot count row gave %0d results, expected %0d", calibration_results.size(), entries.size()));
+    foreach (entries[i])
+      if (i < calibration_results.size() && entries[i] != calibration_results[i])
+        fail($sformatf("slot count row result %0d\n    expected %s\n    received %s", i, entry_text(entries[i]),
+                       entry_text(calibration_results[i])));
+    if (calibration_spills.size() != r.result.spill_col.size())
+      fail($sformatf("slot count row wrote %0d spill words, expected %0d", calibration_spills.size(),
+                     r.result.spill_col.size()));
+    foreach (calibration_spills[i])
+      if (i < r.result.spill_col.size() && (calibration_spills[i][15:0] != r.result.spill_col[i][15:0] ||
+                                            $signed(calibration_spills[i][47:16]) != r.result.spill_value[i]))
+        fail($sformatf("slot count row spill %0d is %h", i, calibration_spills[i]));
+  endtask
+
+  // ---------------------------------------------------------------------
+  initial begin
+    automatic int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    #1ns;
+    rst_n = 1'b0;
+    wait_clk(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clk(5);
+    calibrate();
+    case (test_name)
+      "chain_hazards": run_chain_hazards();
+      "fold_rules": run_fold_rules();
+      "replay_boundary": run_replay_boundary();
+      "latency": run_latency();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int k = 0; k < 2; k++)
+      if (qhigh_seen[k] != model_qhigh[k])
+        fail($sformatf("chain %0d queue-high flag seen %0d, a queue of 32 words expected %0d", k, qhigh_seen[k],
+                       model_qhigh[k]));
+    $display("%s: %0d result entries, %0d rows, %0d spill writes, %0d spill reads checked", test_name,
+             results_checked, rows_done[0] + rows_done[1], spill_writes, spill_reads);
+    if (results_checked == 0)
+      fail("no result was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches", errors);
+    $finish;
+  end
+
+  initial begin
+    #1ns;
+    forever begin
+      #1000ns;
+      if ($realtime > 100000.0) begin
+        $display("BENCH FAIL: watchdog at %0.3f ns", $realtime);
+        $finish;
+      end
+    end
+  end
+
+endmodule
