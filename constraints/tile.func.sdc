@@ -5,6 +5,10 @@ create_clock -name clk -period 709 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# scan enable is low in functional operation; the chains are timed in the shift mode,
+# and scan_out is the AND of scan_en with the chain's last flop, so it is constant here
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
