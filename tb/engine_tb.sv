@@ -751,38 +751,49 @@ module engine_tb;
   // ---------------------------------------------------------------------
   // APB master
   // inputs change on the falling edge, so the order of processes at the rising edge never matters
-  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit slverr, output int waits,
-                            output bit aborted, input bit at_falling_edge = 0);
-    aborted = 0;
-    waits = 0;
-    rdata = '0;
-    slverr = 0;
-    if (!at_falling_edge)
+  // one process performs every access, so the access sequence is compiled once and not at each call
+  bit apb_write_request;
+  bit [11:0] apb_addr_request;
+  bit [31:0] apb_wdata_request;
+  bit apb_at_falling_edge;
+  bit [31:0] apb_rdata_result;
+  bit apb_slverr_result;
+  int apb_waits_result;
+  bit apb_aborted_result;
+  int apb_requests = 0;
+  int apb_served = 0;
+
+  initial forever begin
+    wait (apb_requests != apb_served);
+    apb_aborted_result = 0;
+    apb_waits_result = 0;
+    apb_rdata_result = '0;
+    apb_slverr_result = 0;
+    if (!apb_at_falling_edge)
       @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
+    apb_pwrite = apb_write_request;
+    apb_paddr = apb_addr_request;
+    apb_pwdata = apb_wdata_request;
     @(posedge pclk);
     @(negedge pclk);
     apb_penable = 1'b1;
     forever begin
       @(posedge pclk);
       if (!prst_n) begin
-        aborted = 1;
+        apb_aborted_result = 1;
         break;
       end
       if (apb_pready === 1'b1) begin
-        rdata = apb_prdata;
-        slverr = apb_pslverr;
+        apb_rdata_result = apb_prdata;
+        apb_slverr_result = apb_pslverr;
         break;
       end
-      waits++;
-      if (waits > 3000) begin
-        fail($sformatf("APB access to %h never completed", addr));
-        aborted = 1;
+      apb_waits_result++;
+      if (apb_waits_result > 3000) begin
+        fail($sformatf("APB access to %h never completed", apb_addr_request));
+        apb_aborted_result = 1;
         break;
       end
     end
@@ -790,6 +801,24 @@ module engine_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    apb_served = apb_requests;
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output int waits,
+                            output bit aborted, input bit at_falling_edge = 0);
+    if (apb_requests != apb_served)
+      fail($sformatf("APB access to %h requested while another is in progress", addr));
+    apb_write_request = write;
+    apb_addr_request = addr;
+    apb_wdata_request = wdata;
+    apb_at_falling_edge = at_falling_edge;
+    apb_requests++;
+    wait (apb_served == apb_requests);
+    rdata = apb_rdata_result;
+    slverr = apb_slverr_result;
+    waits = apb_waits_result;
+    aborted = apb_aborted_result;
   endtask
 
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data);
@@ -844,7 +873,7 @@ module engine_tb;
       fail($sformatf("counter %s reads %0d, expected %0d", name, value, expected));
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters_now();
     snapshot();
     check_counter(REG_ROWS, "ROWS", exp_rows);
     check_counter(REG_CBEATS, "CBEATS", exp_cbeats);
@@ -856,7 +885,7 @@ module engine_tb;
   endtask
 
   // pop every held record and match it against the expected ones
-  task automatic check_records();
+  task automatic check_records_now();
     bit [31:0] count;
     bit [31:0] info;
     bit [31:0] addr_lo;
@@ -923,7 +952,7 @@ module engine_tb;
     repeat (n) @(posedge clk);
   endtask
 
-  task automatic wait_drain(int limit, string phase);
+  task automatic wait_drain_now(int limit, string phase);
     longint start = cycle;
     longint last_progress = cycle;
     longint last_beats = beats_checked;
@@ -989,7 +1018,7 @@ module engine_tb;
   longint pool[$];
   int pool_len[$];
 
-  function automatic void make_pool(int count, int col_span, int long_pct);
+  function automatic void fill_pool(int count, int col_span, int long_pct);
     pool.delete();
     pool_len.delete();
     for (int i = 0; i < count; i++) begin
@@ -1012,7 +1041,7 @@ module engine_tb;
     end
   endfunction
 
-  function automatic void random_rows(int rows, int max_nonzeros, int empty_pct, int reserved_pct);
+  function automatic void add_random_rows(int rows, int max_nonzeros, int empty_pct, int reserved_pct);
     if (pool.size() == 0) begin
       fail("random rows asked for with no B rows");
       return;
@@ -1038,6 +1067,67 @@ module engine_tb;
         send_reserved();
     end
   endfunction
+
+  // ---------------------------------------------------------------------
+  // bench service
+  // the run procedures hand their larger steps to this process, because every call of a task or function
+  // in one process is expanded in place and the expanded run procedures take too long to compile
+  typedef enum {SERVE_ROW, SERVE_RANDOM_ROWS, SERVE_POOL, SERVE_COUNTERS, SERVE_RECORDS, SERVE_DRAIN} service_t;
+
+  service_t service_kind;
+  nonzero_t service_nzs[$];
+  string service_label;
+  int service_args[4];
+  int service_requests = 0;
+  int service_served = 0;
+
+  initial forever begin
+    wait (service_requests != service_served);
+    case (service_kind)
+      SERVE_ROW: void'(send_row(service_nzs, service_label, service_args[0]));
+      SERVE_RANDOM_ROWS: add_random_rows(service_args[0], service_args[1], service_args[2], service_args[3]);
+      SERVE_POOL: fill_pool(service_args[0], service_args[1], service_args[2]);
+      SERVE_COUNTERS: check_counters_now();
+      SERVE_RECORDS: check_records_now();
+      SERVE_DRAIN: wait_drain_now(service_args[0], service_label);
+    endcase
+    service_served = service_requests;
+  end
+
+  task automatic serve(service_t kind, int arg0 = 0, int arg1 = 0, int arg2 = 0, int arg3 = 0, string label = "");
+    if (service_requests != service_served)
+      fail($sformatf("bench service asked for %s while busy with %s", kind.name(), service_kind.name()));
+    service_kind = kind;
+    service_args = '{arg0, arg1, arg2, arg3};
+    service_label = label;
+    service_requests++;
+    wait (service_served == service_requests);
+  endtask
+
+  task automatic queue_row(nonzero_t nzs[$], string label = "", int reserved_inside = 0);
+    service_nzs = nzs;
+    serve(SERVE_ROW, reserved_inside, 0, 0, 0, label);
+  endtask
+
+  task automatic random_rows(int rows, int max_nonzeros, int empty_pct, int reserved_pct);
+    serve(SERVE_RANDOM_ROWS, rows, max_nonzeros, empty_pct, reserved_pct);
+  endtask
+
+  task automatic make_pool(int count, int col_span, int long_pct);
+    serve(SERVE_POOL, count, col_span, long_pct);
+  endtask
+
+  task automatic check_counters();
+    serve(SERVE_COUNTERS);
+  endtask
+
+  task automatic check_records();
+    serve(SERVE_RECORDS);
+  endtask
+
+  task automatic wait_drain(int limit, string phase);
+    serve(SERVE_DRAIN, limit, 0, 0, 0, phase);
+  endtask
 
   // ---------------------------------------------------------------------
   // runs
@@ -1083,13 +1173,13 @@ module engine_tb;
     values = '{77};
     fix_row = b_row_given(cols, values);
     nzs = '{nz(3, base, 16), nz(-2, fix_row, 1), nz(5, fix_row, 1)};
-    void'(send_row(nzs, "B rows 0..15 then 16 twice"));
+    queue_row(nzs, "B rows 0..15 then 16 twice");
 
     // I x B with 100-entry B rows
     for (int i = 0; i < 4; i++) begin
       hundred[i] = b_row_random(100, 50 * i, 50 * i + 400);
       nzs = '{nz(i == 0 ? 1 : random_value() | 1, hundred[i], 100)};
-      void'(send_row(nzs, $sformatf("I x B, 100-entry B row %0d", i)));
+      queue_row(nzs, $sformatf("I x B, 100-entry B row %0d", i));
     end
 
     // five nonzeros on 32 shared columns
@@ -1103,7 +1193,7 @@ module engine_tb;
     nzs.delete();
     for (int i = 0; i < 5; i++)
       nzs.push_back(nz(random_value() | 1, shared_rows[i], 32));
-    void'(send_row(nzs, "five nonzeros on 32 shared columns"));
+    queue_row(nzs, "five nonzeros on 32 shared columns");
 
     // 64 spill words, then replays that evict partial sums (replay never lengthens the queue)
     cols.delete();
@@ -1121,7 +1211,7 @@ module engine_tb;
     end
     low_row = b_row_given(cols, values);
     nzs = '{nz(7, base, 48 + slots), nz(-9, low_row, 16)};
-    void'(send_row(nzs, "queue filled exactly, replay evicts partial sums"));
+    queue_row(nzs, "queue filled exactly, replay evicts partial sums");
 
     // restart: column 3 gets products after many spills
     cols.delete();
@@ -1143,25 +1233,25 @@ module engine_tb;
     for (int i = 0; i < 70; i++)
       nzs.push_back(nz(random_value() | 1, unit_rows[i], 1));
     nzs.push_back(nz(13, fix_row, 1));
-    void'(send_row(nzs, "restart, late product on column 3"));
+    queue_row(nzs, "restart, late product on column 3");
 
     nzs = '{nz(11, low_row, 16)};
     for (int i = 0; i < 129; i++)
       nzs.push_back(nz(random_value() | 1, unit_rows[i], 1));
     nzs.push_back(nz(13, fix_row, 1));
-    void'(send_row(nzs, "131 nonzeros overflow, late product on column 3"));
+    queue_row(nzs, "131 nonzeros overflow, late product on column 3");
 
     // 128 nonzeros restart, 129 do not
     for (int n = 128; n <= 129; n++) begin
       nzs.delete();
       for (int i = 0; i < n; i++)
         nzs.push_back(nz(random_value() | 1, unit_rows[(i * 37) % 130], 1));
-      void'(send_row(nzs, $sformatf("%0d one-entry nonzeros", n)));
+      queue_row(nzs, $sformatf("%0d one-entry nonzeros", n));
     end
 
     // a row that folds without overflow
     nzs = '{nz(5, hundred[0], 40), nz(-3, shared_rows[1], 32)};
-    void'(send_row(nzs, "folds and replays"));
+    queue_row(nzs, "folds and replays");
 
     send_end();
     wait_drain(30000, "fold matrix 1");
@@ -1173,18 +1263,18 @@ module engine_tb;
     random_rows(4, 3, 0, 0);
     send_end();
     nzs = '{nz(1, hundred[1], 100)};
-    void'(send_row(nzs, "I x B overflow without restart"));
+    queue_row(nzs, "I x B overflow without restart");
     nzs.delete();
     for (int i = 0; i < 5; i++)
       nzs.push_back(nz(random_value() | 1, shared_rows[i], 32));
-    void'(send_row(nzs, "five nonzeros overflow without restart"));
+    queue_row(nzs, "five nonzeros overflow without restart");
     nzs = '{nz(11, low_row, 16)};
     for (int i = 0; i < 70; i++)
       nzs.push_back(nz(random_value() | 1, unit_rows[i], 1));
     nzs.push_back(nz(13, fix_row, 1));
-    void'(send_row(nzs, "overflow without restart, late product on column 3"));
+    queue_row(nzs, "overflow without restart, late product on column 3");
     nzs = '{nz(5, hundred[2], 40), nz(-3, shared_rows[2], 32)};
-    void'(send_row(nzs, "folds without restart"));
+    queue_row(nzs, "folds without restart");
     wait_copy_taken();
     apb_write(REG_CTRL, 32'h3);
     send_end();
@@ -1213,11 +1303,11 @@ module engine_tb;
     b_error_beat[(multi_fault >> 5) + 6] = 1;
     make_pool(40, 60, 40);
     nzs = '{nz(3, faulted_row, 40)};
-    void'(send_row(nzs, "faulted B row, first user"));
+    queue_row(nzs, "faulted B row, first user");
     nzs = '{nz(-5, pool[0], pool_len[0]), nz(7, faulted_row, 40)};
-    void'(send_row(nzs, "faulted B row, second user"));
+    queue_row(nzs, "faulted B row, second user");
     nzs = '{nz(9, second_fault, 20), nz(2, multi_fault, 70)};
-    void'(send_row(nzs, "two faulted pieces, one record"));
+    queue_row(nzs, "two faulted pieces, one record");
     send_end();
     wait_drain(30000, "axi fault matrix");
     check_counters();
@@ -1263,7 +1353,7 @@ module engine_tb;
     random_rows(3, 3, 0, 0);
     send_empty();
     nzs = '{nz(3, pool[0], pool_len[0]), nz(-4, pool[1], pool_len[1]), nz(5, pool[2], pool_len[2])};
-    void'(send_row(nzs, "reserved beats inside the row", 2));
+    queue_row(nzs, "reserved beats inside the row", 2);
     send_empty();
     random_rows(3, 3, 0, 0);
 
@@ -1295,16 +1385,25 @@ module engine_tb;
     cols = '{7, 7, 7, 7, 9};
     values = '{1, 1, 1, 1, -3};
     small_plus = b_row_given(cols, values);
+    // 2^17 products of 2^14 end exactly one past the upper limit, and the lower needs 132,105 of -16,256
     nzs.delete();
-    repeat (33)
+    repeat (32)
       nzs.push_back(nz(-128, column_row, 4096));
     nzs.push_back(nz(5, small_minus, 5));
-    void'(send_row(nzs, "positive saturation"));
+    queue_row(nzs, "positive saturation");
+    if (outstanding[outstanding.size() - 1].beats[0][16 +: 32] != 32'h7fff_ffeb)
+      fail("bench model does not give the upper limit less 20 on column 7");
+
+    // an empty row between puts the two rows on chains of different tiles, which do not share a bank
+    send_empty("empty row between the saturating rows");
     nzs.delete();
-    repeat (33)
+    repeat (32)
       nzs.push_back(nz(127, column_row, 4096));
+    nzs.push_back(nz(127, column_row, 1040));
     nzs.push_back(nz(6, small_plus, 5));
-    void'(send_row(nzs, "negative saturation"));
+    queue_row(nzs, "negative saturation");
+    if (outstanding[outstanding.size() - 1].beats[0][16 +: 32] != 32'h8000_0018)
+      fail("bench model does not give the lower limit plus 24 on column 7");
     send_end();
     wait_drain(40000, "saturation");
     check_counters();
@@ -1378,7 +1477,7 @@ module engine_tb;
     b_error_beat[faulted_row >> 5] = 1;
     for (int r = 0; r < 10; r++) begin
       nzs = '{nz(r + 1, pool[r], pool_len[r]), nz(-3, faulted_row, 12)};
-      void'(send_row(nzs, $sformatf("fault record %0d", r)));
+      queue_row(nzs, $sformatf("fault record %0d", r));
     end
     send_end();
     wait_drain(20000, "record overrun");
@@ -1425,7 +1524,7 @@ module engine_tb;
     b_error_beat[pool[3] >> 5] = 1;
     for (int r = 0; r < 24; r++) begin
       nzs = '{nz(random_value() | 1, pool[r], pool_len[r]), nz(random_value() | 1, pool[(r + 5) % 24], pool_len[(r + 5) % 24])};
-      void'(send_row(nzs, $sformatf("matrix 1 row %0d", r)));
+      queue_row(nzs, $sformatf("matrix 1 row %0d", r));
     end
     send_end();
     wait_drain(20000, "reused matrix 1");
@@ -1436,10 +1535,10 @@ module engine_tb;
     b_error_beat.delete(fault_addr >> 5);
     for (int r = 0; r < 24; r++) begin
       nzs = '{nz(random_value() | 1, pool[r], pool_len[r]), nz(random_value() | 1, pool[(r + 7) % 24], pool_len[(r + 7) % 24])};
-      void'(send_row(nzs, $sformatf("matrix 2 row %0d, rewritten B", r)));
+      queue_row(nzs, $sformatf("matrix 2 row %0d, rewritten B", r));
     end
     nzs = '{nz(3, pool[0], pool_len[0] > 1 ? pool_len[0] - 1 : 1)};
-    void'(send_row(nzs, "matrix 2, reused address shorter"));
+    queue_row(nzs, "matrix 2, reused address shorter");
     send_end();
     wait_drain(20000, "reused matrix 2");
     check_counters();
@@ -1490,7 +1589,7 @@ module engine_tb;
               int i = $urandom % 32;
               nzs.push_back(nz(random_value() | 1, rows[i], lens[i]));
             end
-            void'(send_row(nzs, $sformatf("%s row %0d", name, generated)));
+            queue_row(nzs, $sformatf("%s row %0d", name, generated));
             generated++;
           end else begin
             @(posedge clk);
@@ -1535,8 +1634,12 @@ module engine_tb;
   endfunction
 
   // a reset that falls in the same time step as a clock edge races the monitors, so it moves by 1 ps
+  // the time is read in a statement, because Verilator gives a declaration's initializer whole nanoseconds
   task automatic off_edge();
-    longint now_ps = longint'($realtime * 1000.0);
+    real now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
     if (now_ps % clk_half_ps == 0 || now_ps % 5000 == 0)
       #1ps;
   endtask
@@ -1553,9 +1656,9 @@ module engine_tb;
   task automatic small_matrix(string phase);
     nonzero_t nzs[$];
     nzs = '{nz(random_value() | 1, pool[0], pool_len[0])};
-    void'(send_row(nzs, {phase, " row 0"}));
+    queue_row(nzs, {phase, " row 0"});
     nzs = '{nz(random_value() | 1, pool[1], pool_len[1]), nz(random_value() | 1, pool[2], pool_len[2])};
-    void'(send_row(nzs, {phase, " row 1"}));
+    queue_row(nzs, {phase, " row 1"});
     send_end();
   endtask
 
@@ -1625,7 +1728,7 @@ module engine_tb;
     wait_drain(20000, "copy without restarts");
     random_rows(12, 4, 5, 0);
     nzs = '{nz(1, hundred, 100)};
-    void'(send_row(nzs, "overflow under the kept copy"));
+    queue_row(nzs, "overflow under the kept copy");
     wait_copy_taken();
     wait_clk(rand_range(100, 200));
     @(posedge pclk);
@@ -1641,7 +1744,7 @@ module engine_tb;
     random_rows(5, 3, 0, 0);
     send_end();
     nzs = '{nz(1, hundred, 100)};
-    void'(send_row(nzs, "restart after the copy is refreshed"));
+    queue_row(nzs, "restart after the copy is refreshed");
     send_end();
     wait_drain(30000, "prst_n alone");
     check_counters();
@@ -1679,7 +1782,7 @@ module engine_tb;
       begin
         #1ps;
         nzs = '{nz(1, hundred, 100)};
-        void'(send_row(nzs, "one CTRL write, then rst_n: no restart"));
+        queue_row(nzs, "one CTRL write, then rst_n: no restart");
         send_end();
       end
     join
@@ -1693,7 +1796,7 @@ module engine_tb;
       begin
         #1ps;
         nzs = '{nz(1, hundred, 100)};
-        void'(send_row(nzs, "two CTRL writes, then rst_n: restart"));
+        queue_row(nzs, "two CTRL writes, then rst_n: restart");
         send_end();
       end
     join
@@ -1853,6 +1956,88 @@ module engine_tb;
     check_records();
   endtask
 
+  // each run is a process of its own, so that each compiles as a function of its own
+  bit run_started = 0;
+  bit run_finished = 0;
+
+  initial begin
+    wait (run_started);
+    case (test_name)
+      "random": begin
+        run_random();
+        run_finished = 1;
+      end
+      "fold": begin
+        run_fold();
+        run_finished = 1;
+      end
+      "axi": begin
+        run_axi();
+        run_finished = 1;
+      end
+    endcase
+  end
+
+  initial begin
+    wait (run_started);
+    case (test_name)
+      "errors": begin
+        run_errors();
+        run_finished = 1;
+      end
+      "apb": begin
+        run_apb();
+        run_finished = 1;
+      end
+    endcase
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset") begin
+      run_reset();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    case (test_name)
+      "backpressure": begin
+        run_backpressure();
+        run_finished = 1;
+      end
+      "reused": begin
+        run_reused();
+        run_finished = 1;
+      end
+    endcase
+  end
+
+  initial begin
+    int short_len;
+    int short_pct;
+    int min_nonzeros;
+    int max_nonzeros;
+    wait (run_started);
+    if (test_name inside {"sustained", "outside_b10", "outside_long"}) begin
+      short_len = 16;
+      short_pct = 0;
+      min_nonzeros = 3;
+      max_nonzeros = 16;
+      if (test_name == "outside_b10") begin
+        short_len = 10;
+        short_pct = 50;
+      end
+      if (test_name == "outside_long") begin
+        min_nonzeros = 24;
+        max_nonzeros = 24;
+      end
+      run_workload(test_name, short_len, short_pct, min_nonzeros, max_nonzeros, 3000);
+      run_finished = 1;
+    end
+  end
+
   // ---------------------------------------------------------------------
   // main
   initial begin
@@ -1872,20 +2057,12 @@ module engine_tb;
     release_resets();
     wait_clk(20);
     read_id();
-    case (test_name)
-      "random": run_random();
-      "fold": run_fold();
-      "axi": run_axi();
-      "errors": run_errors();
-      "reset": run_reset();
-      "apb": run_apb();
-      "backpressure": run_backpressure();
-      "reused": run_reused();
-      "sustained": run_workload("sustained", 16, 0, 3, 16, 3000);
-      "outside_b10": run_workload("outside_b10", 10, 50, 3, 16, 3000);
-      "outside_long": run_workload("outside_long", 16, 0, 24, 24, 3000);
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_started = 1;
+    if (test_name inside {"random", "fold", "axi", "errors", "reset", "apb", "backpressure", "reused", "sustained",
+                          "outside_b10", "outside_long"})
+      wait (run_finished);
+    else
+      fail($sformatf("unknown test %s", test_name));
     $display("%s: %0d C rows and %0d C beats checked, %0d A beats accepted, %0d reduction bus cycles checked",
              test_name, rows_checked, beats_checked, a_accepted, rbus_checked);
     if (rows_checked == 0 && test_name != "apb")

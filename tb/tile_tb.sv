@@ -645,7 +645,31 @@ module tile_tb;
       listed_row(k, rand_range(-128, 127), cols, values, "restart allowed, not needed", 1, 0);
     end
     wait_done(5000, "fold rules");
+
+    // both limits at once, the upper on chain 0 and the lower on chain 1
+    saturation_row(0, 1);
+    saturation_row(1, -1);
+    wait_done(5000, "saturation");
   endtask
+
+  // one column past a limit, back from it, spilled at the limit's edge and pushed past it again in the replay
+  function automatic void saturation_row(int k, int sign);
+    tile_row r = new_row(k, sign > 0 ? "upper saturation" : "lower saturation");
+    int a = sign > 0 ? -128 : 127;
+    int words = sign > 0 ? 65540 : 66056;
+    for (int w = 0; w < words; w++)
+      add_word(r, a, 1000, -128, 1, 1000, -128);
+    add_word(r, -1, 1000, sign, 1, 1000, sign);
+    for (int c = 0; c < slots; c++)
+      add_word(r, 1, c, rand_range(-128, 127));
+    add_word(r, a, 1000, -128, 1, 1000, -128);
+    add_word(r, -1, 1000, sign);
+    finish_row(r, 0, 0);
+    if (r.result.folds.size() != 2 || r.result.folds[1].col.size() != 1 ||
+        r.result.folds[1].sum[0] != (sign > 0 ? 32'sh7fff_fffe : 32'sh8000_0001))
+      fail($sformatf("bench model does not end the replayed column one inside the %s limit",
+                     sign > 0 ? "upper" : "lower"));
+  endfunction
 
   task automatic run_replay_boundary();
     int cols[$];
@@ -824,7 +848,7 @@ module tile_tb;
     #1ns;
     forever begin
       #1000ns;
-      if ($realtime > 100000.0) begin
+      if ($realtime > (test_name == "fold_rules" ? 300000.0 : 100000.0)) begin
         $display("BENCH FAIL: watchdog at %0.3f ns", $realtime);
         $finish;
       end

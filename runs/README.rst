@@ -1,0 +1,57 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slacks are in ps at the
+slow corner (SS, 0.63 V, 100 C) with the 5% derates and 21 ps setup uncertainty of the
+functional mode, read from the flow's own stage reports, not from the sign-off command
+unless the record says so. Hold is the worst hold slack at the fast corner (FF). Area is
+the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - Router DRC
+     - Area (um)
+   * - 01
+     - tile
+     - placement
+     - -85.1
+     - -507
+     - not run
+     - not run
+     - not run
+     - 64.9 x 99.9
+   * - 01
+     - engine
+     - placement
+     - -3,818
+     - -3,004,000
+     - not run
+     - not run
+     - not run
+     - 746.5 x 168.8
+   * - 02
+     - tile
+     - routed, GDS
+     - +33.3
+     - 0
+     - +10.6
+     - 0 after repair
+     - 0
+     - 69.9 x 107.7
+   * - 02
+     - engine
+     - global route
+     - -286.6
+     - -52,732
+     - -1.2
+     - 7,438
+     - not run
+     - 771.6 x 174.4
