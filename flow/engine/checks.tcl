@@ -50,7 +50,7 @@ foreach {kind found} [list bank $banks psum $psums queue $queues] {
     if {$orient ni {R0 MY}} {
       lappend problems "$kind $index $orient"
     }
-    if {abs($ly - $core_ly) > $tolerance} {
+    if {$ly < $core_ly - $tolerance || $ly > $core_ly + [lindex [track_grid $sram_pin_layer y] 1]} {
       lappend problems "$kind $index off the south edge"
     }
   }

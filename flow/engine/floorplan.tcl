@@ -27,11 +27,15 @@ set tile_width  [microns [[$db findMaster $tile_master] getWidth]]
 set tile_height [microns [[$db findMaster $tile_master] getHeight]]
 
 # outline: tiles, SRAMs and engine cells at the target utilization
-set logic [logic_area]
+set logic [expr {[logic_area] + [port_buffer_area]}]
 set macros [block_area]
 set core_area [expr {($logic + $macros) / $utilization}]
 set die_width_goal [expr {sqrt($core_area * $aspect_ratio)}]
-set row_width [expr {$tile_count * $tile_width + ($tile_count - 1) * $tile_channel}]
+# the tile pitch is a whole number of grid steps, so that every tile's pins land on the
+# engine's tracks, and the channel takes up the rest
+set tile_pitch [snap_up [expr {$tile_width + $tile_channel}] $tile_x_grid]
+set channel [expr {$tile_pitch - $tile_width}]
+set row_width [expr {$tile_count * $tile_width + ($tile_count - 1) * $channel}]
 set core_width [snap_nearest [expr {max($die_width_goal - 2 * $core_margin, $row_width)}] $tile_x_grid]
 set core_height [expr {$core_area / $core_width}]
 
@@ -55,21 +59,39 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set row_x [snap_down [expr {$core_margin + ($core_width - $row_width) / 2}] $tile_x_grid]
 set tile_x {}
 for {set index 0} {$index < $tile_count} {incr index} {
-  set x [expr {$row_x + $index * ($tile_width + $tile_channel)}]
+  set x [expr {$row_x + $index * $tile_pitch}]
   dict set tile_x $index $x
   place_macro -macro_name [[dict get $tiles $index] getName] -location [list $x $tile_y] \
     -orientation R0 -exact
 }
-report_value tile_row_um [format "x %.3f, y %.3f, channel %.2f" $row_x $tile_y $tile_channel]
+report_value tile_row_um [format "x %.3f, y %.3f, channel %.3f" $row_x $tile_y $channel]
 
 # SRAM row along the south edge, pins facing the middle
 set middle [expr {$die_width / 2}]
+# The SRAM pins lie on M4 along one edge, half a track off the core's M4 grid, so each
+# SRAM is lifted by the part of a pitch that puts its pins on the tracks; the router
+# finds no access to them otherwise.
+proc pin_track_lift {master base_y} {
+  lassign [track_grid $::sram_pin_layer y] origin pitch
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set offset [expr {fmod($base_y + $centre - $origin, $pitch)}]
+      return [expr {$offset < 1e-6 || $pitch - $offset < 1e-6 ? 0.0 : $pitch - $offset}]
+    }
+  }
+  return 0.0
+}
+
 set sram_y $core_margin
 proc place_sram {inst centre} {
-  set width [microns [[$inst getMaster] getWidth]]
+  set master [$inst getMaster]
+  set width [microns [$master getWidth]]
   set x [snap_down [expr {$centre - $width / 2}] $::tile_x_grid]
+  set y [expr {$::sram_y + [pin_track_lift $master $::sram_y]}]
   set orient [expr {$centre < $::middle ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $::sram_y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 dict for {index inst} $banks {
   place_sram $inst [expr {[dict get $tile_x $index] + $tile_width / 2}]

@@ -1,11 +1,12 @@
 set design             rajgir_engine
 set flow_netlist       [flow_env FLOW_NETLIST $flow_root/build/synth/engine/synth.v]
 set flow_sdc           [flow_env FLOW_SDC $flow_root/constraints/engine.func.sdc]
+set flow_shift_sdc     [flow_env FLOW_SHIFT_SDC $flow_root/constraints/engine.shift.sdc]
 set tile_out           [flow_env FLOW_TILE_OUT [file dirname $flow_out]/tile]
 set block_lefs         [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_128x64.lef \
                          $tile_out/rajgir_tile.lef]
 set block_libs         [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_128x64.lib \
-                         $tile_out/rajgir_tile_ss.lib]
+                         [list $tile_out/rajgir_tile_%s.lib $tile_out/rajgir_tile_%s_early.lib]]
 
 # libraries and layers
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*x*DC* *_ASAP7_75t_R}
@@ -38,6 +39,7 @@ set bank_pattern       {u_bank\[?([0-9]+)\]?[./]}
 set psum_pattern       {u_psum\[?([0-9]+)\]?[./]}
 set queue_pattern      {u_aq\[?([0-9]+)\]?[./]}
 set sram_halo          2.16
+set sram_pin_layer     M4
 
 # pins: the bus at the tiles' offsets, every other port on the south edge
 set bus_layers         {M4 M6}
@@ -70,5 +72,21 @@ set scan_no_end            {*_sync.meta*}
 
 # placement
 set place_density      0.70
-# cells are drawn only at a few pixels a row or more
+set port_buffer_cell   BUFx2_ASAP7_75t_L
+
+# clock tree: trunk cells, the trunk's distance below the tile clock pins and its longest
+# unbuffered step, the skew limit of the trees under the branches, and repair margins
+set trunk_root_cell    BUFx16f_ASAP7_75t_L
+set trunk_cell         BUFx12f_ASAP7_75t_L
+set trunk_drop         2.0
+set trunk_step         100.0
+set clock_max_skew     40
+set setup_margin       10
+set hold_margin        10
+
+# routing
+set route_adjustment   0.25
+set filler_cells       {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL}
+
+# pictures, drawn only at a few pixels a row or more
 set picture_width      4000

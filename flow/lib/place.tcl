@@ -5,6 +5,23 @@ load_stage scan
 global_placement -timing_driven -density $place_density
 run_hook global_placed
 
+# a buffer at every port that switches, so each port sees one known load; outputs that
+# are constant in the functional mode, such as the gated scan outputs, are left out by
+# buffer_ports and get theirs one by one
+buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set name [$bterm getName]
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_[regsub -all {[][]} $name _] -net_name port_[regsub -all {[][]} $name _]
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

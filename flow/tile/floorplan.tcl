@@ -1,5 +1,5 @@
 # outline from the cell area after the scan swap, the die keeping the aspect ratio
-set logic [logic_area]
+set logic [expr {[logic_area] + [port_buffer_area]}]
 set core_area [expr {$logic / $utilization}]
 set skew [expr {2 * $core_margin * ($aspect_ratio - 1)}]
 set core_height [expr {(-$skew + sqrt($skew * $skew + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]

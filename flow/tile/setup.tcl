@@ -1,6 +1,7 @@
 set design             rajgir_tile
 set flow_netlist       [flow_env FLOW_NETLIST $flow_root/build/synth/tile/synth.v]
 set flow_sdc           [flow_env FLOW_SDC $flow_root/constraints/tile.func.sdc]
+set flow_shift_sdc     [flow_env FLOW_SHIFT_SDC $flow_root/constraints/tile.shift.sdc]
 set block_lefs         {}
 set block_libs         {}
 
@@ -54,4 +55,16 @@ set scan_no_end            {*_sync.meta*}
 
 # placement
 set place_density      0.70
+set port_buffer_cell   BUFx2_ASAP7_75t_L
+
+# clock tree and repair
+set clock_max_skew     30
+set setup_margin       10
+set hold_margin        10
+
+# routing
+set route_adjustment   0.25
+set filler_cells       {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL}
+
+# pictures
 set picture_width      1000
