@@ -136,6 +136,8 @@ module a_ingress
   logic [3:0]        read_arbiter [2];
   logic              read_found [2];
   logic [3:0]        read_index [2];
+  logic              pick_valid [2];
+  logic [3:0]        pick_index [2];
   logic              read_granted [2];
   logic              deal_read;
 
@@ -143,12 +145,59 @@ module a_ingress
   logic refresh_q;
   logic stream_error_q;
 
+  // chain feeder signals, registered here or behind the arbiters, and at the outputs, so that no
+  // path runs across the die between the feeders and the A queue
+  logic [CHAINS-1:0] idle_q;
+  logic [CHAINS-1:0] release_q;
+  logic [5:0]        release_first_q [CHAINS];
+  logic [5:0]        release_last_q [CHAINS];
+  logic [CHAINS-1:0] dealt;
+  logic [CHAINS-1:0] dealt_late;
+  logic [CHAINS-1:0] read_granted_any;
+  logic              row_done_q;
+  logic              ready_if_push;
+  logic              ready_if_idle;
+  logic [CHAINS-1:0] release_grant_late;
+  logic [CHAINS-1:0] release_grant_next;
+  logic [CHAINS-1:0] returned;
+  logic [CHAINS-1:0] returned_odd;
+  logic [15:0]       dealt_row;
+  logic [5:0]        dealt_start;
+  logic              dealt_empty;
+
+  // feeder inputs, and the row count from the C collector
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= '0;
+      release_q <= '0;
+      row_done_q <= 1'b0;
+    end else begin
+      idle_q <= feeder_idle;
+      release_q <= release_valid;
+      row_done_q <= row_done;
+    end
+  end
+
+  // qualified by release_q, so loaded every cycle
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHAINS; c++) begin
+      release_first_q[c] <= release_first[c];
+      release_last_q[c] <= release_last[c];
+    end
+  end
+
   // input buffer, two beats so that a_ready leaves a flop
   assign a_ready = a_ready_q && cfg_valid && cfg_enable;
   assign push = a_valid && a_ready;
   assign end_accepted = push && (a_data[63:62] == A_END);
   assign in_count_next = in_count + {1'b0, push} - {1'b0, pop};
   assign end_hold_next = (end_hold || end_accepted) && !(pop && head_type == A_END);
+
+  // a_ready for the next cycle, worked out for both values of the late push
+  assign ready_if_idle = !(end_hold && !(pop && head_type == A_END)) && (mode_next == MODE_NORMAL) &&
+                         ((in_count - {1'b0, pop}) < 2'd2);
+  assign ready_if_push = !((end_hold || (a_data[63:62] == A_END)) && !(pop && head_type == A_END)) &&
+                         (mode_next == MODE_NORMAL) && ((in_count + 2'd1 - {1'b0, pop}) < 2'd2);
 
   // each beat register is loaded through its own clock gate
   for (genvar e = 0; e < 2; e++) begin : gen_in
@@ -187,7 +236,7 @@ module a_ingress
       head_type <= head_next[2:1];
       head_last <= head_next[0];
       end_hold <= end_hold_next;
-      a_ready_q <= !end_hold_next && (mode_next == MODE_NORMAL) && (in_count_next < 2'd2);
+      a_ready_q <= push ? ready_if_push : ready_if_idle;
     end
   end
 
@@ -217,7 +266,8 @@ module a_ingress
   assign new_row = consume && ((head_type == A_EMPTY) || ((head_type == A_NONZERO) && !in_row));
   assign link = write_now && in_row && (write_offset == 2'd3) && !head_last;
   assign take = write_now && need_segment;
-  assign drained = !pending_valid && !(|deal_valid) && (&feeder_idle) && !in_row && (rows_open == 9'd0);
+  assign drained = !pending_valid && !(|dealt) && !(|dealt_late) && (&idle_q) && !in_row &&
+                   (rows_open == 9'd0);
 
   // A deal reads the row's first beat, which always lies in the even SRAM, ahead of a queue write
   // and the chains' reads there. The beat reaches the chain with the deal.
@@ -263,7 +313,7 @@ module a_ingress
       invalidate_q <= (mode == MODE_DRAIN) && drained;
       refresh_q <= (mode == MODE_REFRESH);
       stream_error_q <= consume && (head_type == A_RESERVED);
-      rows_open <= rows_open + {8'd0, deal_found} - {8'd0, row_done};
+      rows_open <= rows_open + {8'd0, deal_found} - {8'd0, row_done_q};
       if (write_now) begin
         in_row <= !head_last;
         if (link) begin
@@ -290,8 +340,9 @@ module a_ingress
   assign free_empty_next = splice ? 1'b0 : list_empties;
 
   // a released row is spliced whole onto the tail of the free list
+  // A granted release stays visible here for two more cycles, until the feeder's clear arrives.
   round_robin #(.N(CHAINS)) u_release_pick (
-    .request (release_valid),
+    .request (release_q & ~release_grant & ~release_grant_late),
     .pointer (release_pointer),
     .found   (release_found),
     .index   (release_index)
@@ -325,14 +376,14 @@ module a_ingress
   );
 
   always_ff @(posedge splice_clock) begin
-    splice_first <= release_first[release_index];
-    splice_last <= release_last[release_index];
+    splice_first <= release_first_q[release_index];
+    splice_last <= release_last_q[release_index];
   end
 
   always_comb begin
-    release_grant = '0;
+    release_grant_next = '0;
     if (release_take) begin
-      release_grant[release_index] = 1'b1;
+      release_grant_next[release_index] = 1'b1;
     end
     for (int i = 0; i < QUEUE_SEGMENTS; i++) begin
       next_write[i] = (link_q && (link_segment == 6'(i))) || (splice && !list_empties && (free_tail == 6'(i)));
@@ -366,7 +417,11 @@ module a_ingress
       allocate_ok <= 1'b1;
       release_pointer <= '0;
       splice_pending <= 1'b0;
+      release_grant <= '0;
+      release_grant_late <= '0;
     end else begin
+      release_grant <= release_grant_next;
+      release_grant_late <= release_grant;
       if (release_take) begin
         splice_pending <= 1'b1;
         release_pointer <= release_index + 4'd1;
@@ -390,7 +445,8 @@ module a_ingress
   end
 
   // dealer, registered toward the feeders
-  assign deal_candidate = feeder_idle & ~deal_valid;
+  // A dealt feeder reads as idle here until two cycles after the deal.
+  assign deal_candidate = idle_q & ~dealt & ~dealt_late;
 
   round_robin #(.N(CHAINS)) u_deal_pick (
     .request (deal_candidate),
@@ -406,12 +462,14 @@ module a_ingress
   // rows are dealt in stream order, so the dealer numbers them itself
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      deal_valid <= '0;
+      dealt <= '0;
+      dealt_late <= '0;
       deal_count <= '0;
     end else begin
-      deal_valid <= '0;
+      dealt <= '0;
+      dealt_late <= dealt;
       if (deal_found) begin
-        deal_valid[deal_index] <= 1'b1;
+        dealt[deal_index] <= 1'b1;
         deal_count <= deal_count + 16'd1;
       end
       if (mode == MODE_REFRESH) begin
@@ -422,10 +480,15 @@ module a_ingress
 
   // qualified by deal_valid, so loaded every cycle
   always_ff @(posedge clk) begin
-    deal_row <= deal_count;
-    deal_start <= pending_start[pending_head[2:0]];
-    deal_empty <= pending_empty[pending_head[2:0]];
+    dealt_row <= deal_count;
+    dealt_start <= pending_start[pending_head[2:0]];
+    dealt_empty <= pending_empty[pending_head[2:0]];
+    deal_row <= dealt_row;
+    deal_start <= dealt_start;
+    deal_empty <= dealt_empty;
   end
+
+  assign deal_valid = dealt_late;
 
   for (genvar e = 0; e < PENDING; e++) begin : gen_pending
     logic       pending_clock;
@@ -480,7 +543,7 @@ module a_ingress
   // a chain with no piece left to send goes ahead of the ones reading in advance
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
-      read_available[c] = read_request[c] && read_ready[c];
+      read_available[c] = read_request[c] && read_ready[c] && !read_granted_any[c] && !read_grant[c];
       read_wanted[0][c] = read_available[c] && !read_pointer[c][0];
       read_wanted[1][c] = read_available[c] && read_pointer[c][0];
     end
@@ -490,6 +553,10 @@ module a_ingress
     end
   end
 
+  // The choice is registered and the read issued a cycle later, so that the address
+  // multiplexer select does not follow the arbitration. A choice that meets a write or a deal
+  // read is dropped and made again. The chain read in this cycle and the one read in the cycle
+  // before are not chosen, since their requests have not yet fallen.
   for (genvar p = 0; p < 2; p++) begin : gen_parity
     round_robin #(.N(CHAINS)) u_read_pick (
       .request (read_candidate[p]),
@@ -498,44 +565,58 @@ module a_ingress
       .index   (read_index[p])
     );
 
-    assign read_granted[p] = read_found[p] && !write_parity[p] && !((p == 0) && deal_read);
+    assign read_granted[p] = pick_valid[p] && !write_parity[p] && !((p == 0) && deal_read);
     assign queue_enable[p] = write_parity[p] || read_granted[p] || ((p == 0) && deal_read);
     assign queue_write[p] = write_parity[p];
     assign queue_address[p] = write_parity[p] ? {place_segment, place_offset[1]} :
                               ((p == 0) && deal_read) ? {pending_start[pending_head[2:0]], 1'b0} :
-                              read_pointer[read_index[p]][7:1];
+                              read_pointer[pick_index[p]][7:1];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_arbiter[p] <= '0;
-      end else if (read_granted[p]) begin
-        read_arbiter[p] <= read_index[p] + 4'd1;
+        pick_valid[p] <= 1'b0;
+        pick_index[p] <= '0;
+      end else begin
+        pick_valid[p] <= read_found[p];
+        pick_index[p] <= read_index[p];
+        if (read_granted[p]) begin
+          read_arbiter[p] <= pick_index[p] + 4'd1;
+        end
       end
     end
   end
 
   always_comb begin
-    read_grant = '0;
+    read_granted_any = '0;
     for (int p = 0; p < 2; p++) begin
       if (read_granted[p]) begin
-        read_grant[read_index[p]] = 1'b1;
+        read_granted_any[pick_index[p]] = 1'b1;
       end
     end
   end
 
+  // The grant reaches the feeder a cycle after the read, and the return a cycle after the
+  // SRAM data, which the feeders take from a register beside the A queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_grant <= '0;
+      returned <= '0;
+      returned_odd <= '0;
       read_return <= '0;
       read_return_odd <= '0;
     end else begin
-      read_return <= read_grant;
+      read_grant <= read_granted_any;
+      returned <= read_granted_any;
       for (int c = 0; c < CHAINS; c++) begin
-        read_return_odd[c] <= read_pointer[c][0];
+        returned_odd[c] <= read_pointer[c][0];
       end
       if (deal_read) begin
-        read_return[deal_index] <= 1'b1;
-        read_return_odd[deal_index] <= 1'b0;
+        returned[deal_index] <= 1'b1;
+        returned_odd[deal_index] <= 1'b0;
       end
+      read_return <= returned;
+      read_return_odd <= returned_odd;
     end
   end
 

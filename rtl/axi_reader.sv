@@ -31,26 +31,66 @@ module axi_reader
   input  logic             m_axi_rlast
 );
 
-  // address register, loaded only when empty so that arready reaches no arbiter
+  // The banks' requests are registered beside the reader, and ar_grant leaves a flop. A granted
+  // request stays visible for two more cycles, until the bank's change of state arrives.
+  logic [TILES-1:0] request_q;
+  logic [39:0]      address_q [TILES];
+  logic [TILES-1:0] two_beats_q;
+  logic [TILES-1:0] grant_next;
+  logic [TILES-1:0] grant_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      ar_grant <= '0;
+      grant_late <= '0;
+    end else begin
+      request_q <= ar_request;
+      ar_grant <= grant_next;
+      grant_late <= ar_grant;
+    end
+  end
+
+  // qualified by request_q, so loaded every cycle
+  always_ff @(posedge clk) begin
+    address_q <= ar_address;
+    two_beats_q <= ar_two_beats;
+  end
+
+  // The choice is registered and the address register loads a cycle later, so that the
+  // multiplexer select does not follow the arbitration. The address register is loaded only
+  // when empty, so that arready reaches no arbiter.
   logic       ar_found;
   logic [2:0] ar_index;
   logic [2:0] ar_pointer;
   logic       ar_load;
   logic       ar_clock;
+  logic       pick_valid;
+  logic [2:0] pick_index;
 
   round_robin #(.N(TILES)) u_ar_pick (
-    .request (ar_request),
+    .request (request_q & ~grant_next & ~ar_grant & ~grant_late),
     .pointer (ar_pointer),
     .found   (ar_found),
     .index   (ar_index)
   );
 
-  assign ar_load = ar_found && !m_axi_arvalid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_index <= '0;
+    end else begin
+      pick_valid <= ar_found;
+      pick_index <= ar_index;
+    end
+  end
+
+  assign ar_load = pick_valid && !m_axi_arvalid;
 
   always_comb begin
-    ar_grant = '0;
+    grant_next = '0;
     if (ar_load) begin
-      ar_grant[ar_index] = 1'b1;
+      grant_next[pick_index] = 1'b1;
     end
   end
 
@@ -68,7 +108,7 @@ module axi_reader
       end
       if (ar_load) begin
         m_axi_arvalid <= 1'b1;
-        ar_pointer <= ar_index + 3'd1;
+        ar_pointer <= pick_index + 3'd1;
       end
     end
   end
@@ -86,9 +126,9 @@ module axi_reader
       m_axi_arid <= '0;
       m_axi_arlen[0] <= 1'b0;
     end else begin
-      m_axi_araddr <= ar_address[ar_index];
-      m_axi_arid <= ar_index;
-      m_axi_arlen[0] <= ar_two_beats[ar_index];
+      m_axi_araddr <= address_q[pick_index];
+      m_axi_arid <= pick_index;
+      m_axi_arlen[0] <= two_beats_q[pick_index];
     end
   end
 

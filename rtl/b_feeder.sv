@@ -57,6 +57,7 @@ module b_feeder
   logic [6:0]  queue_address [2];
   logic [63:0] queue_wdata;
   logic [63:0] queue_rdata [2];
+  logic [63:0] queue_word [2];
   logic        invalidate_all;
 
   // dealing, nonzero reads and A-queue space
@@ -124,11 +125,32 @@ module b_feeder
   logic [34:0]       record_address [CHAINS];
   logic [CHAINS-1:0] record_taken;
   logic [CHAINS-1:0] restart_started;
+  logic [CHAINS-1:0] restart_seen;
   logic [4:0]        restart_total;
+
+  // Each unit takes its own copy of the reset, so that no reset net spans the die. The engine
+  // hands its reset in a cycle early for this register.
+  logic ingress_rst_n;
+  logic reader_rst_n;
+  logic record_rst_n;
+  logic chain_rst_n [CHAINS];
+  logic bank_rst_n [TILES];
+
+  always_ff @(posedge clk) begin
+    ingress_rst_n <= rst_n;
+    reader_rst_n <= rst_n;
+    record_rst_n <= rst_n;
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_rst_n[c] <= rst_n;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      bank_rst_n[t] <= rst_n;
+    end
+  end
 
   a_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (ingress_rst_n),
     .scan_en         (scan_en),
     .a_valid         (a_valid),
     .a_data          (a_data),
@@ -179,11 +201,17 @@ module b_feeder
     .rdata  (queue_rdata[1])
   );
 
+  // The read words are registered beside the A queue before they cross to the feeders. They are
+  // qualified by read_return, so loaded every cycle.
+  always_ff @(posedge clk) begin
+    queue_word <= queue_rdata;
+  end
+
   // chain c feeds chain c mod 2 of tile c / 2 through bank c / 2
   for (genvar c = 0; c < CHAINS; c++) begin : gen_chain
     chain_feeder u_feeder (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (chain_rst_n[c]),
       .scan_en           (scan_en),
       .cfg_allow_restart (cfg_allow_restart),
       .idle              (feeder_idle[c]),
@@ -201,7 +229,7 @@ module b_feeder
       .read_grant        (read_grant[c]),
       .read_return       (read_return[c]),
       .read_return_odd   (read_return_odd[c]),
-      .queue_rdata       (queue_rdata),
+      .queue_rdata       (queue_word),
       .lookup_request    (lookup_request[c / 2][c % 2]),
       .lookup_address    (lookup_address[c / 2][c % 2]),
       .lookup_two        (lookup_two[c / 2][c % 2]),
@@ -239,7 +267,7 @@ module b_feeder
   for (genvar t = 0; t < TILES; t++) begin : gen_bank
     bank_ctrl u_bank_ctrl (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (bank_rst_n[t]),
       .scan_en         (scan_en),
       .invalidate_all  (invalidate_all),
       .lookup_request  (lookup_request[t]),
@@ -362,7 +390,7 @@ module b_feeder
 
   axi_reader u_axi_reader (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reader_rst_n),
     .scan_en       (scan_en),
     .ar_request    (ar_request),
     .ar_address    (ar_address),
@@ -390,7 +418,7 @@ module b_feeder
 
   record_arbiter u_records (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (record_rst_n),
     .scan_en        (scan_en),
     .record_valid   (record_valid),
     .record_row     (record_row),
@@ -403,16 +431,26 @@ module b_feeder
     .rec_addr       (rec_addr)
   );
 
-  // restart passes started
+  // restart passes started, registered at each feeder before they are counted
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHAINS; c++) begin
+      if (!chain_rst_n[c]) begin
+        restart_seen[c] <= 1'b0;
+      end else begin
+        restart_seen[c] <= restart_started[c];
+      end
+    end
+  end
+
   always_comb begin
     restart_total = '0;
     for (int c = 0; c < CHAINS; c++) begin
-      restart_total = restart_total + {4'd0, restart_started[c]};
+      restart_total = restart_total + {4'd0, restart_seen[c]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!record_rst_n) begin
       ev_restarts <= '0;
     end else begin
       ev_restarts <= restart_total;

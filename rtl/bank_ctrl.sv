@@ -84,6 +84,7 @@ module bank_ctrl
   logic                look_clock;
   logic                look_chain;
   logic [34:0]         look_address;
+  logic [34:8]         look_high;
   logic                look_two;
   logic [SEGMENTS-1:0] low_match;
   logic [SEGMENTS-1:0] pick_from;
@@ -91,7 +92,10 @@ module bank_ctrl
   logic [SEGMENTS-1:0] candidates;
   logic [SEGMENTS-1:0] selected;
   logic [34:8]         selected_high;
+  logic [4:0]          pick_segment;
   logic                selected_hit;
+  logic                selected_ready;
+  logic                selected_faulted;
   logic                more;
   logic                iterate;
   logic                resolve_free;
@@ -120,6 +124,40 @@ module bank_ctrl
   logic                read_now;
   logic                token_select;
   logic [16:0]         token_word;
+
+  // R words, registered beside the bank after their run from the AXI reader
+  logic                fill_valid_q;
+  logic [63:0]         fill_word_q;
+  logic [1:0]          fill_index_q;
+  logic                fill_error_q;
+  logic                fill_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= 1'b0;
+    end else begin
+      fill_valid_q <= fill_valid;
+    end
+  end
+
+  // qualified by fill_valid_q, so loaded every cycle
+  always_ff @(posedge clk) begin
+    fill_word_q <= fill_word;
+    fill_index_q <= fill_index;
+    fill_error_q <= fill_error;
+    fill_last_q <= fill_last;
+  end
+
+  // matrix-end invalidation, registered beside the bank
+  logic                invalidate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_q <= 1'b0;
+    end else begin
+      invalidate_q <= invalidate_all;
+    end
+  end
 
   // segments held by the chains' queued pieces
   always_comb begin
@@ -155,7 +193,7 @@ module bank_ctrl
   end
 
   // no accept while a resolve may go on to a further candidate
-  assign lookup_found = (|lookup_request) && !compare_valid && !(resolve_valid && (|candidates)) && !invalidate_all;
+  assign lookup_found = (|lookup_request) && !compare_valid && !(resolve_valid && (|candidates)) && !invalidate_q;
 
   always_comb begin
     lookup_accept = '0;
@@ -173,9 +211,12 @@ module bank_ctrl
     .gated_clk (look_clock)
   );
 
+  // The upper bits are kept twice, because the copy that loads the tags has a fanout across the
+  // tag array and would slow the resolve compare.
   always_ff @(posedge look_clock) begin
     look_chain <= lookup_pick;
     look_address <= lookup_address[lookup_pick];
+    look_high <= lookup_address[lookup_pick][34:8];
     look_two <= lookup_two[lookup_pick];
   end
 
@@ -198,9 +239,23 @@ module bank_ctrl
     end
   end
 
+  // The candidate's state and segment are taken ahead of the resolve cycle. A fill that
+  // completes in between reaches the chain through the filled pulse instead.
+  always_comb begin
+    pick_segment = '0;
+    for (int i = 0; i < SEGMENTS; i++) begin
+      if (pick_first[i]) begin
+        pick_segment = pick_segment | 5'(i);
+      end
+    end
+  end
+
   // only read in the cycle after a compare or a further candidate, so loaded every cycle
   always_ff @(posedge clk) begin
     selected <= pick_first;
+    selected_ready <= |(pick_first & tag_ready);
+    selected_faulted <= |(pick_first & tag_faulted);
+    hit_segment <= pick_segment;
     candidates <= pick_from & ~pick_first;
     resolve_free <= free[victim_pointer];
     resolve_victim <= victim_pointer;
@@ -223,16 +278,14 @@ module bank_ctrl
   // resolve
   always_comb begin
     selected_high = '0;
-    hit_segment = '0;
     for (int i = 0; i < SEGMENTS; i++) begin
       if (selected[i]) begin
         selected_high = selected_high | tag_address[i][34:8];
-        hit_segment = hit_segment | 5'(i);
       end
     end
   end
 
-  assign selected_hit = (|selected) && (selected_high == look_address[34:8]);
+  assign selected_hit = (|selected) && (selected_high == look_high);
   assign more = |candidates;
   assign hit = resolve_valid && selected_hit;
   assign iterate = resolve_valid && !selected_hit && more;
@@ -257,8 +310,8 @@ module bank_ctrl
   end
 
   assign lookup_segment = hit ? hit_segment : resolve_victim;
-  assign lookup_ready = selected_hit && (|(selected & tag_ready));
-  assign lookup_faulted = selected_hit && (|(selected & tag_faulted));
+  assign lookup_ready = selected_hit && selected_ready;
+  assign lookup_faulted = selected_hit && selected_faulted;
 
   // tag fields behind per-segment clock gates
   for (genvar i = 0; i < SEGMENTS; i++) begin : gen_tag
@@ -296,12 +349,12 @@ module bank_ctrl
         victim_pointer <= victim_pointer + 5'd1;
       end
       for (int i = 0; i < SEGMENTS; i++) begin
-        if (invalidate_all) begin
+        if (invalidate_q) begin
           tag_state[i] <= TAG_INVALID;
         end else if (tag_write[i]) begin
           tag_state[i] <= TAG_PENDING;
         end else if (fill_complete && (fetch_segment == 5'(i))) begin
-          tag_state[i] <= (fetch_fault || fill_error) ? TAG_FAULTED : TAG_READY;
+          tag_state[i] <= (fetch_fault || fill_error_q) ? TAG_FAULTED : TAG_READY;
         end
       end
     end
@@ -312,7 +365,7 @@ module bank_ctrl
   assign ar_request = (fetch_state == FETCH_ADDRESS);
   assign ar_address = {fetch_address + {34'd0, fetch_beat}, 5'd0};
   assign ar_two_beats = fetch_two && !fetch_split;
-  assign fill_complete = fill_valid && (fill_index == 2'd3) && fill_last && !(fetch_split && !fetch_beat);
+  assign fill_complete = fill_valid_q && (fill_index_q == 2'd3) && fill_last_q && !(fetch_split && !fetch_beat);
 
   clock_gate u_fetch_gate (
     .clk       (clk),
@@ -350,13 +403,13 @@ module bank_ctrl
           end
         end
         default: begin
-          if (fill_valid) begin
-            fetch_fault <= fetch_fault || fill_error;
-            if (fill_index == 2'd3) begin
+          if (fill_valid_q) begin
+            fetch_fault <= fetch_fault || fill_error_q;
+            if (fill_index_q == 2'd3) begin
               fetch_beat <= 1'b1;
               if (fill_complete) begin
                 fetch_state <= FETCH_IDLE;
-              end else if (fill_last) begin
+              end else if (fill_last_q) begin
                 fetch_state <= FETCH_ADDRESS;
               end
             end
@@ -374,7 +427,7 @@ module bank_ctrl
   // bank port, fill first, then the chains alternately (tokens need no SRAM access)
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      port_eligible[k] = port_request[k] && ((port_kind[k] != FEED_DATA) || !fill_valid);
+      port_eligible[k] = port_request[k] && ((port_kind[k] != FEED_DATA) || !fill_valid_q);
     end
     port_any = |port_eligible;
     port_chosen = port_priority;
@@ -388,10 +441,10 @@ module bank_ctrl
   end
 
   assign read_now = port_any && (port_kind[port_chosen] == FEED_DATA);
-  assign sram_enable = fill_valid || read_now;
-  assign sram_write = fill_valid;
-  assign sram_address = fill_valid ? {fetch_segment, fetch_beat, fill_index} : port_address[port_chosen];
-  assign sram_wdata = fill_word;
+  assign sram_enable = fill_valid_q || read_now;
+  assign sram_write = fill_valid_q;
+  assign sram_address = fill_valid_q ? {fetch_segment, fetch_beat, fill_index_q} : port_address[port_chosen];
+  assign sram_wdata = fill_word_q;
 
   // feed port, registered to line up with the SRAM read data
   always_ff @(posedge clk) begin

@@ -58,6 +58,16 @@ module c_collector
   logic                  room_next [GROUPS];
   logic                  full_bound [GROUPS];
 
+  // intake queue of three entries for each group, between the tiles' wires and the beat
+  logic [ENTRY_BITS-1:0] queue [GROUPS][3];
+  logic [1:0]            queue_count [GROUPS];
+  logic [1:0]            queue_head [GROUPS];
+  logic [1:0]            queue_tail [GROUPS];
+  logic                  queue_room [GROUPS];
+  logic                  intake_ready [GROUPS];
+  logic                  take [GROUPS];
+  logic [ENTRY_BITS-1:0] intake [GROUPS];
+
   // beat packing, one entry a cycle into ten lanes
   logic [47:0]           lane [GROUPS][C_LANES];
   logic [3:0]            lane_count [GROUPS];
@@ -113,16 +123,45 @@ module c_collector
       end
     end
 
+    // The tiles' entries land in a queue beside the tile row's half, so that their wires end in
+    // registers and the beat logic starts from flops. The queue's room is counted without the
+    // entry leaving in the same cycle, and three entries keep one a cycle flowing.
+    assign queue_room[g] = (queue_count[g] < 2'd2) || ((queue_count[g] == 2'd2) && !arrive[g]);
+    assign intake[g] = queue[g][queue_head[g]];
+    assign take[g] = (queue_count[g] != 2'd0) && intake_ready[g];
+
+    always_ff @(posedge clk) begin
+      if (arrive[g]) begin
+        queue[g][queue_tail[g]] <= entry[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[g] <= '0;
+        queue_head[g] <= '0;
+        queue_tail[g] <= '0;
+      end else begin
+        queue_count[g] <= queue_count[g] + {1'b0, arrive[g]} - {1'b0, take[g]};
+        if (arrive[g]) begin
+          queue_tail[g] <= (queue_tail[g] == 2'd2) ? 2'd0 : queue_tail[g] + 2'd1;
+        end
+        if (take[g]) begin
+          queue_head[g] <= (queue_head[g] == 2'd2) ? 2'd0 : queue_head[g] + 2'd1;
+        end
+      end
+    end
+
     // An entry after a full beat waits in the spare register, and it becomes lane 0 once
     // the beat has left. An entry arriving while both are full would be lost, so the
     // ready given for the next cycle covers that case.
     assign drain[g] = spare_valid[g] && !beat_full[g];
     assign join_beat[g] = !beat_full[g] && !(spare_valid[g] && spare[g][LAST]);
-    assign take_join[g] = arrive[g] && join_beat[g];
-    assign take_spare[g] = arrive[g] && !join_beat[g];
+    assign take_join[g] = take[g] && join_beat[g];
+    assign take_spare[g] = take[g] && !join_beat[g];
     assign write_index[g] = spare_valid[g] ? 4'd1 : lane_count[g];
     assign spare_count[g] = spare[g][EMPTY] ? 4'd0 : 4'd1;
-    assign join_count[g] = entry[g][EMPTY] ? write_index[g] : write_index[g] + 4'd1;
+    assign join_count[g] = intake[g][EMPTY] ? write_index[g] : write_index[g] + 4'd1;
 
     always_comb begin
       lane_count_next[g] = lane_count[g];
@@ -132,7 +171,7 @@ module c_collector
         beat_full_next[g] = 1'b0;
       end else if (take_join[g]) begin
         lane_count_next[g] = join_count[g];
-        beat_full_next[g] = entry[g][LAST] || join_count[g] == 4'(C_LANES);
+        beat_full_next[g] = intake[g][LAST] || join_count[g] == 4'(C_LANES);
       end else if (drain[g]) begin
         lane_count_next[g] = spare_count[g];
         beat_full_next[g] = spare[g][LAST];
@@ -146,7 +185,7 @@ module c_collector
       if (beat_sure_move[g]) begin
         full_bound[g] = 1'b0;
       end else if (take_join[g]) begin
-        full_bound[g] = entry[g][LAST] || join_count[g] == 4'(C_LANES);
+        full_bound[g] = intake[g][LAST] || join_count[g] == 4'(C_LANES);
       end else if (drain[g]) begin
         full_bound[g] = spare[g][LAST];
       end
@@ -162,6 +201,7 @@ module c_collector
         lane_count[g] <= '0;
         beat_full[g] <= 1'b0;
         spare_valid[g] <= 1'b0;
+        intake_ready[g] <= 1'b0;
         for (int i = 0; i < GROUP_TILES; i++) begin
           res_ready[g * GROUP_TILES + i] <= 1'b0;
         end
@@ -171,8 +211,9 @@ module c_collector
         lane_count[g] <= lane_count_next[g];
         beat_full[g] <= beat_full_next[g];
         spare_valid[g] <= spare_valid_next[g];
+        intake_ready[g] <= room_next[g];
         for (int i = 0; i < GROUP_TILES; i++) begin
-          res_ready[g * GROUP_TILES + i] <= room_next[g] && owner_next[g] == TILE_BITS'(i);
+          res_ready[g * GROUP_TILES + i] <= queue_room[g] && owner_next[g] == TILE_BITS'(i);
         end
       end
     end
@@ -180,32 +221,32 @@ module c_collector
     always_ff @(posedge clk) begin
       if (drain[g] && !spare[g][EMPTY]) begin
         lane[g][0] <= {spare[g][SUM +: 32], spare[g][COL +: 16]};
-      end else if (take_join[g] && !entry[g][EMPTY] && write_index[g] == 4'd0) begin
-        lane[g][0] <= {entry[g][SUM +: 32], entry[g][COL +: 16]};
+      end else if (take_join[g] && !intake[g][EMPTY] && write_index[g] == 4'd0) begin
+        lane[g][0] <= {intake[g][SUM +: 32], intake[g][COL +: 16]};
       end
     end
 
     for (genvar j = 1; j < C_LANES; j++) begin : g_lane
       always_ff @(posedge clk) begin
-        if (take_join[g] && !entry[g][EMPTY] && write_index[g] == 4'(j)) begin
-          lane[g][j] <= {entry[g][SUM +: 32], entry[g][COL +: 16]};
+        if (take_join[g] && !intake[g][EMPTY] && write_index[g] == 4'(j)) begin
+          lane[g][j] <= {intake[g][SUM +: 32], intake[g][COL +: 16]};
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (take_spare[g]) begin
-        spare[g] <= entry[g];
+        spare[g] <= intake[g];
       end
     end
 
     // header of the beat, from its latest entry
     always_ff @(posedge clk) begin
       if (take_join[g]) begin
-        beat_row[g] <= entry[g][ROW +: 16];
-        beat_status[g] <= entry[g][LAST] ? entry[g][STATUS +: 2] : STATUS_OK;
-        beat_row_last[g] <= entry[g][ROW_LAST];
-        beat_fold_last[g] <= entry[g][LAST];
+        beat_row[g] <= intake[g][ROW +: 16];
+        beat_status[g] <= intake[g][LAST] ? intake[g][STATUS +: 2] : STATUS_OK;
+        beat_row_last[g] <= intake[g][ROW_LAST];
+        beat_fold_last[g] <= intake[g][LAST];
       end else if (drain[g]) begin
         beat_row[g] <= spare[g][ROW +: 16];
         beat_status[g] <= spare[g][LAST] ? spare[g][STATUS +: 2] : STATUS_OK;

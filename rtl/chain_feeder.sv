@@ -80,6 +80,7 @@ module chain_feeder
   logic [7:0]  nonzero_count;
   logic [2:0]  credits;
   logic        active;
+  logic        resting;
   logic        restartable;
   logic        restart_allowed;
   logic        streaming;
@@ -147,7 +148,10 @@ module chain_feeder
   logic        capture_lookup;
 
   assign active = (state == STATE_START) || (state == STATE_RUN);
-  assign idle = (state == STATE_IDLE);
+  assign resting = (state == STATE_IDLE);
+
+  // The dealer sees idle through a register, so idle is given for the next cycle.
+  assign idle = (resting && !deal_valid) || finish;
   assign restartable = cfg_allow_restart && (nonzero_count <= 8'(RESTART_LIMIT));
   assign restart_allowed = restartable && (qhigh_seen || qhigh);
 
@@ -157,7 +161,7 @@ module chain_feeder
   assign read_urgent = (piece_count == 2'd0);
   assign read_beat = queue_rdata[read_return_odd];
   // a deal of a row with nonzeros brings the return of the row's first beat with it
-  assign dealt = idle && deal_valid;
+  assign dealt = resting && deal_valid;
   assign read_position = dealt ? {deal_start, 2'd0} : read_next;
   assign crossing = (read_position[1:0] == 2'd3) && !read_beat[61];
   assign streaming = !cfg_allow_restart || (nonzero_count >= 8'(RESTART_LIMIT));
@@ -172,11 +176,10 @@ module chain_feeder
   assign new_ready = lookup_ready || (filled && (filled_segment == lookup_segment) && !filled_fault);
   assign new_faulted = lookup_faulted || (filled && (filled_segment == lookup_segment) && filled_fault);
 
-  // place of each entry behind the head, and whether it holds a queued piece
+  // place of each entry behind the head
   always_comb begin
     for (int e = 0; e < PIECES; e++) begin
       piece_rank[e] = (2'(e) >= piece_read) ? 2'(e) - piece_read : 2'(e) + 2'd3 - piece_read;
-      hold_valid[e] = (piece_rank[e] < piece_count);
       hold_segment[e] = piece_segment[e];
       piece_filled[e] = filled && hold_valid[e] && !piece_ready[e] && !piece_faulted[e] && (piece_segment[e] == filled_segment);
     end
@@ -303,7 +306,7 @@ module chain_feeder
 
   clock_gate u_row_gate (
     .clk       (clk),
-    .enable    ((idle && deal_valid) || !rst_n),
+    .enable    ((resting && deal_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (row_clock)
   );
@@ -359,6 +362,7 @@ module chain_feeder
       piece_write <= '0;
       piece_read <= '0;
       piece_count <= '0;
+      hold_valid <= '0;
       piece_ready <= '0;
       piece_faulted <= '0;
       word <= '0;
@@ -495,6 +499,15 @@ module chain_feeder
       end
       if (piece_done) begin
         piece_read <= (piece_read == 2'd2) ? 2'd0 : piece_read + 2'd1;
+      end
+
+      // Each entry's flag of a queued piece is kept in a flop, because the bank decodes it
+      // into the use of every segment ahead of its tag compare.
+      if (piece_done) begin
+        hold_valid[piece_read] <= 1'b0;
+      end
+      if (lookup_done) begin
+        hold_valid[piece_write] <= 1'b1;
       end
 
       // faulted piece, first record of the row

@@ -66,7 +66,6 @@ module rajgir_engine
   // synchronizer output itself, which asserts at once.
   logic core_rst_stage_n;
   logic tile_rst_n [TILES];
-  logic feeder_rst_n;
   logic engine_rst_n;
 
   always_ff @(posedge clk) begin
@@ -80,7 +79,6 @@ module rajgir_engine
   end
 
   always_ff @(posedge clk) begin
-    feeder_rst_n <= core_rst_stage_n;
     engine_rst_n <= core_rst_stage_n;
   end
 
@@ -477,9 +475,10 @@ module rajgir_engine
     .replay_data  (replay_data[3][1])
   );
 
+  // the feeders register their own copies of the reset
   b_feeder u_feeder (
     .clk               (clk),
-    .rst_n             (feeder_rst_n),
+    .rst_n             (core_rst_stage_n),
     .scan_en           (scan_en),
     .a_valid           (a_valid),
     .a_data            (a_data),
