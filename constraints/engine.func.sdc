@@ -58,16 +58,23 @@ set_output_delay {*}$core -min 0 [get_ports rbus_out*]
 # chain holds the APB flops, so its pins count from pclk
 set core_scan_in [get_ports {scan_en scan_in[*]}]
 set core_scan_out [get_ports {scan_out[*]}]
-set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[71]}]]
-set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[71]}]]
+set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[79]}]]
+set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[79]}]]
 set_input_delay {*}$core -max 284 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 284 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[71]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[71]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[79]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[79]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[79]}]
+
+# No scan data moves in this mode, since scan_en is held at 0 above. The tile's timing
+# views keep scan_en free so that they also serve the shift mode, so the tile's scan
+# outputs and the flops' scan inputs would still be timed here: the scan data ports are
+# false paths in this mode, and the shift mode times every chain.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # APB3 slave
 set_input_delay {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -39,18 +39,18 @@ set apb [at_mean_arrival pclk]
 # core ports at 40% of the shift period
 set inputs [get_ports {scan_in[*] m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp* m_axi_rlast a_valid a_data* c_ready rbus_in*}]
 set outputs [get_ports {scan_out[*] m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready a_ready c_valid c_data* rbus_out*}]
-set inputs [delete_from_list $inputs [get_ports {scan_in[71]}]]
-set outputs [delete_from_list $outputs [get_ports {scan_out[71]}]]
+set inputs [delete_from_list $inputs [get_ports {scan_in[79]}]]
+set outputs [delete_from_list $outputs [get_ports {scan_out[79]}]]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 4000 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # APB ports and the last scan chain, which holds the APB flops, at 40% of the shift period
-set_input_delay {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[71]}]
-set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[71]}]
-set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[71]}]
-set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[71]}]
+set_input_delay {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[79]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[79]}]
+set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[79]}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[79]}]
 
 # the APB registers and the core exchange request and acknowledge through two-flop
 # synchronizers with the data held stable meanwhile, so one core period bounds each way

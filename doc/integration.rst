@@ -120,8 +120,8 @@ and no path between them needs a constraint at the top level beyond declaring th
 clocks asynchronous.
 
 In scan shift (``shift``) both clocks run at 10 ns, ``scan_en`` is high and both
-resets are held inactive. The 72 ``scan_in`` and ``scan_out`` bits each form one
-chain, 48 of them through the tiles, and ``scan_out`` is low while ``scan_en`` is low.
+resets are held inactive. The 80 ``scan_in`` and ``scan_out`` bits each form one
+chain, 56 of them through the tiles, and ``scan_out`` is low while ``scan_en`` is low.
 
 Resets
 ======

@@ -48,11 +48,11 @@ input.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 72
-     - bit 6t + k is chain k (0 to 5) of tile t, bit 48 + j is engine chain j (0 to 23)
+     - 80
+     - bit 7t + k is chain k (0 to 6) of tile t, bit 56 + j is engine chain j (0 to 23)
    * - ``scan_out``
      - out
-     - 72
+     - 80
      - same map, gated by ``scan_en``
    * - ``m_axi_arvalid``
      - out
@@ -407,8 +407,8 @@ edges and all other ports on the south edge.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 6
-     - six scan chains, ``scan_out`` tied 0 in the RTL
+     - 7
+     - seven scan chains, ``scan_out`` tied 0 in the RTL
    * - ``rbus_in``, ``rbus_out``
      - in, out
      - 512

@@ -457,10 +457,10 @@ Scan and clock gating
 
 Scan is mux-D with ``SDFH`` flops. Flops are swapped for scan flops by a database
 script after the floorplan and stitched by placement, because the stock scan
-replacement fails on ASAP7. The tile has 6 chains and the engine 24 of its own, and
-the engine brings the 48 tile chains to its pins. ``scan_in`` and ``scan_out``
-therefore have 72 bits. No chain mixes clocks and no chain holds more than about 1,100
-flops. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
+replacement fails on ASAP7. The tile has 7 chains and the engine 24 of its own, and
+the engine brings the 56 tile chains to its pins. ``scan_in`` and ``scan_out``
+therefore have 80 bits. No chain mixes clocks and no chain holds more than 1,100
+flops. The tile's 6,801 flops at SLOTS = 20 need seven chains for that. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
 gated by ``scan_en``, and the RTL ties it to 0 until stitching.
 
 Clock gates sit on the slot registers, the shadow buffers, the tag tables and the

@@ -7,8 +7,8 @@ module rajgir_engine
   input  logic         prst_n,
 
   input  logic         scan_en,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out,
+  input  logic [SCAN_WIDTH-1:0] scan_in,
+  output logic [SCAN_WIDTH-1:0] scan_out,
 
   output logic         m_axi_arvalid,
   input  logic         m_axi_arready,
@@ -126,7 +126,7 @@ module rajgir_engine
   logic [511:0] rbus_link [TILES];
 
   // scan chains are stitched after the floorplan
-  logic [5:0] tile_scan_out [TILES];
+  logic [TILE_SCAN-1:0] tile_scan_out [TILES];
 
   assign scan_out = '0;
 
@@ -175,7 +175,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[5:0]),
+    .scan_in      (scan_in[6:0]),
     .scan_out     (tile_scan_out[0]),
     .rbus_in      (rbus_entry),
     .rbus_out     (rbus_link[0]),
@@ -213,7 +213,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:6]),
+    .scan_in      (scan_in[13:7]),
     .scan_out     (tile_scan_out[1]),
     .rbus_in      (rbus_link[0]),
     .rbus_out     (rbus_link[1]),
@@ -251,7 +251,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[17:12]),
+    .scan_in      (scan_in[20:14]),
     .scan_out     (tile_scan_out[2]),
     .rbus_in      (rbus_link[1]),
     .rbus_out     (rbus_link[2]),
@@ -289,7 +289,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[23:18]),
+    .scan_in      (scan_in[27:21]),
     .scan_out     (tile_scan_out[3]),
     .rbus_in      (rbus_link[2]),
     .rbus_out     (rbus_link[3]),
@@ -327,7 +327,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[4]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[29:24]),
+    .scan_in      (scan_in[34:28]),
     .scan_out     (tile_scan_out[4]),
     .rbus_in      (rbus_link[3]),
     .rbus_out     (rbus_link[4]),
@@ -365,7 +365,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[5]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[35:30]),
+    .scan_in      (scan_in[41:35]),
     .scan_out     (tile_scan_out[5]),
     .rbus_in      (rbus_link[4]),
     .rbus_out     (rbus_link[5]),
@@ -403,7 +403,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[6]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[41:36]),
+    .scan_in      (scan_in[48:42]),
     .scan_out     (tile_scan_out[6]),
     .rbus_in      (rbus_link[5]),
     .rbus_out     (rbus_link[6]),
@@ -441,7 +441,7 @@ module rajgir_engine
     .clk          (clk),
     .rst_n        (tile_rst_n[7]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[47:42]),
+    .scan_in      (scan_in[55:49]),
     .scan_out     (tile_scan_out[7]),
     .rbus_in      (rbus_link[6]),
     .rbus_out     (rbus_link[7]),

@@ -21,7 +21,7 @@ package rajgir_pkg;
   localparam int SEGMENT_WORDS = 8;
 
   // scan
-  localparam int TILE_SCAN = 6;
+  localparam int TILE_SCAN = 7;
   localparam int ENGINE_SCAN = 24;
   localparam int SCAN_WIDTH = TILES * TILE_SCAN + ENGINE_SCAN;
 

@@ -35,8 +35,8 @@ module engine_tb;
 
   // design
   logic scan_en = 1'b0;
-  logic [71:0] scan_in = '0;
-  wire [71:0] scan_out;
+  logic [79:0] scan_in = '0;
+  wire [79:0] scan_out;
   wire m_axi_arvalid;
   logic m_axi_arready = 1'b0;
   wire [39:0] m_axi_araddr;
@@ -2045,8 +2045,9 @@ module engine_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    // a falling edge at start, so the reset acts from a random state too
-    #1ns;
+    // a falling edge before the first clock edge, so the reset acts from a random state
+    // and no output is judged before it
+    #1ps;
     rst_n = 1'b0;
     prst_n = 1'b0;
     case (test_name)

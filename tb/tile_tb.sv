@@ -25,8 +25,8 @@ module tile_tb;
 
   // design
   logic scan_en = 1'b0;
-  logic [5:0] scan_in = '0;
-  wire [5:0] scan_out;
+  logic [6:0] scan_in = '0;
+  wire [6:0] scan_out;
   logic [511:0] rbus_in = '0;
   wire [511:0] rbus_out;
   logic feed_valid = 1'b0;
@@ -814,7 +814,8 @@ module tile_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    #1ns;
+    // before the first clock edge, so that no output is judged from the random start state
+    #1ps;
     rst_n = 1'b0;
     wait_clk(20);
     @(negedge clk);

@@ -61,8 +61,8 @@ set macro_grids        {
 
 # scan: own chains after the tiles' chains on the scan ports
 set scan_own_chains        24
-set scan_port_offset       48
-set scan_block_chains      6
+set scan_port_offset       56
+set scan_block_chains      7
 set scan_max_length        1100
 set scan_flop_pattern      {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
 set scan_flop_replacement  {SDFHx\1_ASAP7_75t_\2}

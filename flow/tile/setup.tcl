@@ -43,7 +43,7 @@ set supply_pin_layer   M6
 set macro_grids        {}
 
 # scan
-set scan_own_chains        6
+set scan_own_chains        7
 set scan_port_offset       0
 set scan_block_chains      0
 set scan_max_length        1100
