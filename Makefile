@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine test early early-tile early-engine model vt-final signoff ci clean FORCE
+.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine test early early-tile early-engine model model-test flow-results vt-final signoff ci clean FORCE
 
 # kit libraries, unpacked at run time
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -105,8 +105,8 @@ equiv: equiv-tile equiv-engine
 
 # the CI checks of the testbenches
 test:
-	signoff run signoff/tile.toml --only lock,design,bench -j $(THREADS) --out build/ci/tile
-	signoff run signoff/engine.toml --only lock,design,bench -j $(THREADS) --out build/ci/engine
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/tile
+	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/engine
 
 # constraints and taps, on the placed DEF where the flow has written one
 early: early-tile early-engine
@@ -118,8 +118,11 @@ early-engine: synth-engine $(addprefix $(EARLY_TILE_VIEWS)/rajgir_tile_,ss.lib t
 	signoff run signoff/engine.toml --early $(or $(wildcard build/flow/engine/place.def),build/synth/engine/synth.v) -j $(THREADS) \
 	  -D tile_views=$(if $(tile_views_ready),$(TILE_VIEWS),$(EARLY_TILE_VIEWS))
 
-model:
+model: model-test
 	$(MAKE) -C formal
+
+# the reference model's own tests
+model-test:
 	python3 -m pytest -q tests
 
 -include flow/flow.mk
@@ -129,7 +132,11 @@ FLOW_CHECKS := $(if $(wildcard flow/flow.mk),flow-check)
 
 all: synth $(FLOW_TARGETS)
 
-ci: test synth equiv $(FLOW_TARGETS) $(FLOW_CHECKS) early
+# negative slack or router violations of the routed levels that signoff/pending does not list
+flow-results: $(FLOW_TARGETS)
+	python3 scripts/check_flow_results.py tile engine
+
+ci: test model-test synth equiv $(FLOW_TARGETS) $(FLOW_CHECKS) flow-results early
 
 # Vt mix of the final netlists
 vt-final: $(FLOW_TARGETS)

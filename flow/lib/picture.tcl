@@ -15,4 +15,4 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image {*}$options -width $picture_width $flow_out/layout.png
+save_image {*}$options -width [flow_env FLOW_PICTURE_WIDTH $picture_width] $flow_out/layout.png
