@@ -55,3 +55,39 @@ the die.
      - 7,438
      - not run
      - 771.6 x 174.4
+   * - 03
+     - tile
+     - whole sign-off run
+     - +36.2
+     - 0
+     - +10.6 (shift mode -9.6)
+     - 0 after repair
+     - 0
+     - 6,484 um2 (die)
+   * - 04
+     - tile
+     - routed, GDS, views
+     - +23.0
+     - 0
+     - +10.3
+     - 0 after repair
+     - 0
+     - 69.8 x 107.7
+   * - 04
+     - engine
+     - routed, GDS, views
+     - -1.1
+     - -1.1
+     - +10.1
+     - 9,522 before repair
+     - 0
+     - 775.9 x 175.2
+   * - 05
+     - tile
+     - SIGNOFF PASS
+     - +37.4
+     - 0
+     - +9.2
+     - 0 after repair
+     - 0
+     - 69.8 x 107.7
