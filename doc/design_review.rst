@@ -6,8 +6,9 @@ The architecture of Rajgir-SpGEMM was reviewed twice before design work, against
 requirements and the plan only. Rows R1 to R14 are the faults of the first review and
 rows S1 to S6 those of the second, which covered the revised architecture. Every
 fault was fixed in the specification, and no requirement was eased. The last column
-names the testbench run (by its plusarg) or the flow check that covers the fault. No
-testbench run or layout exists yet, and each entry there is planned.
+names the testbench run (by its plusarg) or the flow check that covers the fault, and
+its outcome. Flow figures are those of the runs named; every testbench run named here
+passes on the RTL of the tile's signed-off run (runs/05).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ testbench run or layout exists yet, and each entry there is planned.
        against 1,165 tracks), results gathered separately in each half of the tile
        row.
      - floorplan check of utilization, engine early global route with overflow read
-       at each SRAM column (planned)
+       at each SRAM column (floorplan check passes at 63.7%; the global route still overflows over u_bank2 and u_psum1, runs/04)
    * - R2
      - An insert stage that uses only its own and its neighbour's compare fails on
        slots [3, 5, 9, 12, 14]. Index 4 needs slot 3 to shift and index 5 needs it to
@@ -36,7 +37,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - The choice uses the chain-wide hit, in the stage or computed a stage early and
        corrected.
      - tile ``+test=chain_hazards``, SS timing of the insert stage at ``SLOTS`` 16 and
-       20 from the first synthesis (planned)
+       20 from the first synthesis (passes; the tile signs off at 709 ps with SLOTS 20, runs/05)
    * - R3
      - 16 products a cycle hold only in a narrow envelope. A 16-entry fold takes two C
        beats, so a row needs 32 products. B rows of 16 and 10 entries give 13 a cycle,
@@ -45,7 +46,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - high
      - Envelope stated, sustained workload built inside it, ``SLOTS`` from 16 to 20.
      - ``+test=sustained`` (goal 15.5), ``+test=outside_b10``,
-       ``+test=outside_long`` (planned)
+       ``+test=outside_long`` (run: 15.09, 12.31 and 10.52 products a cycle; the goal of 15.5 is missed and listed)
    * - R4
      - A 380 ps tile tree derated by 5% costs about 19 ps per crossing, and the tile's
        views disagree with flat timing by more than 10 ps. Engine flops balanced to
@@ -54,14 +55,14 @@ testbench run or layout exists yet, and each entry there is planned.
      - Tile insertion aimed at 200 ps, engine trunk shared down to one branch per
        tile, views carrying the tile's own derates with no second derate.
      - port-path slack flat against the views at SS and FF, on the first placed tile
-       and engine (planned)
+       and engine (not run yet; the views are written, the flat comparison is open)
    * - R5
      - The whole 8 x 8 multiply and the serializer in one 709 ps stage need far more
        than 25% SLVT.
      - medium
      - Multiply spread over stages 2 to 4 beside the mapper.
      - product-path slack at SS and SLVT share per level from the first synthesis,
-       tile ``+test=latency`` (planned)
+       tile ``+test=latency`` (tile SLVT 9.0%, engine 8.1%; the tile meets 709 ps, runs/05; ``+test=latency`` passes)
    * - R6
      - Spill queues grow with products, not columns. One nonzero with a 100-entry B
        row queues 84 items in a queue of 64, and five nonzeros on 32 shared columns
@@ -71,7 +72,7 @@ testbench run or layout exists yet, and each entry there is planned.
        row's space for as long as the row may restart. Only rows over 128 nonzeros or
        with ALLOW_RESTART at 0 can end with status overflow.
      - ``+test=fold`` with 100-entry B rows, five nonzeros on 32 shared columns, a
-       restart and an overflow, all sums exact (planned)
+       restart and an overflow, all sums exact (passes)
    * - R7
      - B rows {0..15} then {16} twice. Column 16 is inserted above a boundary of 15
        and later queued, so it appears twice. Even and odd B rows make eight
@@ -80,20 +81,20 @@ testbench run or layout exists yet, and each entry there is planned.
      - One moving boundary per pass, an item above a full chain's tail is itself
        queued, ceil(D / ``SLOTS``) passes.
      - tile ``+test=fold_rules`` with both cases, the pipeline model at ``SLOTS`` 4
-       (planned)
+       (passes)
    * - R8
      - Replay deadlocks at a row boundary, because a row's replay must pass the
        mapper, which already holds the next row's first products.
      - high
      - Stages 2 to 4 can hold, and replay enters the insert stage by its own path.
      - tile ``+test=replay_boundary``, back-to-back rows with the first overflow on the
-       last product (planned)
+       last product (passes)
    * - R9
      - 64-entry bank lines hold one 16-entry B row each, so 8 rows stay resident per
        bank and fills take the port. With 32 B rows the rate is about 9 a cycle.
      - medium
      - Bank space in 16-entry segments, 32 per bank.
-     - ``+test=sustained`` with 32 resident B rows per bank (planned)
+     - ``+test=sustained`` with 32 resident B rows per bank (passes, 15.09 products a cycle)
    * - R10
      - The second entry of a bank word reaches its slot in cycle 8, one past the
        bound, because one multiplier takes it a cycle after the first.
@@ -101,7 +102,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - SRAM-side register removed, SRAM data captured at the tile input, second entry
        complete in cycle 7.
      - read-to-update assertion in the tile RTL, tile ``+test=latency`` at full rate
-       (planned)
+       (assertion in the RTL and ``+test=latency`` pass)
    * - R11
      - A core reset alone during AXI traffic lets old beats of the same ARID fill the
        first new segment, and rows come out wrong with status ok.
@@ -109,7 +110,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - ``rst_n`` is also the AXI4 link reset, and the interconnect port is reset with
        it, as the interface specification states.
      - ``+test=reset``, a ``rst_n`` pulse in mid-burst with the memory model reset with
-       it, then a nonzero for that bank in the first cycle after release (planned)
+       it, then a nonzero for that bank in the first cycle after release (passes)
    * - R12
      - A toggle-qualified configuration crossing depends on the parity of the write
        count after a reset alone, and an APB write during ``rst_n`` is lost while
@@ -119,7 +120,7 @@ testbench run or layout exists yet, and each entry there is planned.
        end with ``a_ready`` low until it arrives, PSLVERR on CMD writes during core
        reset.
      - ``+test=reset`` and ``+test=apb``, one and two writes before each reset alone,
-       a write during ``rst_n``, an A beat in the first cycle after release (planned)
+       a write during ``rst_n``, an A beat in the first cycle after release (passes)
    * - R13
      - With synchronous resets, ``a_ready`` is high when ``rst_n`` falls and the
        source sees a transfer that the reset drops. Clock-gated tag flops never reset,
@@ -129,7 +130,7 @@ testbench run or layout exists yet, and each entry there is planned.
        every clock gate forced on during reset.
      - ``+test=reset`` with a handshake-counting source and the reset just before an
        edge, the four-state reset simulation, gate-level runs from all ones and
-       random starts (planned)
+       random starts (``+test=reset`` and the gate-level runs pass in the tile's sign-off run; the four-state reset script is not written yet)
    * - R14
      - Counters and the error log in ``pclk`` lose ``clk``-rate events. Fourteen
        back-to-back reserved beats count 0 or 1, and two chains on one faulted line
@@ -138,7 +139,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - Counters and an error-record FIFO with a lost count in ``clk``, read over APB
        as a snapshot.
      - ``+test=errors``, 14 back-to-back reserved beats and one faulted B row used by
-       two rows, then counters and log read over APB (planned)
+       two rows, then counters and log read over APB (passes)
    * - S1
      - B rows stay resident across matrices. After the host rewrites B, a reused
        address hits the old segment and the row comes out with old data and status
@@ -147,7 +148,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - All tags of all banks are invalidated at the end of each matrix, once the
        feeders are idle.
      - ``+test=reused`` with consecutive matrices and B rewritten at reused
-       addresses (planned)
+       addresses (passes)
    * - S2
      - Replay can lengthen a spill queue. A raw product of half a word that evicts a
        partial sum of a whole word frees half a word and adds a whole one, so a queue
@@ -156,7 +157,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - Every queue item is a whole word, so each replayed item frees a word before it
        can cause one spill.
      - tile ``+test=fold_rules`` with raw products evicting partial sums at a full
-       queue, ``+test=fold`` (planned)
+       queue, ``+test=fold`` (passes)
    * - S3
      - A pass that stopped at its first overflow emitted its slots before the row's
        later products reached them, so products of low columns still to come were
@@ -165,7 +166,7 @@ testbench run or layout exists yet, and each entry there is planned.
      - An overflowing pass runs on to the row's last product, lowering the boundary,
        and only then emits and restarts.
      - tile ``+test=fold_rules`` with an early overflow and later products on low
-       columns, ``+test=fold`` (planned)
+       columns, ``+test=fold`` (passes)
    * - S4
      - Contiguous allocation of B rows together with row-ordered output deadlocks two
        chains of a tile. Each waits for bank space that the other holds, while C
@@ -174,17 +175,17 @@ testbench run or layout exists yet, and each entry there is planned.
      - One tag per 16-entry segment with no contiguity, and C rows in completion
        order.
      - ``+test=backpressure`` with long B rows on both chains of a tile while C
-       stalls (planned)
+       stalls (passes)
    * - S5
      - Dealing rows to chains in strict rotation cannot sustain 16 products a cycle
        with unequal rows, since a chain that finishes a short row waits for its turn.
      - high
      - Rows dealt to idle chains, C rows in completion order.
-     - ``+test=sustained`` with 3 to 16 nonzeros per row (planned)
+     - ``+test=sustained`` with 3 to 16 nonzeros per row (passes, 15.09 products a cycle, goal missed and listed)
    * - S6
      - One Liberty view per corner gives hold from the tile outputs with the late
        clock-to-output, so hold at the engine is optimistic.
      - high
      - Separate late and early views at each corner, read for setup and hold.
      - port-path hold slack flat against the early views at FF, model agreement in
-       sign-off (planned)
+       sign-off (views written; the flat comparison is not run yet)

@@ -78,3 +78,23 @@ scheme = "reset"
 from = ["rst_n", "prst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+# every read is an INCR burst of one or two 32-byte beats
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst[0]", "m_axi_arburst[1]", "m_axi_arlen[1]", "m_axi_arlen[2]",
+  "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+  "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]"]
+reason = "ARBURST is always INCR, ARSIZE always 32 bytes and ARLEN at most 1, since a fetch is one 16-entry piece"
+
+# word-aligned APB addresses, two-bit registers, and errors told apart by RRESP[1] alone
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]",
+  "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]",
+  "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+  "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+  "apb_pwdata[30]", "apb_pwdata[31]", "m_axi_rresp[0]"]
+reason = "APB registers are word aligned and CTRL and CMD hold two bits; SLVERR and DECERR both set RRESP[1], and EXOKAY counts as OKAY"
