@@ -98,3 +98,11 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_
   "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
   "apb_pwdata[30]", "apb_pwdata[31]", "m_axi_rresp[0]"]
 reason = "APB registers are word aligned and CTRL and CMD hold two bits; SLVERR and DECERR both set RRESP[1], and EXOKAY counts as OKAY"
+
+# the scan data ports are false paths in the functional mode, where scan_en is held at 0
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan data is static in the functional mode: scan_en is held at 0, so the tiles' chains never shift it in"
