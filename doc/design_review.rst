@@ -46,7 +46,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - high
      - Envelope stated, sustained workload built inside it, ``SLOTS`` from 16 to 20.
      - ``+test=sustained`` (goal 15.5), ``+test=outside_b10``,
-       ``+test=outside_long`` (run: 15.09, 12.31 and 10.52 products a cycle; the goal of 15.5 is missed and listed)
+       ``+test=outside_long`` (run: 15.21, 12.31 and 10.52 products a cycle; the goal of 15.5 is missed and listed)
    * - R4
      - A 380 ps tile tree derated by 5% costs about 19 ps per crossing, and the tile's
        views disagree with flat timing by more than 10 ps. Engine flops balanced to
@@ -94,7 +94,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
        bank and fills take the port. With 32 B rows the rate is about 9 a cycle.
      - medium
      - Bank space in 16-entry segments, 32 per bank.
-     - ``+test=sustained`` with 32 resident B rows per bank (passes, 15.09 products a cycle)
+     - ``+test=sustained`` with 32 resident B rows per bank (passes, 15.21 products a cycle)
    * - R10
      - The second entry of a bank word reaches its slot in cycle 8, one past the
        bound, because one multiplier takes it a cycle after the first.
@@ -181,7 +181,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
        with unequal rows, since a chain that finishes a short row waits for its turn.
      - high
      - Rows dealt to idle chains, C rows in completion order.
-     - ``+test=sustained`` with 3 to 16 nonzeros per row (passes, 15.09 products a cycle, goal missed and listed)
+     - ``+test=sustained`` with 3 to 16 nonzeros per row (passes, 15.21 products a cycle, goal missed and listed)
    * - S6
      - One Liberty view per corner gives hold from the tile outputs with the late
        clock-to-output, so hold at the engine is optimistic.

@@ -91,3 +91,12 @@ the die.
      - 0 after repair
      - 0
      - 69.8 x 107.7
+   * - 06
+     - engine
+     - partial sign-off run
+     - not reached
+     - not reached
+     - not reached
+     - 9,522 before repair
+     - 0
+     - 775.9 x 175.2

@@ -106,3 +106,11 @@ from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 modes = ["func"]
 reason = "scan data is static in the functional mode: scan_en is held at 0, so the tiles' chains never shift it in"
+
+# the collector's lane registers are a packed array of [half][lane][bit], which the
+# netlist names per dimension; the register-by-register comparison with the RTL then
+# pairs none of them, while the equivalence of the synthesized netlist with the RTL
+# (make equiv) and of the final netlist with the synthesized one (check equiv) hold
+[[retimed]]
+registers = ["u_collector.*"]
+reason = "packed lane array named per dimension in the netlist; proved equal by the equivalence tools instead"

@@ -19,9 +19,9 @@ is drawn by `make flow-pictures` from the final DEF (`FLOW_PICTURE_WIDTH=1400`).
 ## Status
 
 The tile is signed off: a whole run of the sign-off command ended in SIGNOFF PASS (run
-05). The engine is not signed off: no whole run of the sign-off command has been made at
+05). The engine is not signed off: no whole run of the sign-off command has completed at
 that level, its flow leaves one endpoint at -1.1 ps, and the throughput goal is missed.
-Figures come from commit `f1fb5f0` and the runs named in the table; `runs/` has the
+Figures come from commit `f1fb5f0` (run 06 from `2efd575`) and the runs named in the table; `runs/` has the
 records.
 
 | Target | Specification | Measured | Source |
@@ -29,7 +29,7 @@ records.
 | Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +37.4 ps, hold +9.2 ps, every mode and corner | sign-off, run 05 |
 | Core clock, engine (SS) | 709 ps | setup -1.1 ps (one endpoint) after routing and repair | flow, run 04 |
 | Hold, engine (FF) | met | +10.1 ps | flow, run 04 |
-| Sustained products per cycle, B resident | at least 15.5 | 15.09 | engine testbench, `+test=sustained` |
+| Sustained products per cycle, B resident | at least 15.5 | 15.21 | sign-off bench figure, run 06 |
 | Cells per tile | about 38,000 | 24,315 at SLOTS = 20 | synthesis, run 04 |
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 71,228 | synthesis, run 04 |
 | Cells over all levels | about 330,000 | 265,748 | synthesis, run 04 |
@@ -46,17 +46,21 @@ records.
 
 Closed: the specification, interface and review documents; the Python reference model
 and the Murphi models of the tag protocol and the fold pipeline; the RTL of both levels at
-full size; both testbenches with every run passing, coverage and mutants; synthesis and
+full size; both testbenches with every run passing, coverage at both levels and mutants at the tile; synthesis and
 equivalence of both synthesized netlists; both levels through routing to GDS and views;
 the tile's whole sign-off run.
 
 Open, each in `signoff/pending` where the sign-off command judges it: the engine's last
-setup endpoint; the sustained throughput (15.09 against 15.5); a whole sign-off run of the
-engine; the engine's IR drop and clock-pin slews at its own level; flat timing across the
-hierarchy against the tile views; the routing crowding over the columns of u_bank2 and
-u_psum1; the engine's size, 2.5 times the plan's estimate (within the ceiling that the
-sign-off command holds it to); four surviving tile mutants and seven engine mutants,
-which want better tests; RTL freeze has not been declared.
+setup endpoint (-1.1 ps); the sustained throughput (15.21 against 15.5); the engine's
+mutant score (25 of 30 caught against 26, run 06). Also open: a whole sign-off run of
+the engine (the first one, run 06, was stopped part way; its rtl check failed on the
+collector's packed lane registers, now listed, and slack, clocks, drc and gatesim were not
+reached); equivalence of the flow's last netlist with the RTL in CI (CI proves the
+synthesized netlists); the project's own scripts for a scan shift through every chain, a
+four-state reset simulation, flat timing across the hierarchy and the engine's IR share;
+the routing crowding over the columns of u_bank2 and u_psum1; the engine's size, 2.5
+times the plan's estimate (within the ceiling that the sign-off command holds it to);
+better tests for the surviving mutants of both levels; RTL freeze has not been declared.
 
 ## Layout of the repository
 
