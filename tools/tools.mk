@@ -42,3 +42,35 @@ define equiv_synth
 	@grep -m1 'Verdict' $(equiv_dir)/equiv.log
 endef
 comma := ,
+
+# Equivalence of the flow's last netlist with the RTL. The chains drive scan_out in the
+# netlist while the RTL ties it low, so the port is taken off both sides, and the fill,
+# decap and tap cells, which have no pins, are dropped from the copy. The register
+# names of synthesis survive the flow, so its stage hints serve here too.
+final_equiv_dir = $(realpath build)/flow/$(1)/equiv
+define equiv_final
+	@rm -rf $(final_equiv_dir)
+	@mkdir -p $(final_equiv_dir)/in
+	@python3 scripts/strip_netlist.py build/flow/$(1)/final.v $(final_equiv_dir)/in/net.v --top $($(1)_TOP) --port scan_out
+	@cp -r build/synth/$(1)/stages $(final_equiv_dir)/in/stages
+	@$(SYNTH_TOOL) ref --top $($(1)_TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
+	  --remove-port scan_out -o $(final_equiv_dir)/in/ref.v --findings $(final_equiv_dir)/in/findings.txt \
+	  $(call rtl_files,$(1)) > $(final_equiv_dir)/ref.log 2>&1 || { tail -5 $(final_equiv_dir)/ref.log; exit 1; }
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$($(1)_TOP)'"; \
+	  echo "verilog_design2_top: '$($(1)_TOP)'"; \
+	  echo "liberty_files:"; \
+	  for lib in $(realpath $(SLOW_LIBS)); do echo "  - '$$lib'"; done; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$($(1)_CLOCKS),'$(clock)'))]"; \
+	  $(if $(word 2,$($(1)_CLOCKS)),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: 1800"; } > $(final_equiv_dir)/job.yaml
+	@cd $(final_equiv_dir) && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -3 equiv.log; exit 1; }
+	@grep -m1 'Verdict' $(final_equiv_dir)/equiv.log
+endef
