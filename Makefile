@@ -4,10 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 SLVT_LIMIT ?= 25
 
 include tools/tools.mk
+include tools/gatesim.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine test early early-tile early-engine model model-test flow-results vt-final signoff ci clean FORCE
+.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine equiv-final equiv-final-tile equiv-final-engine test early early-tile early-engine model model-test flow-results vt-final signoff ci clean FORCE
 
 # kit libraries, unpacked at run time
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -126,6 +127,23 @@ model-test:
 	python3 -m pytest -q tests
 
 -include flow/flow.mk
+
+# the flow's last netlist of each level proved equal to its RTL
+equiv-final: equiv-final-tile equiv-final-engine
+
+equiv-final-tile: $(FLOW_BUILD)/tile/final.odb
+	$(call equiv_final,tile)
+
+equiv-final-engine: $(FLOW_BUILD)/engine/final.odb
+	$(call equiv_final,engine)
+
+# scan shift through every chain, and no control output unknown after reset, on the
+# routed netlists of both levels
+scan-check: $(FLOW_BUILD)/tile/final.odb $(FLOW_BUILD)/engine/final.odb
+	$(call gate_check,scan_shift)
+
+reset-check: $(FLOW_BUILD)/tile/final.odb $(FLOW_BUILD)/engine/final.odb
+	$(call gate_check,reset_sim)
 
 FLOW_TARGETS := $(if $(wildcard flow/flow.mk),flow-tile flow-engine)
 FLOW_CHECKS := $(if $(wildcard flow/flow.mk),flow-check)
