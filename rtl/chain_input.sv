@@ -301,6 +301,16 @@ module chain_input
 
   assign start_ahead = (s2_valid & (s2_kind == FEED_START)) | (s3_valid & (s3_kind == FEED_START)) | (item_valid & (item_kind == FEED_START));
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // read-to-insert latency
   // without a hold, a word reaches the insert stage 4 cycles after the input register with its first
   // entry and 5 cycles after with its second (cycles 5 and 6 counted from the bank read)
@@ -309,21 +319,22 @@ module chain_input
   assign direct_word = in_valid & (in_kind == FEED_DATA) & (in_mask == 2'b11) & !head_valid;
 
   // the checks fail only on a known false, so the unknown state before the first reset passes
-  first_entry_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  first_entry_latency: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!($past(direct_word, 4) && $past(advance, 3) && $past(advance, 2) && $past(advance, 1))
     || (item_valid && (item_kind == FEED_DATA) && (item_col == $past(in_data[15:0], 4)))) !== 1'b0);
 
-  second_entry_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  second_entry_latency: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!($past(direct_word, 5) && $past(advance, 4) && $past(advance, 3) && $past(advance, 2) && $past(advance, 1))
     || (item_valid && (item_kind == FEED_DATA) && (item_col == $past(in_data[39:24], 5)))) !== 1'b0);
 
-  fifo_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fifo_bound: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(store_write && (store_count == COUNT_BITS'(STORE_DEPTH)) && !from_store)) !== 1'b0);
 
-  entry_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  entry_select: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!head_valid || (emit_second == (second | (head_mask == 2'b10)))) !== 1'b0);
 
-  replay_into_free_register: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_into_free_register: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(replay_load && !r4_free)) !== 1'b0);
+`endif
 
 endmodule

@@ -361,18 +361,29 @@ module fold_control
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the checks fail only on a known false, so the unknown state before the first reset passes
   // a replayed item frees its word before it can spill, so a replay pass never fills the queue
-  replay_never_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_never_full: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(discard && !stream)) !== 1'b0);
 
-  tokens_only_in_stream: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tokens_only_in_stream: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(a_valid && !a_data && !stream)) !== 1'b0);
 
-  replay_space_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_space_reserved: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(replay_push && (replay_count == (REPLAY_BITS+1)'(REPLAY_DEPTH)))) !== 1'b0);
 
-  shadow_done_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  shadow_done_when_ready: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(shadow_done && !shadow_ready)) !== 1'b0);
+`endif
 
 endmodule

@@ -214,12 +214,23 @@ module merge_chain
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the chain stays sorted and at most one slot matches
   // the checks fail only on a known false, so the unknown state before the first reset passes
-  sorted_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  sorted_slots: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!item_valid || ((equal & (equal - 1'b1)) == '0)) !== 1'b0);
 
-  no_item_at_pass_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_item_at_pass_end: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (!(pass_end && item_valid)) !== 1'b0);
+`endif
 
 endmodule
