@@ -154,7 +154,7 @@ all: synth $(FLOW_TARGETS)
 flow-results: $(FLOW_TARGETS)
 	python3 scripts/check_flow_results.py tile engine
 
-ci: test model-test synth equiv $(FLOW_TARGETS) $(FLOW_CHECKS) flow-results early
+ci: test model-test synth equiv $(FLOW_TARGETS) $(FLOW_CHECKS) flow-results equiv-final scan-check reset-check early
 
 # Vt mix of the final netlists
 vt-final: $(FLOW_TARGETS)
