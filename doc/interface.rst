@@ -428,7 +428,7 @@ edges and all other ports on the south edge.
    * - ``feed_mask``
      - in
      - 2
-     - DATA: bit e set when entry e is valid
+     - bit e set when entry e is valid, 2'b00 on START and END words
    * - ``feed_value``
      - in
      - 8
@@ -489,6 +489,10 @@ edges and all other ports on the south edge.
      - out
      - 2
      - bit k high while chain k's spill queue holds 32 words or more
+   * - ``res_qempty``
+     - out
+     - 2
+     - bit k high while chain k's spill queue is empty
    * - ``spill_valid``, ``spill_ready``
      - out, in
      - 1
@@ -534,9 +538,15 @@ in the cycle after the bank read.
 For one chain the words of a row are START, the DATA words of its nonzeros in stream
 order (each B row's words in entry order), and END. A DATA word holds entry 0 in
 [31:0] and entry 1 in [63:32], in the B entry format, and entry 0 is processed first.
-``feed_mask`` is 2'b11, or 2'b01 for the last word of a B row of odd length. A
-faulted piece is not sent, and its products are skipped. An empty row is START
-followed by END.
+``feed_mask`` is 2'b11, or 2'b01 for the last word of a B row of odd length, and
+2'b00 on START and END words. A faulted piece is not sent, and its products are
+skipped. An empty row is START followed by END.
+
+When the END of a row would hold neither flag, the engine sends the row's last DATA
+word with ``feed_kind`` END in place of DATA and sends no separate END. The tile takes
+the word's entries and then an END with both flags 0, and the word uses one credit. A
+row that may restart or is faulted, an empty row and a row whose last piece is
+skipped end with an END word of their own.
 
 ==============  =============================================================
 word            ``feed_data``

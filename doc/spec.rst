@@ -125,12 +125,13 @@ Restart permission and limit
 A row is restartable when the configuration copy taken at the start of its matrix has
 CTRL.ALLOW_RESTART set and the row has at most 128 nonzero beats
 (``RESTART_LIMIT``). A row keeps its A-queue space for as long as it may restart,
-which ends when its END is sent with restart not allowed or when its verdict is no
-restart. The limit is half of the A queue's 64 segments of four beats. A row kept for
-restart then holds at most half the queue, and the rows behind it keep flowing.
-Longer rows are streamed. Once such a row has passed 128 nonzeros, every segment that
-its feeder has finished reading is freed, and so are the segments that it held before
-its length was known. With ALLOW_RESTART at 0 every row is streamed in this way.
+which ends when its pass settles (below), when its END is sent with restart not
+allowed or when its verdict is no restart. The limit is half of the A queue's 64
+segments of four beats. A row kept for restart then holds at most half the queue, and
+the rows behind it keep flowing. Longer rows are streamed. Once such a row has passed
+128 nonzeros, every segment that its feeder has finished reading is freed, and so are
+the segments that it held before its length was known. With ALLOW_RESTART at 0 every
+row is streamed in this way.
 
 The feeder sends END with restart allowed only when the row is restartable and the
 tile's ``res_qhigh`` for the chain was seen high at some time from the pass's START to
@@ -140,6 +141,16 @@ of the pass are still on their way to the insert stage. A pass that ends with fe
 than 32 words queued therefore reaches at most 51 and cannot overflow. The filter
 saves the verdict wait and frees the row's A-queue space at END. The reference model
 takes restart allowed to be the same as restartable, and the results agree.
+
+A pass settles earlier when the feeder has read all the row's nonzeros and looked up
+all their pieces, holds at most two queued pieces (16 words), has not seen
+``res_qhigh``, and sees the tile's ``res_qempty`` for the chain high, which is set
+while the chain's spill queue is empty. At most 32 products of the pass are then
+still to be sent and 20 on their way, and because ``res_qempty`` is registered, one
+word may already be queued. The queue reaches at most 53 words, and the pass cannot
+overflow. The feeder therefore rules out the restart, which its END then shows, and
+frees the row's A-queue space at once. A row that is being streamed frees the rest of
+its space at the same point.
 
 Faults
 ------
@@ -184,14 +195,15 @@ Units and pipeline
    * - engine
      - A ingress (``a_ingress``)
      - takes the A stream through a two-beat input register into the A queue, decodes
-       beats, keeps up to eight decoded rows for the dealer, deals rows with their
-       first beat, serves the chains' nonzero reads, takes back released segments,
-       drains at matrix end, counts stream errors
+       beats, keeps up to eight decoded rows with their first beats for the dealer,
+       deals rows with their first beat, serves the chains' nonzero reads, takes back
+       released segments, drains at matrix end, counts stream errors
    * - engine
      - chain feeder (``chain_feeder``, 16)
      - holds one row and one nonzero, looks the nonzero's pieces up in its bank into
-       three queued pieces, reads words, sends START, DATA and END with credits, keeps
-       the fault flag, requests error records, handles restarts, releases the row's
+       three queued pieces, reads words, sends START, DATA and END with credits (the
+       END with the last DATA word where it holds no flag), keeps the fault flag,
+       requests error records, handles restarts, settles passes, releases the row's
        A-queue segments
    * - engine
      - bank controller (``bank_ctrl``, 8)
@@ -329,12 +341,20 @@ of other rows.
 
 The decoder takes at most one beat a cycle from a two-beat input register. It waits
 when a beat needs a segment and none is free, and when a new row finds eight decoded
-rows still waiting for a chain. A deal reads the row's first beat, which lies in place
-0 and therefore in the even SRAM, and hands it to the feeder with the row. A feeder
-reads a beat only after it has been written, so a row can be dealt and fed while its
-later beats arrive. Each SRAM takes one access a cycle. A write goes first, then a
-deal's read in the even SRAM, then one feeder read per SRAM in round robin, where a
-feeder with no queued piece goes ahead of those reading in advance.
+rows still waiting for a chain. The decoder keeps the first beat of each decoded row
+beside the row (bits [61:6]), and a deal hands it to the feeder with the row, so a
+deal takes no SRAM access. The beat is still written to the queue, where a restart
+pass reads it again. A feeder reads a beat only after it has been written, so a row
+can be dealt and fed while its later beats arrive. Each SRAM takes one access a cycle.
+A write goes first, then one feeder read per SRAM in round robin, where a feeder with
+no queued piece goes ahead of those reading in advance.
+
+Every nonzero beat is written once and read once, so at 16 products a cycle with
+16-entry B rows the two SRAMs carry close to two accesses a cycle, and the even SRAM,
+which holds place 0 of every row, more than one. A deal that read the first beat
+there would stall the decoder or wait behind it, and the sustained workload would
+stay near 15.2 products a cycle. With the beat kept beside the row, each SRAM is
+about 93% busy in that workload.
 
 Result collection
 -----------------
@@ -515,9 +535,9 @@ buffers and result port lie along the south edge, with all other ports.
      - same offsets as west
      - 28.2 um of 114 um
    * - south
-     - 313
+     - 315
      - M5 (0.048 um), two-track pitch
-     - 30.0 um of 74 um
+     - 30.2 um of 74 um
    * - north
      - 0
      -
@@ -768,8 +788,8 @@ Each condition below is a separate cap on the rate.
      - one nonzero a cycle, times the mean B row length
      - B rows average 16 entries or more
    * - chains
-     - one product per chain per cycle
-     - ``SLOTS`` of 16 or more, no idle chain
+     - one item per chain per cycle, the START and END of a row taking one each
+     - ``SLOTS`` of 16 or more, no idle chain, large P (15.8 at P = 152)
    * - AXI reader
      - one R beat (eight entries) every four cycles for all banks together
      - B rows resident
@@ -777,9 +797,9 @@ Each condition below is a separate cap on the rate.
      - one word a cycle per bank, fills first
      - B rows resident and of even length
    * - feed port
-     - START and END take a word each, and a bank needs 1 + 4/P words a cycle for
-       rows of P products
-     - large P (the cap is 15.6 at P = 152)
+     - START takes a word, and so does END for a row that may restart or is faulted,
+       so a bank needs 1 + 2/P words a cycle for rows of P products that end plainly
+     - large P (the cap is 15.9 at P = 152)
    * - folds
      - a folding row replays through a partial-sum SRAM shared by four chains
      - at most ``SLOTS`` columns per output row
@@ -793,25 +813,35 @@ Each condition below is a separate cap on the rate.
      - one beat a cycle, ceil(e/10) beats a fold
      - P >= 16 x ceil(e/10), 32 for e from 11 to 20
    * - A queue
-     - 64 segments of four beats, a row starting in a fresh segment and kept while it
-       may restart
+     - 64 segments of four beats, a row starting in a fresh segment and kept until it
+       settles or ends
      - the rows on the chains and those waiting to be dealt fit in 64 segments
+   * - A-queue SRAMs
+     - one write and one read of every nonzero beat, two accesses a cycle in all
+     - fewer than one nonzero a cycle
+   * - tag lookup
+     - one lookup at a time per bank, one more cycle for each further resident piece
+       whose address agrees in bits [12:5]
+     - resident pieces of a bank differ in address bits [12:5]
 
 The sustained workload is built inside the envelope. Its B rows have 16 entries, and
 each bank holds all 32 B rows of the workload after warm-up. Each output row uses one
 set of 16 columns, and the nonzeros per row are drawn evenly from 3 to 16 (mean 9.5,
 giving P = 152 and e = 16). The A stream is always valid, C is always ready, and the
 matrix is long. A row of n nonzeros takes ceil(n/4) segments. No row of this workload
-spills, so its END is sent with restart not allowed and frees them. Weighted by the
-time that a chain spends on each row, a chain then holds 12.5 beats of the A queue
-(3.1 segments), and the 16 chains about 50 of the 64 segments. That leaves about 14
-segments, or five rows, waiting to be dealt. The result
+spills, so each pass settles when two of its pieces are left and frees them. Weighted
+by the time that a chain spends on each row, a chain then holds 2.6 segments of the A
+queue, and the 16 chains about 41 of the 64 segments. That leaves about 23 segments,
+or eight rows, waiting to be dealt. The result
 intake of each half runs at 8 x 16 / 152 = 84% of its rate. Each chain's shadow buffer
 holds one fold while the chain computes its next row of at least 48 products, which
-absorbs the waiting at that load. The feed port's START and END words cap this
-workload at 16 x 152 / 156 = 15.6 products a cycle, against the goal of 15.5 in the
-engine testbench's ``+test=sustained`` run (``FIGURE products_per_cycle``). All other
-losses together must therefore stay below 0.6%.
+absorbs the waiting at that load. The START and END items cap this workload at
+16 x 152 / 154 = 15.8 products a cycle in the chains, and the feed port, which carries
+START and a last DATA word that holds the END, at 16 x 152 / 153 = 15.9. Against the
+goal of 15.5 in the engine testbench's ``+test=sustained`` run (``FIGURE
+products_per_cycle``), all other losses together must stay below 1.8%. The A stream
+then needs 0.97 beats a cycle, so the decoder may wait for a segment in at most 3% of
+cycles.
 
 Two runs lie just outside the envelope and have their figures recorded.
 
@@ -827,7 +857,8 @@ Two runs lie just outside the envelope and have their figures recorded.
      - about 13, capped by the A stream
    * - ``+test=outside_long``
      - 24 nonzeros a row, 16-entry B rows, ALLOW_RESTART = 1
-     - about 10, since the A queue holds 64 / 6 = 10.7 rows of six segments
+     - about 11.5, since the A queue holds 64 / 6 = 10.7 rows of six segments, each
+       freed when two of its pieces are left
 
 Protocol models
 ===============

@@ -27,6 +27,7 @@ module a_ingress
   output logic [15:0]       deal_row,
   output logic [5:0]        deal_start,
   output logic              deal_empty,
+  output logic [61:6]       deal_beat,
   input  logic [CHAINS-1:0] release_valid,
   input  logic [5:0]        release_first [CHAINS],
   input  logic [5:0]        release_last [CHAINS],
@@ -116,6 +117,7 @@ module a_ingress
   // dealer, with rows decoded ahead of the chains
   logic [5:0]  pending_start [PENDING];
   logic        pending_empty [PENDING];
+  logic [61:6] pending_beat [PENDING];
   logic [3:0]  pending_head;
   logic [3:0]  pending_tail;
   logic        pending_valid;
@@ -139,7 +141,7 @@ module a_ingress
   logic              pick_valid [2];
   logic [3:0]        pick_index [2];
   logic              read_granted [2];
-  logic              deal_read;
+  logic              deal_beat_valid;
 
   logic invalidate_q;
   logic refresh_q;
@@ -164,6 +166,7 @@ module a_ingress
   logic [15:0]       dealt_row;
   logic [5:0]        dealt_start;
   logic              dealt_empty;
+  logic [61:6]       dealt_beat;
 
   // feeder inputs, and the row count from the C collector
   always_ff @(posedge clk) begin
@@ -254,7 +257,7 @@ module a_ingress
     consume = 1'b0;
     if (head_valid) begin
       case (head_type)
-        A_NONZERO: consume = (allocate_ok || !need_segment) && (in_row || new_row_ok) && !(deal_read && !place_offset[0]);
+        A_NONZERO: consume = (allocate_ok || !need_segment) && (in_row || new_row_ok);
         A_EMPTY: consume = new_row_ok;
         default: consume = 1'b1;
       endcase
@@ -269,9 +272,9 @@ module a_ingress
   assign drained = !pending_valid && !(|dealt) && !(|dealt_late) && (&idle_q) && !in_row &&
                    (rows_open == 9'd0);
 
-  // A deal reads the row's first beat, which always lies in the even SRAM, ahead of a queue write
-  // and the chains' reads there. The beat reaches the chain with the deal.
-  assign deal_read = deal_found && !pending_empty[pending_head[2:0]];
+  // The row's first beat is kept with the decoded row and reaches the chain with the deal, so a
+  // deal takes no A-queue access.
+  assign deal_beat_valid = deal_found && !pending_empty[pending_head[2:0]];
   assign write_parity[0] = write_now && !place_offset[0];
   assign write_parity[1] = write_now && place_offset[0];
   assign queue_wdata = {head_data[63:6], link ? allocated : head_data[5:0]};
@@ -483,17 +486,20 @@ module a_ingress
     dealt_row <= deal_count;
     dealt_start <= pending_start[pending_head[2:0]];
     dealt_empty <= pending_empty[pending_head[2:0]];
+    dealt_beat <= pending_beat[pending_head[2:0]];
     deal_row <= dealt_row;
     deal_start <= dealt_start;
     deal_empty <= dealt_empty;
+    deal_beat <= dealt_beat;
   end
 
   assign deal_valid = dealt_late;
 
   for (genvar e = 0; e < PENDING; e++) begin : gen_pending
-    logic       pending_clock;
-    logic [5:0] start;
-    logic       empty;
+    logic        pending_clock;
+    logic [5:0]  start;
+    logic        empty;
+    logic [61:6] beat;
 
     clock_gate u_pending_gate (
       .clk       (clk),
@@ -505,10 +511,12 @@ module a_ingress
     always_ff @(posedge pending_clock) begin
       start <= allocated;
       empty <= (head_type == A_EMPTY);
+      beat <= head_data[61:6];
     end
 
     assign pending_start[e] = start;
     assign pending_empty[e] = empty;
+    assign pending_beat[e] = beat;
   end
 
   always_ff @(posedge clk) begin
@@ -554,9 +562,9 @@ module a_ingress
   end
 
   // The choice is registered and the read issued a cycle later, so that the address
-  // multiplexer select does not follow the arbitration. A choice that meets a write or a deal
-  // read is dropped and made again. The chain read in this cycle and the one read in the cycle
-  // before are not chosen, since their requests have not yet fallen.
+  // multiplexer select does not follow the arbitration. A choice that meets a write is dropped
+  // and made again. The chain read in this cycle and the one read in the cycle before are not
+  // chosen, since their requests have not yet fallen.
   for (genvar p = 0; p < 2; p++) begin : gen_parity
     round_robin #(.N(CHAINS)) u_read_pick (
       .request (read_candidate[p]),
@@ -565,12 +573,10 @@ module a_ingress
       .index   (read_index[p])
     );
 
-    assign read_granted[p] = pick_valid[p] && !write_parity[p] && !((p == 0) && deal_read);
-    assign queue_enable[p] = write_parity[p] || read_granted[p] || ((p == 0) && deal_read);
+    assign read_granted[p] = pick_valid[p] && !write_parity[p];
+    assign queue_enable[p] = write_parity[p] || read_granted[p];
     assign queue_write[p] = write_parity[p];
-    assign queue_address[p] = write_parity[p] ? {place_segment, place_offset[1]} :
-                              ((p == 0) && deal_read) ? {pending_start[pending_head[2:0]], 1'b0} :
-                              read_pointer[pick_index[p]][7:1];
+    assign queue_address[p] = write_parity[p] ? {place_segment, place_offset[1]} : read_pointer[pick_index[p]][7:1];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -611,7 +617,7 @@ module a_ingress
       for (int c = 0; c < CHAINS; c++) begin
         returned_odd[c] <= read_pointer[c][0];
       end
-      if (deal_read) begin
+      if (deal_beat_valid) begin
         returned[deal_index] <= 1'b1;
         returned_odd[deal_index] <= 1'b0;
       end

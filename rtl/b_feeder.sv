@@ -33,6 +33,7 @@ module b_feeder
   input  logic [1:0]   res_verdict [TILES],
   input  logic [1:0]   res_restart [TILES],
   input  logic [1:0]   res_qhigh [TILES],
+  input  logic [1:0]   res_qempty [TILES],
 
   input  logic         row_done,
 
@@ -66,6 +67,7 @@ module b_feeder
   logic [15:0]       deal_row;
   logic [5:0]        deal_start;
   logic              deal_empty;
+  logic [61:6]       deal_beat;
   logic [CHAINS-1:0] release_valid;
   logic [5:0]        release_first [CHAINS];
   logic [5:0]        release_last [CHAINS];
@@ -171,6 +173,7 @@ module b_feeder
     .deal_row        (deal_row),
     .deal_start      (deal_start),
     .deal_empty      (deal_empty),
+    .deal_beat       (deal_beat),
     .release_valid   (release_valid),
     .release_first   (release_first),
     .release_last    (release_last),
@@ -219,6 +222,7 @@ module b_feeder
       .deal_row          (deal_row),
       .deal_start        (deal_start),
       .deal_empty        (deal_empty),
+      .deal_beat         (deal_beat),
       .release_valid     (release_valid[c]),
       .release_first     (release_first[c]),
       .release_last      (release_last[c]),
@@ -256,6 +260,7 @@ module b_feeder
       .verdict           (res_verdict[c / 2][c % 2]),
       .verdict_restart   (res_restart[c / 2][c % 2]),
       .qhigh             (res_qhigh[c / 2][c % 2]),
+      .qempty            (res_qempty[c / 2][c % 2]),
       .restart_started   (restart_started[c]),
       .record_valid      (record_valid[c]),
       .record_row        (record_row[c]),

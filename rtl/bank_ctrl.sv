@@ -118,6 +118,7 @@ module bank_ctrl
 
   // bank port
   logic                port_priority;
+  logic [1:0]          port_reads;
   logic [1:0]          port_eligible;
   logic                port_any;
   logic                port_chosen;
@@ -424,10 +425,12 @@ module bank_ctrl
   assign filled_fault = fetch_fault;
   assign filled_address = fetch_address;
 
-  // bank port, fill first, then the chains alternately (tokens need no SRAM access)
+  // bank port, fill first, then the chains alternately (START and END words carry no entries and
+  // need no SRAM access)
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      port_eligible[k] = port_request[k] && ((port_kind[k] != FEED_DATA) || !fill_valid_q);
+      port_reads[k] = (port_mask[k] != 2'b00);
+      port_eligible[k] = port_request[k] && (!port_reads[k] || !fill_valid_q);
     end
     port_any = |port_eligible;
     port_chosen = port_priority;
@@ -440,7 +443,7 @@ module bank_ctrl
     end
   end
 
-  assign read_now = port_any && (port_kind[port_chosen] == FEED_DATA);
+  assign read_now = port_any && port_reads[port_chosen];
   assign sram_enable = fill_valid_q || read_now;
   assign sram_write = fill_valid_q;
   assign sram_address = fill_valid_q ? {fetch_segment, fetch_beat, fill_index_q} : port_address[port_chosen];
@@ -465,7 +468,7 @@ module bank_ctrl
     feed_kind <= port_kind[port_chosen];
     feed_mask <= port_mask[port_chosen];
     feed_value <= port_value[port_chosen];
-    token_select <= (port_kind[port_chosen] != FEED_DATA);
+    token_select <= !port_reads[port_chosen];
     token_word <= port_token[port_chosen];
   end
 

@@ -11,6 +11,7 @@ module chain_feeder
   input  logic [15:0]  deal_row,
   input  logic [5:0]   deal_start,
   input  logic         deal_empty,
+  input  logic [61:6]  deal_beat,
   output logic         release_valid,
   output logic [5:0]   release_first,
   output logic [5:0]   release_last,
@@ -52,6 +53,7 @@ module chain_feeder
   input  logic         verdict,
   input  logic         verdict_restart,
   input  logic         qhigh,
+  input  logic         qempty,
   output logic         restart_started,
 
   output logic         record_valid,
@@ -83,6 +85,9 @@ module chain_feeder
   logic        resting;
   logic        restartable;
   logic        restart_allowed;
+  logic        settle;
+  logic        settled;
+  logic        release_row;
   logic        streaming;
   logic        finish;
   logic        row_clock;
@@ -90,7 +95,6 @@ module chain_feeder
   logic        last_clock;
   logic        nonzero_clock;
   logic        walk_clock;
-  logic        record_clock;
 
   // A-queue reads, one nonzero at a time
   logic [7:0]  read_next;
@@ -138,6 +142,8 @@ module chain_feeder
   logic        skip_piece;
   logic        piece_done;
   logic        row_consumed;
+  logic        final_word;
+  logic        close_with_data;
 
   // fault record of the row
   logic        fault_held;
@@ -153,15 +159,15 @@ module chain_feeder
   // The dealer sees idle through a register, so idle is given for the next cycle.
   assign idle = (resting && !deal_valid) || finish;
   assign restartable = cfg_allow_restart && (nonzero_count <= 8'(RESTART_LIMIT));
-  assign restart_allowed = restartable && (qhigh_seen || qhigh);
+  assign restart_allowed = !settled && restartable && (qhigh_seen || qhigh);
 
   // A-queue reads
   assign read_wanted = active && !read_done && !read_busy && !read_hold && !lookup_loaded && !release_valid;
   assign read_pointer = read_next;
   assign read_urgent = (piece_count == 2'd0);
-  assign read_beat = queue_rdata[read_return_odd];
   // a deal of a row with nonzeros brings the return of the row's first beat with it
   assign dealt = resting && deal_valid;
+  assign read_beat = dealt ? {2'd0, deal_beat, 6'd0} : queue_rdata[read_return_odd];
   assign read_position = dealt ? {deal_start, 2'd0} : read_next;
   assign crossing = (read_position[1:0] == 2'd3) && !read_beat[61];
   assign streaming = !cfg_allow_restart || (nonzero_count >= 8'(RESTART_LIMIT));
@@ -194,6 +200,18 @@ module chain_feeder
   assign piece_done = (send_data && port_grant && last_word) || skip_piece;
   assign row_consumed = read_done && !read_busy && !lookup_loaded && (piece_count == 2'd0);
 
+  // The last word of a row that ends plainly carries the END with it and saves a feed slot. A
+  // faulted row or one that may restart still sends an END word, which holds their flags.
+  assign final_word = last_word && (piece_count == 2'd1) && read_done && !read_busy && !lookup_loaded;
+  assign close_with_data = final_word && !row_faulted && !restart_allowed;
+
+  // A pass whose spill queue is empty once its A-queue reads are done and at most two pieces are
+  // left to send cannot overflow, since fewer products than the queue holds are still to come. Its
+  // restart is then ruled out, and its A-queue space goes back at once rather than at the END.
+  assign settle = (state == STATE_RUN) && !row_empty && !settled && !restart_allowed && qempty && read_done &&
+                  !read_busy && !lookup_loaded && (piece_count != 2'd3) && !release_valid;
+  assign release_row = (finish && !row_empty && !settled) || settle;
+
   // bank port request
   always_comb begin
     port_request = 1'b0;
@@ -213,15 +231,17 @@ module chain_feeder
       end
       default: begin
         port_request = send_data;
+        port_kind = close_with_data ? FEED_END : FEED_DATA;
       end
     endcase
   end
 
   assign port_address = {piece_segment[head], word};
-  assign port_mask = (last_word && piece_odd[head]) ? 2'b01 : 2'b11;
+  assign port_mask = (state != STATE_RUN) ? 2'b00 : (last_word && piece_odd[head]) ? 2'b01 : 2'b11;
   assign port_value = piece_value[head];
   assign restart_started = (state == STATE_VERDICT) && verdict && verdict_restart;
-  assign finish = ((state == STATE_END) && port_grant && !restart_allowed) || ((state == STATE_VERDICT) && verdict && !verdict_restart);
+  assign finish = ((state == STATE_END) && port_grant && !restart_allowed) || ((state == STATE_VERDICT) && verdict && !verdict_restart) ||
+                  (send_data && port_grant && close_with_data);
 
   // The record takes the address of the first faulted piece in consumption order. A fill fault on
   // the head overrides a younger piece caught earlier, and nothing is caught while a record goes out.
@@ -269,15 +289,12 @@ module chain_feeder
     assign piece_value[e] = value;
   end
 
-  clock_gate u_record_gate (
-    .clk       (clk),
-    .enable    (capture_filled || capture_lookup || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (record_clock)
-  );
-
-  always_ff @(posedge record_clock) begin
-    record_address <= capture_filled ? filled_address : lookup_next;
+  // A load enable rather than a clock gate, since the capture follows the bank's resolve
+  // cycle and a gate, clocked ahead of the registers, would leave it too little time.
+  always_ff @(posedge clk) begin
+    if (capture_filled || capture_lookup || !rst_n) begin
+      record_address <= capture_filled ? filled_address : lookup_next;
+    end
   end
 
   clock_gate u_nonzero_gate (
@@ -319,14 +336,14 @@ module chain_feeder
 
   clock_gate u_release_gate (
     .clk       (clk),
-    .enable    ((finish && !row_empty) || (read_return && crossing && streaming) || !rst_n),
+    .enable    (release_row || (read_return && crossing && streaming) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (release_clock)
   );
 
   always_ff @(posedge release_clock) begin
     release_first <= row_first;
-    release_last <= finish ? row_last : read_position[7:2];
+    release_last <= release_row ? row_last : read_position[7:2];
   end
 
   clock_gate u_last_gate (
@@ -348,6 +365,7 @@ module chain_feeder
       row_faulted <= 1'b0;
       record_sent <= 1'b0;
       qhigh_seen <= 1'b0;
+      settled <= 1'b0;
       nonzero_count <= '0;
       credits <= 3'(FEED_DEPTH);
       read_next <= '0;
@@ -395,6 +413,7 @@ module chain_feeder
             restart_pass <= 1'b0;
             row_faulted <= 1'b0;
             record_sent <= 1'b0;
+            settled <= 1'b0;
             nonzero_count <= '0;
             fault_held <= 1'b0;
           end
@@ -406,7 +425,9 @@ module chain_feeder
           end
         end
         STATE_RUN: begin
-          if (row_consumed) begin
+          if (send_data && port_grant && close_with_data) begin
+            state <= STATE_IDLE;
+          end else if (row_consumed) begin
             state <= STATE_END;
           end
         end
@@ -434,8 +455,11 @@ module chain_feeder
       endcase
 
       // A-queue space of a row that can no longer restart goes back at once
-      if (finish && !row_empty) begin
+      if (release_row) begin
         release_valid <= 1'b1;
+      end
+      if (settle) begin
+        settled <= 1'b1;
       end
 
       // nonzero reads

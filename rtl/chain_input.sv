@@ -59,6 +59,7 @@ module chain_input
   logic [47:0] head_data;
   logic        second;
   logic        pop;
+  logic        close;
   logic        head_load;
   logic        from_store;
   logic        bypass;
@@ -111,6 +112,7 @@ module chain_input
     end
   end
 
+  // after its entries, a DATA word that closes its row stays in the head register as an END word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -122,6 +124,8 @@ module chain_input
         head_valid <= from_store | bypass;
         head_kind <= from_store ? store_head_kind : in_kind;
         head_mask <= load_mask;
+      end else if (close) begin
+        head_mask <= 2'b00;
       end
       credit <= pop;
     end
@@ -131,10 +135,13 @@ module chain_input
     if (head_load) begin
       head_value <= from_store ? store_head_value : in_value;
       head_data <= from_store ? store_head_data : in_data;
+    end else if (close) begin
+      head_data <= '0;
     end
   end
 
   // serializer
+  logic        head_closing;
   logic        head_data_word;
   logic        head_pair;
   logic        emit_valid;
@@ -143,12 +150,14 @@ module chain_input
   logic        word_done;
   logic        second_next;
 
-  assign head_data_word = head_kind == FEED_DATA;
+  assign head_closing = (head_kind == FEED_END) & (head_mask != 2'b00);
+  assign head_data_word = (head_kind == FEED_DATA) | head_closing;
   assign head_pair = head_mask == 2'b11;
   assign emit_entry = emit_second ? head_data[47:24] : head_data[23:0];
   assign emit_valid = head_valid & (!head_data_word | (head_mask != 2'b00));
   assign word_done = !head_data_word | !head_pair | second;
-  assign pop = advance & head_valid & word_done;
+  assign pop = advance & head_valid & word_done & !head_closing;
+  assign close = advance & head_valid & word_done & head_closing;
   assign second_next = head_valid & head_data_word & head_pair & !second;
 
   // the entry select is kept in its own register, ahead of the partial products
@@ -162,6 +171,8 @@ module chain_input
       end
       if (head_load) begin
         emit_second <= load_mask == 2'b10;
+      end else if (close) begin
+        emit_second <= 1'b0;
       end else if (advance) begin
         emit_second <= second_next | (head_mask == 2'b10);
       end
@@ -213,7 +224,7 @@ module chain_input
       s2_kind <= FEED_DATA;
     end else if (advance) begin
       s2_valid <= emit_valid;
-      s2_kind <= head_kind;
+      s2_kind <= head_data_word ? FEED_DATA : head_kind;
     end
   end
 
@@ -316,7 +327,7 @@ module chain_input
   // entry and 5 cycles after with its second (cycles 5 and 6 counted from the bank read)
   logic direct_word;
 
-  assign direct_word = in_valid & (in_kind == FEED_DATA) & (in_mask == 2'b11) & !head_valid;
+  assign direct_word = in_valid & ((in_kind == FEED_DATA) | (in_kind == FEED_END)) & (in_mask == 2'b11) & !head_valid;
 
   // the checks fail only on a known false, so the unknown state before the first reset passes
   first_entry_latency: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)

@@ -54,7 +54,8 @@ module fold_control
 
   output logic                 verdict,
   output logic                 restart,
-  output logic                 qhigh
+  output logic                 qhigh,
+  output logic                 qempty
 );
 
   localparam int QUEUE_BITS = $clog2(QUEUE_WORDS);
@@ -354,10 +355,12 @@ module fold_control
       verdict <= 1'b0;
       restart <= 1'b0;
       qhigh <= 1'b0;
+      qempty <= 1'b1;
     end else begin
       verdict <= end_pass & restart_allowed;
       restart <= end_pass & restart_allowed & overflowed;
       qhigh <= queue_count >= COUNT_BITS'(QHIGH);
+      qempty <= queue_count == '0;
     end
   end
 

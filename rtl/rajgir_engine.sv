@@ -93,6 +93,7 @@ module rajgir_engine
   logic [1:0]  res_verdict [TILES];
   logic [1:0]  res_restart [TILES];
   logic [1:0]  res_qhigh [TILES];
+  logic [1:0]  res_qempty [TILES];
 
   // tile results
   logic        res_valid [TILES];
@@ -199,6 +200,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[0]),
     .res_restart  (res_restart[0]),
     .res_qhigh    (res_qhigh[0]),
+    .res_qempty   (res_qempty[0]),
     .spill_valid  (spill_valid[0][0]),
     .spill_ready  (spill_ready[0][0]),
     .spill_write  (spill_write[0][0]),
@@ -237,6 +239,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[1]),
     .res_restart  (res_restart[1]),
     .res_qhigh    (res_qhigh[1]),
+    .res_qempty   (res_qempty[1]),
     .spill_valid  (spill_valid[0][1]),
     .spill_ready  (spill_ready[0][1]),
     .spill_write  (spill_write[0][1]),
@@ -275,6 +278,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[2]),
     .res_restart  (res_restart[2]),
     .res_qhigh    (res_qhigh[2]),
+    .res_qempty   (res_qempty[2]),
     .spill_valid  (spill_valid[1][0]),
     .spill_ready  (spill_ready[1][0]),
     .spill_write  (spill_write[1][0]),
@@ -313,6 +317,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[3]),
     .res_restart  (res_restart[3]),
     .res_qhigh    (res_qhigh[3]),
+    .res_qempty   (res_qempty[3]),
     .spill_valid  (spill_valid[1][1]),
     .spill_ready  (spill_ready[1][1]),
     .spill_write  (spill_write[1][1]),
@@ -351,6 +356,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[4]),
     .res_restart  (res_restart[4]),
     .res_qhigh    (res_qhigh[4]),
+    .res_qempty   (res_qempty[4]),
     .spill_valid  (spill_valid[2][0]),
     .spill_ready  (spill_ready[2][0]),
     .spill_write  (spill_write[2][0]),
@@ -389,6 +395,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[5]),
     .res_restart  (res_restart[5]),
     .res_qhigh    (res_qhigh[5]),
+    .res_qempty   (res_qempty[5]),
     .spill_valid  (spill_valid[2][1]),
     .spill_ready  (spill_ready[2][1]),
     .spill_write  (spill_write[2][1]),
@@ -427,6 +434,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[6]),
     .res_restart  (res_restart[6]),
     .res_qhigh    (res_qhigh[6]),
+    .res_qempty   (res_qempty[6]),
     .spill_valid  (spill_valid[3][0]),
     .spill_ready  (spill_ready[3][0]),
     .spill_write  (spill_write[3][0]),
@@ -465,6 +473,7 @@ module rajgir_engine
     .res_verdict  (res_verdict[7]),
     .res_restart  (res_restart[7]),
     .res_qhigh    (res_qhigh[7]),
+    .res_qempty   (res_qempty[7]),
     .spill_valid  (spill_valid[3][1]),
     .spill_ready  (spill_ready[3][1]),
     .spill_write  (spill_write[3][1]),
@@ -507,6 +516,7 @@ module rajgir_engine
     .res_verdict       (res_verdict),
     .res_restart       (res_restart),
     .res_qhigh         (res_qhigh),
+    .res_qempty        (res_qempty),
     .cfg_valid         (cfg_valid),
     .cfg_enable        (cfg_enable),
     .cfg_allow_restart (cfg_allow_restart),

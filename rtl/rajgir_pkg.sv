@@ -34,7 +34,7 @@ package rajgir_pkg;
   localparam logic [1:0] A_END = 2'd2;
   localparam logic [1:0] A_RESERVED = 2'd3;
 
-  // feed word kinds
+  // feed word kinds, where END with entries is a DATA word that also closes its row
   localparam logic [1:0] FEED_DATA = 2'd0;
   localparam logic [1:0] FEED_START = 2'd1;
   localparam logic [1:0] FEED_END = 2'd2;

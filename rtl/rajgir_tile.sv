@@ -31,6 +31,7 @@ module rajgir_tile
   output logic [1:0]           res_verdict,
   output logic [1:0]           res_restart,
   output logic [1:0]           res_qhigh,
+  output logic [1:0]           res_qempty,
 
   output logic                 spill_valid,
   input  logic                 spill_ready,
@@ -305,7 +306,8 @@ module rajgir_tile
       .shadow_done       (fold_done[k]),
       .verdict           (res_verdict[k]),
       .restart           (res_restart[k]),
-      .qhigh             (res_qhigh[k])
+      .qhigh             (res_qhigh[k]),
+      .qempty            (res_qempty[k])
     );
   end
 

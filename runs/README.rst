@@ -100,3 +100,21 @@ the die.
      - 9,522 before repair
      - 0
      - 775.9 x 175.2
+   * - 07
+     - engine and tile
+     - testbenches and synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 08
+     - engine
+     - whole sign-off run (layout of run 04)
+     - -3.7 (sign-off)
+     - -3.7
+     - +6.1 (sign-off)
+     - 9,522 before repair
+     - 0 (deck: grid width and via spacing)
+     - 135,960 um2 (die)

@@ -22,7 +22,7 @@ INTERFACE = ROOT / "doc" / "interface.rst"
 CONTROL = {
     "engine": ["a_ready", "c_valid", "m_axi_arvalid", "m_axi_rready", "apb_pready", "apb_pslverr", "scan_out",
                "m_axi_arsize", "m_axi_arburst", "rbus_out"],
-    "tile": ["credit_ret", "res_valid", "res_verdict", "res_qhigh", "spill_valid", "scan_out", "rbus_out"],
+    "tile": ["credit_ret", "res_valid", "res_verdict", "res_qhigh", "res_qempty", "spill_valid", "scan_out", "rbus_out"],
 }
 QUALIFIED = {
     "engine": {

@@ -29,10 +29,10 @@ records.
 | Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +37.4 ps, hold +9.2 ps, every mode and corner | sign-off, run 05 |
 | Core clock, engine (SS) | 709 ps | setup -1.1 ps (one endpoint) after routing and repair | flow, run 04 |
 | Hold, engine (FF) | met | +10.1 ps | flow, run 04 |
-| Sustained products per cycle, B resident | at least 15.5 | 15.21 | sign-off bench figure, run 06 |
-| Cells per tile | about 38,000 | 24,315 at SLOTS = 20 | synthesis, run 04 |
-| Cells of the engine's own | about 28,000 (ceiling 56,000) | 71,228 | synthesis, run 04 |
-| Cells over all levels | about 330,000 | 265,748 | synthesis, run 04 |
+| Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, run 07 |
+| Cells per tile | about 38,000 | 24,290 at SLOTS = 20 | synthesis, run 07 |
+| Cells of the engine's own | about 28,000 (ceiling 56,000) | 72,859 | synthesis, run 07 |
+| Cells over all levels | about 330,000 | 267,179 | synthesis, run 07 |
 | SLVT share | at most 25% per level | tile 9.0%, engine 8.1% | `scripts/vt_mix.tcl`, run 04 |
 | Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 04 |
 | Engine outline | 4.5:1 at 62% | 4.43:1, 63.7%, channels 11.0 um | floorplan check, run 04 |
@@ -51,14 +51,12 @@ equivalence of both synthesized netlists; both levels through routing to GDS and
 the tile's whole sign-off run.
 
 Open, each in `signoff/pending` where the sign-off command judges it: the engine's last
-setup endpoint (-1.1 ps); the sustained throughput (15.21 against 15.5); the engine's
-mutant score (25 of 30 caught against 26, run 06). Also open: a whole sign-off run of
-the engine (the first one, run 06, was stopped part way; its rtl check failed on the
-collector's packed lane registers, now listed, and slack, clocks, drc and gatesim were not
-reached); equivalence of the flow's last netlist with the RTL in CI (CI proves the
+setup endpoint (-1.1 ps). Also open: a whole sign-off run of the engine (the first one, run 06, was stopped part
+way; its rtl check failed on the collector's packed lane registers, now listed, and slack,
+clocks, drc and gatesim were not reached); equivalence of the flow's last netlist with the RTL in CI (CI proves the
 synthesized netlists); the project's own scripts for a scan shift through every chain, a
 four-state reset simulation, flat timing across the hierarchy and the engine's IR share;
-the routing crowding over the columns of u_bank2 and u_psum1; the engine's size, 2.5
+the routing crowding over the columns of u_bank2 and u_psum1; the engine's size, 2.6
 times the plan's estimate (within the ceiling that the sign-off command holds it to);
 better tests for the surviving mutants of both levels; RTL freeze has not been declared.
 
