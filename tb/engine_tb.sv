@@ -1018,12 +1018,16 @@ module engine_tb;
   longint pool[$];
   int pool_len[$];
 
+  // each pool sits at its own place in the 16-bit column range
+  int pool_base = 0;
+
   function automatic void fill_pool(int count, int col_span, int long_pct);
     pool.delete();
     pool_len.delete();
+    pool_base = rand_range(0, 65535 - 500 - col_span);
     for (int i = 0; i < count; i++) begin
       int len;
-      int low = rand_range(0, 400);
+      int low = pool_base + rand_range(0, 400);
       if (chance(long_pct))
         len = rand_range(17, 100);
       else
@@ -1068,11 +1072,139 @@ module engine_tb;
     end
   endfunction
 
+  // rows that visit every chain
+  // Rows queued back to back at the start of a matrix are dealt to consecutive chains, because every
+  // chain is idle there and the dealer goes round from the chain after the last one dealt.
+  localparam int REUSE_ENTRIES = 8;
+
+  function automatic void every_chain_faults(int half);
+    longint reuse_rows[2][16];
+    int cols[$];
+    int values[$];
+    for (int set = 0; set < 2; set++)
+      for (int b = 0; b < 16; b++) begin
+        cols.delete();
+        values.delete();
+        for (int k = 0; k < 16; k++)
+          if ((k - b + 16) % 16 < REUSE_ENTRIES) begin
+            cols.push_back(1 << k);
+            values.push_back(random_value());
+          end
+        reuse_rows[set][b] = b_row_given(cols, values);
+      end
+
+    // A good piece goes ahead of two faulted one-piece B rows, the second of them used three times,
+    // so the row skips four pieces and pushes one record. Each of the other B rows is then used four
+    // times in a row. The fourth lookup waits for room in the feeder's queue of three pieces, so it
+    // meets a segment that is filled and still held. The two chains of a tile take different sets,
+    // so every bank fills 32 of them.
+    for (int r = 8 * half; r < 8 * half + 8; r++) begin
+      nonzero_t nzs[$];
+      longint good_row;
+      longint first_fault;
+      longint second_fault;
+      cols.delete();
+      values.delete();
+      for (int k = 0; k < 16; k++) begin
+        cols.push_back(1 << k);
+        values.push_back(random_value());
+      end
+      good_row = b_row_given(cols, values);
+      first_fault = b_row_given(cols, values);
+      second_fault = b_row_given(cols, values);
+      b_error_beat[first_fault >> 5] = 1;
+      b_error_beat[(first_fault >> 5) + 1] = 1;
+      b_error_beat[second_fault >> 5] = 1;
+      b_error_beat[(second_fault >> 5) + 1] = 1;
+      nzs = '{nz(r + 1, good_row, 16), nz(3, first_fault, 16), nz(-3, second_fault, 16), nz(5, second_fault, 16),
+              nz(-5, second_fault, 16)};
+      for (int b = 0; b < 16; b++)
+        for (int k = 0; k < 4; k++)
+          nzs.push_back(nz((k % 2 == 0) ? b + k + 1 : -(r + k), reuse_rows[r % 2][b], REUSE_ENTRIES));
+      void'(send_row(nzs, $sformatf("chain visit %0d: four faulted pieces skipped, B rows used four times", r)));
+    end
+  endfunction
+
+  // The boundary of an overflowed pass comes last from a tail spill, so the restart's lower bound
+  // is the evicted tail column, which the restart pass must take back. The tail columns of set 0
+  // have one bit set, and those of set 1 one bit clear.
+  function automatic void every_chain_tail_restarts(int set);
+    int tails[4];
+    longint fill_rows[4];
+    longint low_rows[4];
+    longint above_row;
+    int cols[$];
+    int values[$];
+    tails = (set == 0) ? '{16'h1000, 16'h2000, 16'h4000, 16'h0800} : '{16'hefff, 16'hdfff, 16'hbfff, 16'h7fff};
+    for (int v = 0; v < 4; v++) begin
+      cols.delete();
+      values.delete();
+      for (int c = tails[v] - slots + 1; c <= tails[v]; c++) begin
+        cols.push_back(c);
+        values.push_back(random_value());
+      end
+      fill_rows[v] = b_row_given(cols, values);
+      cols = '{tails[v] - slots};
+      values = '{-99};
+      low_rows[v] = b_row_given(cols, values);
+    end
+    cols.delete();
+    values.delete();
+    for (int c = 0; c < 70; c++) begin
+      cols.push_back(16'hf100 + 3 * c);
+      values.push_back(random_value());
+    end
+    above_row = b_row_given(cols, values);
+    for (int r = 0; r < 16; r++) begin
+      nonzero_t nzs[$];
+      row_result result;
+      int v = r % 4;
+      nzs = '{nz(r + 2, fill_rows[v], slots), nz(-(r + 3), above_row, 70), nz(5, low_rows[v], 1)};
+      result = send_row(nzs, $sformatf("chain visit %0d: restart below an evicted tail 0x%h", r, tails[v]));
+      if (result.restarts != 1 || result.folds.size() < 2 || result.folds[1].col[0] != tails[v])
+        fail($sformatf("bench model gives no restart from tail column 0x%h", tails[v]));
+    end
+  endfunction
+
+  // The spill queue is still below the high mark when only the last two pieces of the pass are left
+  // to send, and those two overflow it by one word, so the restart is decided near the end of the
+  // pass. The top column of the first B row spills, and a second B row of 16 columns above it is used
+  // four times. Its later uses are sent without a fetch, so the tile's input holds several words
+  // when the last two pieces are reached.
+  function automatic void every_chain_late_restarts();
+    longint fill_row;
+    longint above_row;
+    int cols[$];
+    int values[$];
+    for (int c = 0; c <= slots; c++) begin
+      cols.push_back(16'hc000 + c);
+      values.push_back(random_value());
+    end
+    fill_row = b_row_given(cols, values);
+    cols.delete();
+    values.delete();
+    for (int c = 0; c < 16; c++) begin
+      cols.push_back(16'hc100 + 3 * c);
+      values.push_back(random_value());
+    end
+    above_row = b_row_given(cols, values);
+    for (int r = 0; r < 16; r++) begin
+      nonzero_t nzs[$];
+      row_result result;
+      nzs = '{nz(r + 3, fill_row, slots + 1), nz(-(r + 2), above_row, 16), nz(7, above_row, 16), nz(-9, above_row, 16),
+              nz(r - 11, above_row, 16)};
+      result = send_row(nzs, $sformatf("chain visit %0d: restart decided by the last two pieces", r));
+      if (result.restarts != 1)
+        fail("bench model gives no restart for a row that overflows in its last two pieces");
+    end
+  endfunction
+
   // ---------------------------------------------------------------------
   // bench service
   // the run procedures hand their larger steps to this process, because every call of a task or function
   // in one process is expanded in place and the expanded run procedures take too long to compile
-  typedef enum {SERVE_ROW, SERVE_RANDOM_ROWS, SERVE_POOL, SERVE_COUNTERS, SERVE_RECORDS, SERVE_DRAIN} service_t;
+  typedef enum {SERVE_ROW, SERVE_RANDOM_ROWS, SERVE_POOL, SERVE_COUNTERS, SERVE_RECORDS, SERVE_DRAIN, SERVE_FAULT_VISITS,
+                SERVE_RESTART_VISITS, SERVE_LATE_RESTART_VISITS} service_t;
 
   service_t service_kind;
   nonzero_t service_nzs[$];
@@ -1090,6 +1222,9 @@ module engine_tb;
       SERVE_COUNTERS: check_counters_now();
       SERVE_RECORDS: check_records_now();
       SERVE_DRAIN: wait_drain_now(service_args[0], service_label);
+      SERVE_FAULT_VISITS: every_chain_faults(service_args[0]);
+      SERVE_RESTART_VISITS: every_chain_tail_restarts(service_args[0]);
+      SERVE_LATE_RESTART_VISITS: every_chain_late_restarts();
     endcase
     service_served = service_requests;
   end
@@ -1129,6 +1264,18 @@ module engine_tb;
     serve(SERVE_DRAIN, limit, 0, 0, 0, phase);
   endtask
 
+  task automatic fault_visits(int half);
+    serve(SERVE_FAULT_VISITS, half);
+  endtask
+
+  task automatic restart_visits(int set);
+    serve(SERVE_RESTART_VISITS, set);
+  endtask
+
+  task automatic late_restart_visits();
+    serve(SERVE_LATE_RESTART_VISITS);
+  endtask
+
   // ---------------------------------------------------------------------
   // runs
   task automatic run_random();
@@ -1137,6 +1284,10 @@ module engine_tb;
     for (int m = 0; m < 4; m++) begin
       a_gap_pct = rand_range(0, 30);
       c_ready_pct = rand_range(70, 100);
+      if (m == 0)
+        restart_visits(1);
+      if (m == 3)
+        late_restart_visits();
       random_rows(rand_range(30, 50), 6, 8, 5);
       if (m == 1)
         apb_write(REG_CTRL, 32'h1);
@@ -1160,6 +1311,7 @@ module engine_tb;
     longint low_row;
     longint fix_row;
     make_pool(16, 40, 20);
+    restart_visits(0);
 
     // R7 at the engine: {0..15} then {16} twice
     cols.delete();
@@ -1316,7 +1468,7 @@ module engine_tb;
     // rows at 4 KB page ends, long rows, many banks outstanding
     for (int i = 0; i < 12; i++) begin
       int len = rand_range(9, 120);
-      pool.push_back(b_row_random(len, 0, 300, 4096 - 32 * rand_range(1, 3)));
+      pool.push_back(b_row_random(len, pool_base, pool_base + 300, 4096 - 32 * rand_range(1, 3)));
       pool_len.push_back(len);
     end
     random_rows(60, 4, 5, 0);
@@ -1367,14 +1519,29 @@ module engine_tb;
     check_counters();
     check_records();
 
+    // The next matrices run without ALLOW_RESTART, so that rows free their A-queue space as they
+    // are read and long rows are dealt while earlier ones still run.
+    apb_write(REG_CTRL, 32'h1);
+    send_end();
+
+    // Faults and reused pieces on every chain, eight chains a matrix so that every record is kept.
+    // The second eight share their matrix with the saturating rows, which take the other chains.
+    fault_visits(0);
+    send_end();
+    wait_drain(20000, "faults on every chain");
+    check_counters();
+    check_records();
+    fault_visits(1);
+
     // saturation both ways, then a few products back from each limit
     a_gap_pct = 0;
     c_ready_pct = 100;
     axi_latency_min = 1;
     axi_latency_max = 3;
+    // the 32 pieces of the B row fill a bank and stay resident, so the chain takes a product every cycle
     cols.delete();
     values.delete();
-    for (int e = 0; e < 4096; e++) begin
+    for (int e = 0; e < 512; e++) begin
       cols.push_back(7);
       values.push_back(-128);
     end
@@ -1385,27 +1552,29 @@ module engine_tb;
     cols = '{7, 7, 7, 7, 9};
     values = '{1, 1, 1, 1, -3};
     small_plus = b_row_given(cols, values);
-    // 2^17 products of 2^14 end exactly one past the upper limit, and the lower needs 132,105 of -16,256
-    nzs.delete();
-    repeat (32)
-      nzs.push_back(nz(-128, column_row, 4096));
-    nzs.push_back(nz(5, small_minus, 5));
-    queue_row(nzs, "positive saturation");
-    if (outstanding[outstanding.size() - 1].beats[0][16 +: 32] != 32'h7fff_ffeb)
-      fail("bench model does not give the upper limit less 20 on column 7");
 
-    // an empty row between puts the two rows on chains of different tiles, which do not share a bank
-    send_empty("empty row between the saturating rows");
+    // The lower limit needs 132,105 products of -16,256, and 2^17 products of 2^14 end exactly one past
+    // the upper limit. The longer row goes first, and the second starts once the first has freed
+    // enough of the A queue for the rest of its beats.
     nzs.delete();
-    repeat (32)
-      nzs.push_back(nz(127, column_row, 4096));
-    nzs.push_back(nz(127, column_row, 1040));
+    repeat (259)
+      nzs.push_back(nz(127, column_row, 512));
     nzs.push_back(nz(6, small_plus, 5));
     queue_row(nzs, "negative saturation");
     if (outstanding[outstanding.size() - 1].beats[0][16 +: 32] != 32'h8000_0018)
       fail("bench model does not give the lower limit plus 24 on column 7");
+
+    // an empty row between puts the two rows on chains of different tiles, which do not share a bank
+    send_empty("empty row between the saturating rows");
+    nzs.delete();
+    repeat (256)
+      nzs.push_back(nz(-128, column_row, 512));
+    nzs.push_back(nz(5, small_minus, 5));
+    queue_row(nzs, "positive saturation");
+    if (outstanding[outstanding.size() - 1].beats[0][16 +: 32] != 32'h7fff_ffeb)
+      fail("bench model does not give the upper limit less 20 on column 7");
     send_end();
-    wait_drain(40000, "saturation");
+    wait_drain(140000, "saturation");
     check_counters();
     check_records();
   endtask
@@ -1550,7 +1719,7 @@ module engine_tb;
   longint window_products = 0;
 
   task automatic run_workload(string name, int short_len, int short_pct, int min_nonzeros, int max_nonzeros,
-                              int window_cycles);
+                              int window_cycles, real floor);
     int cols[$];
     longint rows[32];
     int lens[32];
@@ -1616,6 +1785,8 @@ module engine_tb;
         figure = real'(window_products) / real'(window_cycles);
         $display("%s: %0d products in %0d cycles", name, window_products, window_cycles);
         $display("FIGURE products_per_cycle %0.2f", figure);
+        if (floor > 0.0 && figure < floor)
+          fail($sformatf("%s: %0.2f products a cycle, below the floor of %0.2f", name, figure, floor));
         stop = 1;
       end
     join
@@ -2019,12 +2190,18 @@ module engine_tb;
     int short_pct;
     int min_nonzeros;
     int max_nonzeros;
+    real floor;
     wait (run_started);
     if (test_name inside {"sustained", "outside_b10", "outside_long"}) begin
       short_len = 16;
       short_pct = 0;
       min_nonzeros = 3;
       max_nonzeros = 16;
+      floor = 0.0;
+      // The goal of 15.5 is judged by sign-off from the figure. The run itself fails well below it,
+      // where feeders no longer read their next nonzero while pieces are still queued.
+      if (test_name == "sustained")
+        floor = 14.5;
       if (test_name == "outside_b10") begin
         short_len = 10;
         short_pct = 50;
@@ -2033,7 +2210,7 @@ module engine_tb;
         min_nonzeros = 24;
         max_nonzeros = 24;
       end
-      run_workload(test_name, short_len, short_pct, min_nonzeros, max_nonzeros, 3000);
+      run_workload(test_name, short_len, short_pct, min_nonzeros, max_nonzeros, 3000, floor);
       run_finished = 1;
     end
   end
