@@ -1,10 +1,15 @@
 # Each hook runs inside a stage's session, by the name that the stage gives it, and
 # reads the stage's settings through ::.
 
-# repair on extracted wires, routed and extracted again each round
+# repair on extracted wires, routed and extracted again each round; a level that names a
+# clock slew has its routed tree held to it
 proc pnr_hook_routed {} {
   set rules [list -ext_model_file $::platform_dir/rcx_patterns.rules]
-  repair_clock_tree -max_skew $::clock_max_skew -extract_args $rules
+  set clock_args [list -max_skew $::clock_max_skew]
+  if {[info exists ::clock_repair_slew]} {
+    lappend clock_args -max_slew $::clock_repair_slew
+  }
+  repair_clock_tree {*}$clock_args -extract_args $rules
   repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -extract_args $rules
   finish_route
   check_wiring
