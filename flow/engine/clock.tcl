@@ -185,6 +185,8 @@ dict for {index members} $groups {
 foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
+# clock-pin slew is limited at the typical corner, so the tree aims below it at the slow one
+set_max_transition $clock_max_slew [all_clocks] -clock_path
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -max_skew $clock_max_skew

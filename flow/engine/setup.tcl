@@ -47,15 +47,16 @@ set bus_band_share     0.75
 set port_layers        {M4 {M3 M5}}
 set port_clearance     2.16
 
-# power grid
+# power grid; the deck limits M6 and M7 to 0.64 um across, so the straps that stack
+# through them are narrow and close, and the via arrays are spaced for V6 and V8
 set grid_rails         {M1 M2}
 set grid_straps        {M5 {width 0.12 spacing 0.072 pitch 2.7 offset 2.0}
-                        M8 {width 1.6 spacing 1.0 pitch 16.0 offset 4.0}
-                        M9 {width 1.6 spacing 1.0 pitch 16.0 offset 4.0}}
-set grid_connects      {{M1 M2} {M2 M5} {M5 M8} {M8 M9 {0.114 0.114}}}
+                        M8 {width 0.544 spacing 0.5 pitch 5.4 offset 2.0}
+                        M9 {width 0.544 spacing 0.5 pitch 5.4 offset 2.0}}
+set grid_connects      {{M1 M2} {M2 M5} {M5 M8 {0.078 0.078}} {M8 M9 {0.114 0.114}}}
 set supply_pin_layer   M9
 set macro_grids        {
-  tiles {cells rajgir_tile orient {R0} halo {0 0 0 0} straps {} connects {{M6 M9}}}
+  tiles {cells rajgir_tile orient {R0} halo {0 0 0 0} straps {} connects {{M6 M9 {0.114 0.114}}}}
   srams {cells {fakeram_256x64 fakeram7_128x64} orient {R0 MY} halo {0 0 0 0} straps {} connects {{M4 M5}}}
 }
 
@@ -75,12 +76,15 @@ set place_density      0.70
 set port_buffer_cell   BUFx2_ASAP7_75t_L
 
 # clock tree: trunk cells, the trunk's distance below the tile clock pins and its longest
-# unbuffered step, the skew limit of the trees under the branches, and repair margins
+# unbuffered step, the skew limit of the trees under the branches, the slew at the slow
+# corner that keeps clock pins within 60 ps at the typical one, and repair margins
 set trunk_root_cell    BUFx16f_ASAP7_75t_L
 set trunk_cell         BUFx12f_ASAP7_75t_L
 set trunk_drop         2.0
 set trunk_step         100.0
 set clock_max_skew     40
+set clock_max_slew     55
+set clock_repair_slew  55
 set setup_margin       10
 set hold_margin        10
 

@@ -59,6 +59,7 @@ set port_buffer_cell   BUFx2_ASAP7_75t_L
 
 # clock tree and repair
 set clock_max_skew     30
+set clock_max_slew     70
 set setup_margin       10
 set hold_margin        10
 
