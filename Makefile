@@ -145,6 +145,50 @@ scan-check: $(FLOW_BUILD)/tile/final.odb $(FLOW_BUILD)/engine/final.odb
 reset-check: $(FLOW_BUILD)/tile/final.odb $(FLOW_BUILD)/engine/final.odb
 	$(call gate_check,reset_sim)
 
+# flat timing of the engine and its tiles against the tile views, a session each
+FTIM := build/ftim
+FLAT_LIMIT ?= 10
+FLAT_TABLES := $(foreach corner,ss ff,$(foreach style,flat views late,$(FTIM)/timing/$(style)_$(corner).txt))
+
+$(FTIM)/timing/%.txt: scripts/flat_timing.tcl $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+	@mkdir -p $(@D)
+	@FTIM_STYLE=$(firstword $(subst _, ,$*)) FTIM_CORNER=$(lastword $(subst _, ,$*)) FTIM_OUT=$@ \
+	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep '^flat_timing:' $(@D)/$*.log; tail -5 $(@D)/$*.log; exit 1; }
+	@grep '^flat_timing:' $(@D)/$*.log
+
+# a flat session holds about 9 GB, so the two corners run one after the other
+$(FTIM)/timing/flat_ff.txt: | $(FTIM)/timing/flat_ss.txt
+
+flat-timing: $(FLAT_TABLES) scripts/flat_compare.tcl
+	@tclsh scripts/flat_compare.tcl $(FLAT_LIMIT) \
+	  $(FTIM)/timing/flat_ss.txt $(FTIM)/timing/views_ss.txt $(FTIM)/timing/flat_ss.txt $(FTIM)/timing/late_ss.txt \
+	  $(FTIM)/timing/flat_ff.txt $(FTIM)/timing/views_ff.txt $(FTIM)/timing/flat_ff.txt $(FTIM)/timing/late_ff.txt \
+	  > $(FTIM)/timing/compare.txt; status=$$?; cat $(FTIM)/timing/compare.txt; exit $$status
+
+# static drop of each level from its own feed points, on the sign-off runs' power
+IR_LIMIT ?= 1.5
+ir-share: scripts/ir_share.tcl
+	@mkdir -p $(FTIM)/ir
+	@for level in engine tile; do \
+	  IR_LEVEL=$$level IR_OUT=$(FTIM)/ir IR_LIMIT=$(IR_LIMIT) openroad -no_init -threads $(THREADS) -exit scripts/ir_share.tcl \
+	    > $(FTIM)/ir/$$level.log 2>&1; status=$$?; grep '^ir_share:' $(FTIM)/ir/$$level.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# clock slew against the Liberty limits, each level at each corner
+SLEW_TABLES := $(foreach level,tile engine,$(foreach corner,ss tt ff,$(FTIM)/slew/$(level)_$(corner).txt))
+
+$(FTIM)/slew/%.txt: scripts/clock_slew.tcl $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+	@mkdir -p $(@D)
+	@SLEW_LEVEL=$(firstword $(subst _, ,$*)) SLEW_CORNER=$(lastword $(subst _, ,$*)) SLEW_OUT=$@ \
+	  sta -no_init -threads $(THREADS) -exit scripts/clock_slew.tcl > $(@D)/$*.log 2>&1; \
+	  status=$$?; grep '^clock_slew:' $(@D)/$*.log; exit $$status
+
+clock-slew: $(SLEW_TABLES)
+
+.PHONY: flat-timing ir-share clock-slew
+
 FLOW_TARGETS := $(if $(wildcard flow/flow.mk),flow-tile flow-engine)
 FLOW_CHECKS := $(if $(wildcard flow/flow.mk),flow-check)
 
@@ -161,9 +205,10 @@ vt-final: $(FLOW_TARGETS)
 	tclsh scripts/vt_mix.tcl build/flow/tile/final.v $(SLVT_LIMIT) tile
 	tclsh scripts/vt_mix.tcl build/flow/engine/final.v $(SLVT_LIMIT) engine
 
-signoff: synth $(FLOW_TARGETS) $(FLOW_CHECKS) vt-final
-	signoff run signoff/tile.toml -j $(THREADS)
-	signoff run signoff/engine.toml -j $(THREADS)
+signoff: synth $(FLOW_TARGETS) $(FLOW_CHECKS) vt-final equiv-final scan-check reset-check
+	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
+	signoff run signoff/engine.toml -j $(THREADS) --out build/signoff/engine
+	$(MAKE) flat-timing ir-share clock-slew
 
 clean:
 	rm -rf build/synth build/lib build/ci build/signoff build/flow
