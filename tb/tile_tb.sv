@@ -1032,7 +1032,7 @@ module tile_tb;
     wait_done(8000, "replays with a slow spill store");
 
     // one nonzero on SLOTS + 64 columns queues exactly 64 words, and every replayed item past the first fold
-    // spills again, so the chain stalls on the slow store while its replay reads return
+    // spills again, so the replay passes stall on the slow store
     spill_ready_pct = 30;
     replay_delay_max = 3;
     for (int k = 0; k < 2; k++) begin
