@@ -642,11 +642,35 @@ um of the middle, alternating between M5 and M7. The R words and the A-queue rea
 words run east and west from the middle. The bus pins take the same offsets as the
 tiles' bus pins, and the bus runs straight from ``rbus_in`` through the entry
 register, the eight tiles and the exit register to ``rbus_out``. The engine routes on
-M1 to M7, with its supply straps on M8 and M9 and its supply pins on M9.
+M1 to M7, with its supply straps on M5, M8 and M9 and its supply pins on M9. The M8 and
+M9 straps are 0.544 um wide at a 5.4 um pitch, because the via stacks from M5 and from
+the tiles' M6 pins leave pads on M6 and M7 as wide as the strap above, and the deck
+allows at most 0.64 um there.
 
 Utilization, channel widths, pin sides and offsets, macro orientation, the Vt mix,
 clock latency and skew, and the share of the drop are measured by the project's own
 scripts, since the sign-off command counts some of them differently.
+
+Outline at RTL freeze
+---------------------
+
+The outlines below are those of the layouts built from the frozen RTL (see the README
+for its commit). They change only with a reason from a report, a review or a failing
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``rajgir_tile``
+     - 69.768 x 107.730
+     - 67.608 x 105.570
+   * - ``rajgir_engine``
+     - 778.032 x 175.770
+     - 775.872 x 173.610
 
 Clock and power budgets
 =======================
