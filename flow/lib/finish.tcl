@@ -7,6 +7,38 @@ read_timing extracted
 report_corners routed
 run_hook routed
 
+# A level that limits clock-pin slew has the driver of every clock net whose pins pass the
+# limit at the slow corner swapped to the SLVT cell of the same footprint, which needs no
+# new routing.
+if {[info exists clock_pin_slew]} {
+  set swapped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set pin [get_pins [$iterm getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $clock_pin_slew} {
+      continue
+    }
+    set name [[$driver getMaster] getName]
+    set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL]]
+    if {$faster ne "NULL" && [$faster getName] ne $name} {
+      $driver swapMaster $faster
+      incr swapped
+    }
+  }
+  report_value clock_drivers_swapped $swapped
+}
+
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose
