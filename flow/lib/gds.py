@@ -44,7 +44,10 @@ for index in merged.layer_indexes():
             merged_top.shapes(target).insert(shape)
             copied += 1
 
-merged.write(out_file)
+# no time stamps, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out_file, options)
 print(f"gds: {design}, {copied} pin shapes copied, {len(missing)} cells without layout, {len(orphans)} orphans")
 for name in missing[:20]:
     print(f"gds: no layout for {name}")
