@@ -1,0 +1,94 @@
+Run 09: both levels from the frozen RTL, and the engine closed in the flow
+==========================================================================
+
+Both levels were laid out again from the RTL of run 07, with the grid and clock fixes
+of run 08. The tile came out as in run 04 (+23.1 ps setup, +10.2 ps hold in the flow)
+and its whole sign-off run passed. The engine first came out at -42.7 ps after the
+routed repair, against -1.1 ps in run 04, and the runs below found the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 14 16
+
+   * - engine variant
+     - overflow before repair
+     - global route, repaired (WNS / TNS ps)
+     - routed (WNS / TNS ps)
+     - final (WNS ps)
+     - decision
+   * - A: RTL of run 07, new grid
+     - 12,706
+     - -74.3 / -3,079
+     - -52.5 / -704
+     - -42.7
+     - cause sought
+   * - B: A, tag upper bits selected a cycle early
+     - 16,026
+     - -297.9 / -19,974
+     - not run
+     - not run
+     - dropped
+   * - C: A, record address loaded by enable
+     - 9,563
+     - -61.0 / -6,170
+     - -23.4 / -1,824
+     - +9.2
+     - kept
+   * - D: C, placement density 0.60, routability-driven placement
+     - 3,903
+     - -50.2 / -15,228
+     - not run
+     - not run
+     - dropped
+   * - E: C, tree and routed clock repair aimed at 55 ps
+     - 10,190
+     - -93.9 / -30,897
+     - -64.6 / -15,434
+     - not run
+     - dropped
+
+In A the worst paths ran from a bank's resolve register (``selected``) through the tag
+compare into a chain feeder: into the clock gate of the feeder's record address
+(-42.7 ps), into ``read_request`` and into the feeder's state. A clock gate is clocked
+about 150 ps ahead of the registers it feeds, so its enable has that much less time
+than a register's input. B moved the 32-way selection of the tag's upper bits into the
+compare cycle; the compare cycle then became the longest path and global routing
+crowded further, so it was dropped. C loads the 35-bit record address through an
+enable on ordinary registers, and the routed repair then closed the engine. D spread
+the cells and cut the overflow to a third, but lost 30 ps at the tree and was dropped.
+E aimed the clock tree at 55 ps to meet the typical-corner slew limit, and the extra
+tree cells cost 20 to 30 ps of setup everywhere, so it was dropped.
+
+The clock-pin slew limit of 60 ps at TT is then met in the final stage by swapping the
+drivers of the clock nets whose pins pass 68 ps at SS to their SLVT twins, which have
+the same footprint and need no new routing. That swapped 22 drivers and left the
+timing as it was. Two clock gates (``u_row_gate`` of chains 0 and 2) hang on a long leaf
+wire of branch 1 and stay at 63.4 ps; they are listed in signoff/pending.
+
+Figures of the layouts that the sign-off runs judged (flow reports, SS for setup, FF
+for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - clock (SS)
+     - router DRC
+     - cells (synthesis)
+   * - tile
+     - +23.1
+     - +10.2
+     - 182 to 215 ps, skew 33.1 ps
+     - 0
+     - 24,290
+   * - engine
+     - +9.3
+     - +9.5
+     - 409 to 460 ps, skew 50.8 ps
+     - 0
+     - 73,677 own, 267,997 in all
+
+The floorplan check passed on both (tile 65.4% utilization at 0.648:1, engine 63.6% at
+4.43:1, chains of at most 972 and 1,075 flops).

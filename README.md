@@ -11,54 +11,63 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (775.9 x 175.2 um): the eight tiles in a row along the north edge with
-the reduction bus crossing them west to east, the SRAMs upright along the south edge with
-the feeders between and above them, and every other port on the south edge. The picture
-is drawn by `make flow-pictures` from the final DEF (`FLOW_PICTURE_WIDTH=1400`).
+The routed engine (778.0 x 175.8 um die, run 09): the eight tiles in a row along the
+north edge with the reduction bus crossing them west to east, the SRAMs upright along the
+south edge with the feeders between and above them, and every other port on the south
+edge. The picture is drawn by `make flow-pictures` from the final DEF
+(`FLOW_PICTURE_WIDTH=1400`).
 
 ## Status
 
-The tile is signed off: a whole run of the sign-off command ended in SIGNOFF PASS (run
-05). The engine is not signed off: no whole run of the sign-off command has completed at
-that level, its flow leaves one endpoint at -1.1 ps, and the throughput goal is missed.
-Figures come from commit `f1fb5f0` (run 06 from `2efd575`) and the runs named in the table; `runs/` has the
-records.
+RTL freeze is declared at commit `f269618`, with the record-address load enable of
+`chain_feeder` in the same commit. The outline at freeze is in the specification
+(Floorplan, Outline at RTL freeze). After freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
+The tile is signed off: a whole run of the sign-off command on the layout of run 09 ended
+in SIGNOFF PASS. The engine is not signed off yet; its first whole run (run 08, on the
+layout of run 04) failed on gate-level simulation, DRC of the power grid and clock-pin
+slew, all fixed since, and a whole run on the layout of run 09 is recorded in runs/.
+Figures below come from commit `1a604eb` and later (runs 07 to 09) unless the row says
+otherwise; `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +37.4 ps, hold +9.2 ps, every mode and corner | sign-off, run 05 |
-| Core clock, engine (SS) | 709 ps | setup -1.1 ps (one endpoint) after routing and repair | flow, run 04 |
-| Hold, engine (FF) | met | +10.1 ps | flow, run 04 |
+| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +28.0 ps, hold +9.7 ps, every mode and corner | sign-off, run 09 |
+| Core clock, engine (SS) | 709 ps | setup +9.3 ps after routing and repair | flow, run 09 |
+| Hold, engine (FF) | met | +9.5 ps | flow, run 09 |
 | Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, run 07 |
-| Cells per tile | about 38,000 | 24,290 at SLOTS = 20 | synthesis, run 07 |
-| Cells of the engine's own | about 28,000 (ceiling 56,000) | 72,859 | synthesis, run 07 |
-| Cells over all levels | about 330,000 | 267,179 | synthesis, run 07 |
-| SLVT share | at most 25% per level | tile 9.0%, engine 8.1% | `scripts/vt_mix.tcl`, run 04 |
-| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 04 |
-| Engine outline | 4.5:1 at 62% | 4.43:1, 63.7%, channels 11.0 um | floorplan check, run 04 |
-| Tile clock | at most 380 ps, 60 ps skew | 176 to 213 ps, 37.4 ps | flow, run 04 |
-| Engine clock | at most 650 ps, 120 ps skew | 392 to 464 ps, 71.9 ps | flow, run 04 |
-| Static IR drop, tile | 1.5% | passed (ideal supplies at the tile's M6 pins) | sign-off, run 05 |
-| Static IR drop, engine | 1.5% | not measured | |
-| Router DRC | none | tile 0, engine 0 | flow, run 04 |
-| DRC and LVS, tile | kit deck clean | passed | sign-off, run 05 |
-| Port-path agreement, views against flat timing | within 10 ps | not measured | |
+| Cells per tile | about 38,000 | 24,290 at SLOTS = 20 | synthesis, run 09 |
+| Cells of the engine's own | about 28,000 (ceiling 56,000) | 73,677 | synthesis, run 09 |
+| Cells over all levels | about 330,000 | 267,997 | synthesis, run 09 |
+| SLVT share | at most 25% per level | tile 8.9%, engine 9.1% (synthesis); 7.4% of all final cells at each level | `scripts/vt_mix.tcl`, run 09 |
+| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 09 |
+| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um | floorplan check, run 09 |
+| Tile clock | at most 380 ps, 60 ps skew | 182 to 215 ps, 33.1 ps | flow, run 09 |
+| Engine clock | at most 650 ps, 120 ps skew | 409 to 460 ps, 50.8 ps | flow, run 09 |
+| Clock-pin slew at TT | at most 60 ps | tile passes; engine 63.4 ps at two clock gates | sign-off (tile), `scripts/clock_slew.tcl` (engine), run 09 |
+| Static IR drop, per level | 1.5% | tile passes in sign-off (ideal supplies at its M6 pins); engine 0.99% and tile copies 0.2 to 1.0% by `make ir-share` on earlier layouts | sign-off run 09, own script on runs 04 and 05 |
+| Router DRC | none | tile 0, engine 0 | flow, run 09 |
+| DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
+| Port-path agreement, views against flat timing | within 10 ps | inputs within 1.1 ps; outputs 14 to 21 ps optimistic in the views at SS, 8 to 11 ps at FF | `make flat-timing` on the layouts of run 09's first pass |
+| Mutants caught | 85% | tile 29 of 30, engine 30 of 30 | sign-off, run 09 (tile), bench check (engine) |
+| Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
 
-Closed: the specification, interface and review documents; the Python reference model
-and the Murphi models of the tag protocol and the fold pipeline; the RTL of both levels at
-full size; both testbenches with every run passing, coverage at both levels and mutants at the tile; synthesis and
-equivalence of both synthesized netlists; both levels through routing to GDS and views;
-the tile's whole sign-off run.
+Closed: the specification, interface and review documents (R1 to R14, S1 to S6, and T1
+to T5 for the changes made during design); the Python reference model and the Murphi
+models of the tag protocol and the fold pipeline; the RTL of both levels at full size,
+frozen; both testbenches with every run passing, coverage and mutants at both levels;
+synthesis and equivalence of both synthesized netlists and of both routed netlists; both
+levels through routing to GDS and views; scan shift through all 7 tile and 80 engine
+chains and a four-state reset run on the routed netlists; the tile's whole sign-off run.
 
-Open, each in `signoff/pending` where the sign-off command judges it: the engine's last
-setup endpoint (-1.1 ps). Also open: a whole sign-off run of the engine (the first one, run 06, was stopped part
-way; its rtl check failed on the collector's packed lane registers, now listed, and slack,
-clocks, drc and gatesim were not reached); equivalence of the flow's last netlist with the RTL in CI (CI proves the
-synthesized netlists); the project's own scripts for a scan shift through every chain, a
-four-state reset simulation, flat timing across the hierarchy and the engine's IR share;
-the routing crowding over the columns of u_bank2 and u_psum1; the engine's size, 2.6
-times the plan's estimate (within the ceiling that the sign-off command holds it to);
-better tests for the surviving mutants of both levels; RTL freeze has not been declared.
+Open: the engine's whole sign-off run on the layout of run 09 (see runs/); two engine
+clock gates at 63.4 ps of clock-pin slew at TT against 60 (listed in `signoff/pending`);
+the port-path agreement of the tile views with flat timing, which fails at the outputs
+(the views' clock-to-output arcs are shorter than the derated flat paths; cause not
+found); the engine's size, 2.6 times the plan's estimate (within the ceiling that the
+sign-off command holds it to); global-route crowding over the columns of u_bank2 and
+u_psum1, which detailed routing clears.
 
 ## Layout of the repository
 
@@ -91,9 +100,14 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
 levels, the model's tests, synthesis, equivalence of the synthesized netlists, the layout
 flow of both levels to GDS and views, the floorplan check, a check that no negative slack
-or router violation is left that `signoff/pending` does not list, and the early sign-off
-checks on the placed designs.
+or router violation is left that `signoff/pending` does not list, equivalence of both
+routed netlists with the RTL (`make equiv-final`), a scan shift through every chain and
+a four-state reset run on the routed netlists (`make scan-check reset-check`), and the
+early sign-off checks on the placed designs.
 
 Other targets: `make synth`, `make flow-tile flow-engine`, `make model` (the Murphi
-models, outside CI; needs the `rumur` package), `make signoff` (every level rebuilt and
-the whole sign-off run).
+models, outside CI; needs the `rumur` package), and `make signoff`, which rebuilds every
+level, runs the whole sign-off command on the tile and then the engine, and then the
+project's own checks of flat timing against the tile views (`make flat-timing`), the
+static drop per level from real feed points (`make ir-share`) and clock-pin slew
+(`make clock-slew`).
