@@ -56,8 +56,9 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - high
      - Tile insertion aimed at 200 ps, engine trunk shared down to one branch per
        tile, views carrying the tile's own derates with no second derate.
-     - port-path slack flat against the views at SS and FF, on the first placed tile
-       and engine (not run yet; the views are written, the flat comparison is open)
+     - ``make flat-timing``, port-path slack flat against the views at SS and FF
+       (fails: inputs agree within 1.1 ps, outputs read 14 to 21 ps optimistic in the
+       views at SS and 8 to 11 ps at FF, run 09)
    * - R5
      - The whole 8 x 8 multiply and the serializer in one 709 ps stage need far more
        than 25% SLVT.
@@ -132,7 +133,8 @@ passes on the RTL of the tile's signed-off run (runs/05).
        every clock gate forced on during reset.
      - ``+test=reset`` with a handshake-counting source and the reset just before an
        edge, the four-state reset simulation, gate-level runs from all ones and
-       random starts (``+test=reset`` and the gate-level runs pass in the tile's sign-off run; the four-state reset script is not written yet)
+       random starts (``+test=reset``, ``make reset-check`` on the routed netlists
+       of both levels and the tile's gate-level runs pass, run 09)
    * - R14
      - Counters and the error log in ``pclk`` lose ``clk``-rate events. Fourteen
        back-to-back reserved beats count 0 or 1, and two chains on one faulted line
@@ -190,7 +192,8 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - high
      - Separate late and early views at each corner, read for setup and hold.
      - port-path hold slack flat against the early views at FF, model agreement in
-       sign-off (views written; the flat comparison is not run yet)
+       sign-off (views written per corner in sessions of their own; the flat
+       comparison fails at the tile outputs, see R4)
    * - T1
      - The END of a row rides on its last DATA word (run 07). The END's restart flag
        is then fixed one word earlier, so a queue that passes ``res_qhigh`` after the
