@@ -92,3 +92,20 @@ for hold):
 
 The floorplan check passed on both (tile 65.4% utilization at 0.648:1, engine 63.6% at
 4.43:1, chains of at most 972 and 1,075 flops).
+
+Tile sign-off
+-------------
+
+The sign-off command ran whole on the tile of this run, with ``--record``, in 19 minutes
+on six jobs, and again after the GDS was written without time stamps (the same layout)::
+
+   SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+   levels, goals, faults, record
+
+   figures: synth_cells=24290 die_area_um2=7516.1 cell_area_um2=5208.2
+   wire_length_um=2.4735e+05 power_mw=19.749 period_ns=0.709
+   setup_slack_ns=0.028008 hold_slack_ns=0.009743 timed_endpoints=28635
+
+The mutant check caught 29 of 30 and every control mutant; the survivor writes entry 3
+of a replay FIFO that no run fills (``g_chain[0].u_fold.replay_fifo_col``). The DRC deck
+ran on 36 of the die's 77 windows.
