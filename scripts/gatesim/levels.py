@@ -53,7 +53,13 @@ class Design:
         self.paths = level_netlists(level, overrides or {})
         self.cell_files = cell_models.build(cell_model_dir(), list(self.paths.values()), BUILD / "cells",
                                             CLOCK_TO_OUTPUT)
-        self.macro_files = sorted(MODELS.glob("*.v"))
+        # the project's own model of a kit cell (the clock gate) is left to the kit's model,
+        # whose gates the tracer can follow
+        provided = set()
+        for path in self.cell_files:
+            provided.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+        self.macro_files = [path for path in sorted(MODELS.glob("*.v"))
+                            if not set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)) & provided]
         self.cells = gate_netlist.read_cells(self.cell_files + self.macro_files)
         self.netlists = {}
         for name in reversed([level] + LEVELS[level]["blocks"]):
