@@ -109,3 +109,24 @@ on six jobs, and again after the GDS was written without time stamps (the same l
 The mutant check caught 29 of 30 and every control mutant; the survivor writes entry 3
 of a replay FIFO that no run fills (``g_chain[0].u_fold.replay_fifo_col``). The DRC deck
 ran on 36 of the die's 77 windows.
+
+Flat timing against the tile views
+----------------------------------
+
+``make flat-timing`` timed the engine of this run flat (the engine's SPEF and each
+tile's with ``read_spef -path``) and against the tile views, at SS for setup and FF for
+hold, a session each. Tile inputs agree within 1.4 ps. Every output reads optimistic in
+the views, by 14 to 17 ps on average at SS (worst 21.4 ps, ``rbus_out``) and 8 to 12 ps
+at FF, so 8,904 of 10,336 ports fail the 10 ps bar at SS and 1,051 at FF::
+
+   group           ports     mean    worst  at
+   res_sum           256    +16.7    +18.2  u_tile4/res_sum[17]
+   rbus_out         4096    +16.0    +21.4  u_tile6/rbus_out[120]
+   feed_data         384     -0.0     -0.3  u_tile6/feed_data[54]
+
+The views' clock-to-output arcs are shorter than the derated flat paths, and in a tile
+session of its own even shorter than the same paths without derates (295 ps against 307
+and 322 ps for ``res_valid`` at SS), while their input checks agree. The cause is not
+found. The engine meets timing with the views by +9.3 ps, less than the 21 ps that flat
+timing would take from the bus paths, so the engine's port paths have not been shown to
+meet timing flat.

@@ -49,7 +49,7 @@ otherwise; `runs/` has the records.
 | Static IR drop, per level | 1.5% | tile passes in sign-off (ideal supplies at its M6 pins); engine 0.99% and tile copies 0.2 to 1.0% by `make ir-share` on earlier layouts | sign-off run 09, own script on runs 04 and 05 |
 | Router DRC | none | tile 0, engine 0 | flow, run 09 |
 | DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
-| Port-path agreement, views against flat timing | within 10 ps | inputs within 1.1 ps; outputs 14 to 21 ps optimistic in the views at SS, 8 to 11 ps at FF | `make flat-timing` on the layouts of run 09's first pass |
+| Port-path agreement, views against flat timing | within 10 ps | inputs within 1.4 ps; outputs 14 to 17 ps optimistic in the views at SS on average (worst 21.4 ps on the bus), 8 to 12 ps at FF; 8,904 of 10,336 ports over 10 ps at SS | `make flat-timing`, run 09 |
 | Mutants caught | 85% | tile 29 of 30, engine 30 of 30 | sign-off, run 09 (tile), bench check (engine) |
 | Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
 
