@@ -127,6 +127,8 @@ at FF, so 8,904 of 10,336 ports fail the 10 ps bar at SS and 1,051 at FF::
 The views' clock-to-output arcs are shorter than the derated flat paths, and in a tile
 session of its own even shorter than the same paths without derates (295 ps against 307
 and 322 ps for ``res_valid`` at SS), while their input checks agree. The cause is not
-found. The engine meets timing with the views by +9.3 ps, less than the 21 ps that flat
-timing would take from the bus paths, so the engine's port paths have not been shown to
-meet timing flat.
+found. Flat, the worst port slack is +30.5 ps at SS (setup, ``u_tile0/res_qhigh[1]``)
+and -2.5 ps at FF (hold, ``u_tile7/rbus_out[405]`` into the exit register, three bits
+below zero). Both sessions leave out the reconvergence credit of the shared clock
+trunk, because the timer's pin slack with it was wrong, so that hold figure is
+pessimistic, but it has not been shown to pass.
