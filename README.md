@@ -46,7 +46,7 @@ otherwise; `runs/` has the records.
 | Tile clock | at most 380 ps, 60 ps skew | 182 to 215 ps, 33.1 ps | flow, run 09 |
 | Engine clock | at most 650 ps, 120 ps skew | 409 to 460 ps, 50.8 ps | flow, run 09 |
 | Clock-pin slew at TT | at most 60 ps | tile passes; engine 63.4 ps at two clock gates | sign-off (tile), `scripts/clock_slew.tcl` (engine), run 09 |
-| Static IR drop, per level | 1.5% | tile passes in sign-off (ideal supplies at its M6 pins); engine 0.99% and tile copies 0.2 to 1.0% by `make ir-share` on earlier layouts | sign-off run 09, own script on runs 04 and 05 |
+| Static IR drop, per level | 1.5% | engine 0.47% (VDD) and 0.39% (VSS) at 228 mW; each tile copy at most 0.26% from the engine's landings on its M6 pins, 0.74% with the engine's drop | `make ir-share`, run 09 (the sign-off ir check passes at both levels) |
 | Router DRC | none | tile 0, engine 0 | flow, run 09 |
 | DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
 | Port-path agreement, views against flat timing | within 10 ps | inputs within 1.4 ps; outputs 14 to 17 ps optimistic in the views at SS on average (worst 21.4 ps on the bus), 8 to 12 ps at FF; 8,904 of 10,336 ports over 10 ps at SS | `make flat-timing`, run 09 |
