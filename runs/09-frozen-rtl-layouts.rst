@@ -132,3 +132,25 @@ and -2.5 ps at FF (hold, ``u_tile7/rbus_out[405]`` into the exit register, three
 below zero). Both sessions leave out the reconvergence credit of the shared clock
 trunk, because the timer's pin slack with it was wrong, so that hold figure is
 pessimistic, but it has not been shown to pass.
+
+Engine sign-off
+---------------
+
+The sign-off command ran whole on the engine of this run, with ``--record``, in 60
+minutes on eight jobs::
+
+   SIGNOFF FAIL engine (not signed off): 28 passed; failed: clocks; not applicable:
+   frozen, antenna, rebuilt, faults, record
+   fail pending/*: nothing fails under the pending row engine:clocks: remove the row
+
+   figures: bench_products_per_cycle=15.65 synth_cells=73677 die_area_um2=1.3675e+05
+   cell_area_um2=18814 wire_length_um=1.2267e+06 power_mw=283.27 period_ns=0.709
+   setup_slack_ns=0.017214 hold_slack_ns=0.008903 timed_endpoints=1.1432e+05
+
+Every other check passed, among them slack, gatesim (22 runs from all ones and random
+starts on both netlists), drc (281 of 1,404 windows), lvs, ir, rtl, mutants, levels
+against the tile's run and the throughput goal. The mutant check's control survivors
+were 93, 99, 104 and 107 (see tb/README.rst). The only failure is the pending row for
+clock-pin slew, which was written from the project's own script (63.4 ps at two clock
+gates) while the sign-off command read every pin within 60 ps. The row was removed after
+the run; no whole run has been made since, so SIGNOFF PASS is not yet shown.

@@ -118,3 +118,21 @@ the die.
      - 9,522 before repair
      - 0 (deck: grid width and via spacing)
      - 135,960 um2 (die)
+   * - 09
+     - tile
+     - whole sign-off run (SIGNOFF PASS)
+     - +28.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0 after repair
+     - 0
+     - 7,516 um2 (die)
+   * - 09
+     - engine
+     - routed, GDS, views; whole sign-off run
+     - +9.3 (flow)
+     - 0
+     - +9.5 (flow)
+     - 9,563 before repair
+     - 0
+     - 136,755 um2 (die)
