@@ -154,3 +154,22 @@ were 93, 99, 104 and 107 (see tb/README.rst). The only failure is the pending ro
 clock-pin slew, which was written from the project's own script (63.4 ps at two clock
 gates) while the sign-off command read every pin within 60 ps. The row was removed after
 the run; no whole run has been made since, so SIGNOFF PASS is not yet shown.
+
+Second whole engine run
+-----------------------
+
+The layouts were rebuilt from the same commit and came out byte for byte the same (the
+GDS hashes of both levels match those of the first run). The sign-off command then ran
+whole on the engine again, with ``--record`` and no pending row, in 67 minutes on eight
+jobs::
+
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   figures: bench_products_per_cycle=15.65 synth_cells=73677 die_area_um2=1.3675e+05
+   cell_area_um2=18814 wire_length_um=1.2267e+06 power_mw=283.27 period_ns=0.709
+   setup_slack_ns=0.017214 hold_slack_ns=0.008903 timed_endpoints=1.1432e+05
+
+The clocks check passed with all 16 items. Both levels of run 09 thus end in SIGNOFF
+PASS. Both runs timed the tiles by the views of this run. Run 10 found that those views
+leave the derates out of their clock-to-output arcs, so this pass rests on optimistic
+tile outputs; see there.

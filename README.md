@@ -62,10 +62,10 @@ models of the tag protocol and the fold pipeline; the RTL of both levels at full
 frozen; both testbenches with every run passing, coverage and mutants at both levels;
 synthesis and equivalence of both synthesized netlists and of both routed netlists; both
 levels through routing to GDS and views; scan shift through all 7 tile and 80 engine
-chains and a four-state reset run on the routed netlists; the tile's whole sign-off run.
+chains and a four-state reset run on the routed netlists; whole sign-off runs of both
+levels ending in SIGNOFF PASS (run 09).
 
-Open: a whole engine sign-off run without the removed pending row, to show SIGNOFF PASS;
-the disagreement between the sign-off command and `scripts/clock_slew.tcl` on two
+Open: the disagreement between the sign-off command and `scripts/clock_slew.tcl` on two
 engine clock gates (60 against 63.4 ps at TT); the port-path agreement of the tile views
 with flat timing, which fails at the tile outputs (cause not found) and leaves one flat
 hold figure at -2.5 ps without reconvergence credit; the engine's size, 2.6 times the
