@@ -42,7 +42,8 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).key | $(3)
 endef
 
 # timing views, one session a corner, since with several loaded the fast view takes the
-# slow clock-to-output; the early view is cut from each corner's model
+# slow clock-to-output; the model writer leaves the derates out of the delay arcs, which
+# view_derate.py puts in; the early view is cut from each corner's model
 define flow_views
 $(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.key | $(FLOW_BUILD)/$(1)/final.odb
 	@echo "flow: $(1) views"
@@ -52,6 +53,8 @@ $(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.key | $(FLOW_BUILD)/$(1)
 	    > $(FLOW_BUILD)/$(1)/views_$$$$corner.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	  lower=$$$$(echo $$$$corner | tr A-Z a-z); \
+	  python3 flow/lib/view_derate.py $(FLOW_BUILD)/$(1)/view_$$$$lower.sdc $(FLOW_BUILD)/$(1)/$(3)_$$$$lower.lib \
+	    || exit 1; \
 	  tclsh flow/lib/early_view.tcl $(FLOW_BUILD)/$(1)/$(3)_$$$$lower.lib $(FLOW_BUILD)/$(1)/$(3)_$$$${lower}_early.lib \
 	    || exit 1; \
 	done; \
@@ -84,7 +87,7 @@ $(eval $(call flow_key,tile,cts,$(TILE_FILES) flow/lib/cts.tcl flow/tile/clock.t
 $(eval $(call flow_key,tile,global_route,$(TILE_FILES) flow/lib/global_route.tcl $(wildcard flow/tile/congestion.tcl) $(FLOW_BUILD)/tile/cts.key))
 $(eval $(call flow_key,tile,route,$(TILE_FILES) flow/lib/route.tcl $(FLOW_BUILD)/tile/global_route.key))
 $(eval $(call flow_key,tile,final,$(TILE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/tile/route.key))
-$(eval $(call flow_key,tile,views,$(TILE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl $(FLOW_BUILD)/tile/final.key))
+$(eval $(call flow_key,tile,views,$(TILE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl flow/lib/view_derate.py $(FLOW_BUILD)/tile/final.key))
 
 $(eval $(call flow_stage,tile,floorplan,,TILE))
 $(eval $(call flow_stage,tile,pdn,$(FLOW_BUILD)/tile/floorplan.odb,TILE))
@@ -108,7 +111,7 @@ $(eval $(call flow_key,engine,cts,$(ENGINE_FILES) flow/lib/cts.tcl flow/engine/c
 $(eval $(call flow_key,engine,global_route,$(ENGINE_FILES) flow/lib/global_route.tcl $(wildcard flow/engine/congestion.tcl) $(FLOW_BUILD)/engine/cts.key))
 $(eval $(call flow_key,engine,route,$(ENGINE_FILES) flow/lib/route.tcl $(FLOW_BUILD)/engine/global_route.key))
 $(eval $(call flow_key,engine,final,$(ENGINE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/engine/route.key))
-$(eval $(call flow_key,engine,views,$(ENGINE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl $(FLOW_BUILD)/engine/final.key))
+$(eval $(call flow_key,engine,views,$(ENGINE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl flow/lib/view_derate.py $(FLOW_BUILD)/engine/final.key))
 
 $(eval $(call flow_stage,engine,floorplan,$(TILE_ABSTRACT),ENGINE))
 $(eval $(call flow_stage,engine,pdn,$(FLOW_BUILD)/engine/floorplan.odb,ENGINE))
