@@ -57,8 +57,9 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - Tile insertion aimed at 200 ps, engine trunk shared down to one branch per
        tile, views carrying the tile's own derates with no second derate.
      - ``make flat-timing``, port-path slack flat against the views at SS and FF
-       (fails: inputs agree within 1.4 ps, outputs read 14 to 21 ps optimistic in the
-       views at SS and 8 to 12 ps at FF, run 09)
+       (passes in run 10: every port within 1.5 ps at SS and 0.7 ps at FF, once
+       the views' delay arcs carry the derates, which the timing model writer
+       left out; in run 09 the outputs read 14 to 21 ps optimistic at SS)
    * - R5
      - The whole 8 x 8 multiply and the serializer in one 709 ps stage need far more
        than 25% SLVT.

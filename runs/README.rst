@@ -136,3 +136,12 @@ the die.
      - 9,563 before repair
      - 0
      - 136,755 um2 (die)
+   * - 10
+     - engine
+     - routed against derated tile views, GDS, views; whole sign-off run
+     - +6.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 9,806 before repair
+     - 0
+     - 136,755 um2 (die)
