@@ -75,3 +75,29 @@ d463a44.
 The flat session times without reconvergence credit on both sides of the comparison,
 so its worst slacks are lower than the flow's and sign-off's, which take the credit of
 the shared trunk. The -4.6 ps port slack is such a figure and not a sign-off result.
+
+Engine sign-off
+---------------
+
+The sign-off command ran whole on the engine of this run, with ``--record``, in 63
+minutes on eight jobs::
+
+   SIGNOFF FAIL engine (not signed off): 28 passed; failed: clocks; not applicable:
+   frozen, antenna, rebuilt, faults, record
+   fail slew/func/TT: 63.075 ps (at most 60), u_collector.beat_row[1][11]$_DFFE_PP_/CLK;
+   4 of 24763 pins over
+
+   figures: synth_cells=73677 cell_area_um2=18375 wire_length_um=1.2163e+06
+   power_mw=282.87 period_ns=0.709 setup_slack_ns=0.013642 hold_slack_ns=0.009357
+
+Slack (+13.6 ps setup, +9.4 ps hold), gatesim, drc, lvs, ir, routing, mutants and levels
+passed on the corrected views. The one failure is clock-pin slew at TT on four collector
+registers. The final stage swaps a clock driver to SLVT only where its slew at SS is
+over 68 ps, and these pins stayed under that at SS while going over 60 ps at TT. The
+miss stands in ``signoff/pending``. A fix in the final stage and another whole run have
+not been made.
+
+The testbench was being edited in the working tree while this run went on (last edit
+14 minutes before its end, after the bench, coverage and gatesim checks had finished),
+and the run recorded the hash of that uncommitted file. The edit is not part of the
+repository. The layout checks do not read the testbench.

@@ -25,20 +25,19 @@ RTL freeze is declared at commit `f269618`, with the record-address load enable 
 report, a review or a failing test.
 
 The tile is signed off: a whole run of the sign-off command on the layout of run 09 ended
-in SIGNOFF PASS. The engine's whole run on the layout of run 09 (with `--record`) passed
-28 checks, slack, clocks' slew items, gate-level simulation, DRC, LVS, IR, mutants,
-levels and the throughput goal among them, and ended SIGNOFF FAIL on one item only: the
-`signoff/pending` row for clock-pin slew, under which nothing failed (the sign-off
-command read the slew within 60 ps, where the project's own script read 63.4 ps at two
-clock gates). The row has been removed since; a whole run without it has not been made,
-so the engine is not yet shown to end in SIGNOFF PASS. Figures come from commits
-`1a604eb` to this one (runs 07 to 09); `runs/` has the records.
+in SIGNOFF PASS, and run 10 left that layout unchanged. The engine's layout of run 09
+also ended a whole run in SIGNOFF PASS, but against tile views whose delay arcs lacked
+the tile's derates. Run 10 puts the derates into the views and lays the engine out again
+against them. Its whole run (run 10) passed 28 checks, slack among them, and failed
+clock-pin slew at TT on four collector registers (63.1 ps against 60), which stands in
+`signoff/pending`, so the engine on its current layout is not signed off. Figures come from commits `1a604eb` to this one
+(runs 07 to 10); `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +28.0 ps, hold +9.7 ps, every mode and corner | sign-off, run 09 |
-| Core clock, engine (SS) | 709 ps | setup +17.2 ps (flow +9.3 ps) | sign-off, run 09 |
-| Hold, engine (FF) | met | +8.9 ps (flow +9.5 ps) | sign-off, run 09 |
+| Core clock, engine (SS) | 709 ps | setup +13.6 ps (flow +6.0 ps) | sign-off, run 10 |
+| Hold, engine (FF) | met | +9.4 ps (flow +10.1 ps) | sign-off, run 10 |
 | Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, run 07 |
 | Cells per tile | about 38,000 | 24,290 at SLOTS = 20 | synthesis, run 09 |
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 73,677 | synthesis, run 09 |
@@ -47,12 +46,12 @@ so the engine is not yet shown to end in SIGNOFF PASS. Figures come from commits
 | Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 09 |
 | Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um | floorplan check, run 09 |
 | Tile clock | at most 380 ps, 60 ps skew | 182 to 215 ps, 33.1 ps | flow, run 09 |
-| Engine clock | at most 650 ps, 120 ps skew | 409 to 460 ps, 50.8 ps | flow, run 09 |
-| Clock-pin slew at TT | at most 60 ps | both levels pass in sign-off; the project's script reads 63.4 ps at two engine clock gates | sign-off and `scripts/clock_slew.tcl`, run 09 |
+| Engine clock | at most 650 ps, 120 ps skew | 409 to 460 ps, 50.8 ps | flow, run 10 |
+| Clock-pin slew at TT | at most 60 ps | tile passes (run 09); engine 63.1 ps at 4 collector registers, the only failed sign-off item (run 10) | sign-off, runs 09 and 10 |
 | Static IR drop, per level | 1.5% | engine 0.47% (VDD) and 0.39% (VSS) at 228 mW; each tile copy at most 0.26% from the engine's landings on its M6 pins, 0.74% with the engine's drop | `make ir-share`, run 09 (the sign-off ir check passes at both levels) |
-| Router DRC | none | tile 0, engine 0 | flow, run 09 |
+| Router DRC | none | tile 0, engine 0 | flow, runs 09 (tile) and 10 (engine) |
 | DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
-| Port-path agreement, views against flat timing | within 10 ps | inputs within 1.4 ps; outputs 14 to 17 ps optimistic in the views at SS on average (worst 21.4 ps on the bus), 8 to 12 ps at FF; 8,904 of 10,336 ports over 10 ps at SS | `make flat-timing`, run 09 |
+| Port-path agreement, views against flat timing | within 10 ps | every port within 1.5 ps at SS and 0.7 ps at FF; worst flat port slack without reconvergence credit -4.6 ps (SS) and +0.3 ps (FF) | `make flat-timing`, run 10 |
 | Mutants caught | 85% | tile 29 of 30, engine 26 of 30 control and all drawn overall (check passes) | sign-off, run 09 |
 | Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
 
@@ -62,13 +61,15 @@ models of the tag protocol and the fold pipeline; the RTL of both levels at full
 frozen; both testbenches with every run passing, coverage and mutants at both levels;
 synthesis and equivalence of both synthesized netlists and of both routed netlists; both
 levels through routing to GDS and views; scan shift through all 7 tile and 80 engine
-chains and a four-state reset run on the routed netlists; whole sign-off runs of both
-levels ending in SIGNOFF PASS (run 09).
+chains and a four-state reset run on the routed netlists; the tile's whole sign-off run
+ending in SIGNOFF PASS (run 09); the tile views' derates and flat timing within 1.5 ps
+at every tile port (run 10).
 
-Open: the disagreement between the sign-off command and `scripts/clock_slew.tcl` on two
-engine clock gates (60 against 63.4 ps at TT); the port-path agreement of the tile views
-with flat timing, which fails at the tile outputs (cause not found) and leaves one flat
-hold figure at -2.5 ps without reconvergence credit; the engine's size, 2.6 times the
+Open: the engine's clock-pin slew at TT (63.1 ps at four collector registers, run 10),
+to be fixed in the final stage's clock-driver swap and signed off by a whole run; the
+disagreement between the sign-off command and `scripts/clock_slew.tcl` on two
+engine clock gates (60 against 63.4 ps at TT, run 09, not measured again on run 10); the
+engine's size, 2.6 times the
 plan's estimate (within the ceiling that the sign-off command holds it to); global-route
 crowding over the columns of u_bank2 and u_psum1, which detailed routing clears.
 
