@@ -259,6 +259,10 @@ module engine_tb;
   int axi_latency_max = 10;
   int axi_ar_ready_pct = 100;
   int axi_r_gap_pct = 0;
+  bit axi_ar_hold = 0;
+  bit axi_r_hold = 0;
+  int ar_order_left = 0;
+  int ar_order_last = -1;
   int axi_bursts = 0;
   longint axi_beats = 0;
   int axi_error_beats = 0;
@@ -333,8 +337,18 @@ module engine_tb;
           fetched[addr * 8 + m_axi_arid] = 1;
           fetched_count[m_axi_arid]++;
         end
+
+        // round robin, while every bank requests and no burst has completed
+        if (ar_order_left > 0) begin
+          if (ar_order_last >= 0 && int'(m_axi_arid) != (ar_order_last + 1) % 8)
+            fail($sformatf("AR ID %0d follows ID %0d while every bank requests", m_axi_arid, ar_order_last));
+          ar_order_last = m_axi_arid;
+          ar_order_left--;
+          if (ar_order_left == 0)
+            axi_r_hold = 0;
+        end
       end
-      m_axi_arready <= chance(axi_ar_ready_pct);
+      m_axi_arready <= !axi_ar_hold && chance(axi_ar_ready_pct);
 
       // next read data beat, any ready burst, so IDs interleave
       if (!m_axi_rvalid || m_axi_rready) begin
@@ -342,7 +356,7 @@ module engine_tb;
         foreach (bursts[i])
           if (bursts[i].ready_cycle <= cycle)
             ready_list.push_back(i);
-        if (ready_list.size() > 0 && !chance(axi_r_gap_pct)) begin
+        if (ready_list.size() > 0 && !axi_r_hold && !chance(axi_r_gap_pct)) begin
           automatic int pick = ready_list[$urandom % ready_list.size()];
           automatic longint beat_addr = bursts[pick].addr + 32 * bursts[pick].sent;
           automatic logic [255:0] data;
@@ -1440,11 +1454,33 @@ module engine_tb;
     longint faulted_row;
     longint second_fault;
     longint multi_fault;
+    longint start_accepted;
     axi_latency_min = 1;
     axi_latency_max = 80;
     axi_ar_ready_pct = 40;
     axi_r_gap_pct = 30;
     exokay_pct = 20;
+
+    // One row on each chain, with AR held off until every bank has a miss to fetch and R held back until
+    // every bank has had its burst, so the eight IDs must come in turn.
+    axi_ar_hold = 1;
+    axi_r_hold = 1;
+    ar_order_left = 8;
+    start_accepted = a_accepted;
+    for (int r = 0; r < 16; r++) begin
+      nzs = '{nz(r + 1, b_row_random(20, 0, 300), 20)};
+      queue_row(nzs, "row on every chain behind a held AR channel");
+    end
+    while (a_accepted < start_accepted + 16)
+      @(posedge clk);
+    wait_clk(100);
+    axi_ar_hold = 0;
+    send_end();
+    wait_drain(30000, "axi round robin matrix");
+    if (ar_order_left != 0)
+      fail($sformatf("only %0d of 8 AR bursts seen while every bank requested", 8 - ar_order_left));
+    check_counters();
+    check_records();
 
     // R14: one faulted B row used by two rows
     faulted_row = b_row_random(40, 10, 100);

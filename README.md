@@ -52,7 +52,7 @@ clock-pin slew at TT on four collector registers (63.1 ps against 60), which sta
 | Router DRC | none | tile 0, engine 0 | flow, runs 09 (tile) and 10 (engine) |
 | DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
 | Port-path agreement, views against flat timing | within 10 ps | every port within 1.5 ps at SS and 0.7 ps at FF; worst flat port slack without reconvergence credit -4.6 ps (SS) and +0.3 ps (FF) | `make flat-timing`, run 10 |
-| Mutants caught | 85% | tile 29 of 30, engine 26 of 30 control and all drawn overall (check passes) | sign-off, run 09 |
+| Mutants caught | 85% | tile 29 of 30; engine 30 of 30 drawn and 17 of 20 control (survivors 93, 104, 107; see `tb/README.rst`) | sign-off mutants check, run 09 (tile) and a mutants-only run on the current engine testbench |
 | Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, and T1
