@@ -99,5 +99,6 @@ not been made.
 
 The testbench was being edited in the working tree while this run went on (last edit
 14 minutes before its end, after the bench, coverage and gatesim checks had finished),
-and the run recorded the hash of that uncommitted file. The edit is not part of the
-repository. The layout checks do not read the testbench.
+and the run recorded the hash of the edited file, which was committed afterwards as
+f632c60. The run's bench, coverage and gatesim checks used the testbench before that
+edit. The layout checks do not read the testbench.
