@@ -191,7 +191,10 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASA
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -max_skew $clock_max_skew
 
-# each SRAM clock pin on the leaf net of the nearest ungated register of the core clock
+# Each SRAM clock pin gets a leaf buffer of its own, beside the leaf buffer of the nearest
+# ungated register of the core clock and driven from the same net, so that the SRAM is
+# clocked with its registers. Hung on the register leaf itself, its 25 fF pin (some fifty
+# register clock pins) would slow the edge at every register of that leaf.
 set registers {}
 dict for {index members} $groups {
   foreach iterm $members {
@@ -210,8 +213,26 @@ foreach iterm $srams {
     if {$gap < $distance} {
       set distance $gap
       set best [$register getNet]
+      set best_register $register
     }
   }
-  $iterm connect $best
-  report_value "clock_[[$iterm getInst] getName]" [format "on %s, %.1f um away" [$best getName] $distance]
+  set leaf_driver ""
+  foreach pin [$best getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_driver [$pin getInst]
+    }
+  }
+  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    error "leaf net [$best getName] of [[$iterm getInst] getName] has no buffer driving it"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name clock_sram_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+  lassign [iterm_xy $best_register] bx by
+  set buffer [place_cell [[$leaf_driver getMaster] getName] $name $bx $by]
+  [$buffer findITerm A] connect $parent
+  set output [clock_net_create ${name}_out]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  report_value "clock_[[$iterm getInst] getName]" [format "own %s beside %s, from %s, %.1f um from its register" \
+    [[$leaf_driver getMaster] getName] [$leaf_driver getName] [$parent getName] $distance]
 }
