@@ -39,6 +39,54 @@ if {[info exists clock_pin_slew]} {
   report_value clock_drivers_swapped $swapped
 }
 
+# Setup misses that the repair left at the slow corner get the register that launches
+# each of them swapped to the SLVT cell of the same footprint, which needs no new routing
+# either. A swap is taken back where the hold slack from that register at any scene falls
+# below the hold margin.
+proc late_scenes {} {
+  set late {}
+  foreach scene [sta::scenes] {
+    if {![string match *ff [$scene name]]} {
+      lappend late [$scene name]
+    }
+  }
+  return $late
+}
+set launch_swaps 0
+foreach scene [late_scenes] {
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 \
+      -endpoint_path_count 1 -scenes $scene] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
+    set name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL]]
+    if {$faster eq "NULL" || [$faster getName] eq $name} {
+      continue
+    }
+    $inst swapMaster $faster
+    set hold inf
+    foreach other [sta::scenes] {
+      foreach early [find_timing_paths -from [get_cells [$inst getName]] -path_delay min \
+          -scenes [$other name] -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $early slack])}]
+      }
+    }
+    if {$hold < $hold_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      report_value "launch_kept_[$inst getName]" [format "hold %.1f ps with SLVT" $hold]
+    } else {
+      incr launch_swaps
+    }
+  }
+}
+report_value launch_registers_swapped $launch_swaps
+
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose
