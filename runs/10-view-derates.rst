@@ -61,7 +61,7 @@ d463a44.
      - 9,806
    * - Engine clock, flow (SS)
      - 409 to 460 ps, 50.8 ps skew
-     - 409 to 460 ps, 50.8 ps skew
+     - 415.7 to 456.4 ps, 40.7 ps skew (corrected in run 11)
    * - Router DRC
      - 0
      - 0
@@ -92,10 +92,10 @@ minutes on eight jobs::
 
 Slack (+13.6 ps setup, +9.4 ps hold), gatesim, drc, lvs, ir, routing, mutants and levels
 passed on the corrected views. The one failure is clock-pin slew at TT on four collector
-registers. The final stage swaps a clock driver to SLVT only where its slew at SS is
-over 68 ps, and these pins stayed under that at SS while going over 60 ps at TT. The
-miss stands in ``signoff/pending``. A fix in the final stage and another whole run have
-not been made.
+registers. The miss stood in ``signoff/pending``. This record first put it down to the
+final stage's clock-driver swap at 68 ps at SS, saying the pins stayed under that at SS.
+They did not: the flow read 87.1 ps there and had swapped the driver already. The cause,
+an SRAM clock pin on the registers' leaf net, and its fix are in run 11.
 
 The testbench was being edited in the working tree while this run went on (last edit
 14 minutes before its end, after the bench, coverage and gatesim checks had finished),

@@ -145,3 +145,12 @@ the die.
      - 9,806 before repair
      - 0
      - 136,755 um2 (die)
+   * - 11
+     - engine
+     - SRAM clock pins on own leaf buffers, launch-register swap; routed, GDS, views; whole sign-off run (PASS)
+     - +1.7 (flow)
+     - 0
+     - +10.2 (flow)
+     - 9,888 before repair
+     - 0
+     - 136,755 um2 (die)

@@ -11,7 +11,7 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (778.0 x 175.8 um die, run 09): the eight tiles in a row along the
+The routed engine (778.0 x 175.8 um die, run 11): the eight tiles in a row along the
 north edge with the reduction bus crossing them west to east, the SRAMs upright along the
 south edge with the feeders between and above them, and every other port on the south
 edge. The picture is drawn by `make flow-pictures` from the final DEF
@@ -24,20 +24,19 @@ RTL freeze is declared at commit `f269618`, with the record-address load enable 
 (Floorplan, Outline at RTL freeze). After freeze an RTL change needs a reason from a
 report, a review or a failing test.
 
-The tile is signed off: a whole run of the sign-off command on the layout of run 09 ended
-in SIGNOFF PASS, and run 10 left that layout unchanged. The engine's layout of run 09
-also ended a whole run in SIGNOFF PASS, but against tile views whose delay arcs lacked
-the tile's derates. Run 10 puts the derates into the views and lays the engine out again
-against them. Its whole run (run 10) passed 28 checks, slack among them, and failed
-clock-pin slew at TT on four collector registers (63.1 ps against 60), which stands in
-`signoff/pending`, so the engine on its current layout is not signed off. Figures come from commits `1a604eb` to this one
-(runs 07 to 10); `runs/` has the records.
+Both levels are signed off. The tile: a whole run of the sign-off command on the layout
+of run 09 ended in SIGNOFF PASS, and runs 10 and 11 left that layout byte for byte
+unchanged. The engine: laid out in run 11 against the tile views with their derates
+(run 10), with each SRAM clock pin on a leaf buffer of its own and the final stage's
+launch-register swap, its whole run ended in SIGNOFF PASS (29 checks, setup +3.3 ps,
+hold +9.2 ps), with `signoff/pending` empty. Figures come from commits `1a604eb` to this
+one (runs 07 to 11); `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +28.0 ps, hold +9.7 ps, every mode and corner | sign-off, run 09 |
-| Core clock, engine (SS) | 709 ps | setup +13.6 ps (flow +6.0 ps) | sign-off, run 10 |
-| Hold, engine (FF) | met | +9.4 ps (flow +10.1 ps) | sign-off, run 10 |
+| Core clock, engine (SS) | 709 ps | setup +3.3 ps (flow +1.7 ps) | sign-off, run 11 |
+| Hold, engine (FF) | met | +9.2 ps (flow +10.2 ps) | sign-off, run 11 |
 | Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, run 07 |
 | Cells per tile | about 38,000 | 24,290 at SLOTS = 20 | synthesis, run 09 |
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 73,677 | synthesis, run 09 |
@@ -46,13 +45,13 @@ clock-pin slew at TT on four collector registers (63.1 ps against 60), which sta
 | Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 09 |
 | Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um | floorplan check, run 09 |
 | Tile clock | at most 380 ps, 60 ps skew | 182 to 215 ps, 33.1 ps | flow, run 09 |
-| Engine clock | at most 650 ps, 120 ps skew | 409 to 460 ps, 50.8 ps | flow, run 10 |
-| Clock-pin slew at TT | at most 60 ps | tile passes (run 09); engine 63.1 ps at 4 collector registers, the only failed sign-off item (run 10) | sign-off, runs 09 and 10 |
+| Engine clock | at most 650 ps, 120 ps skew | 411.7 to 454.6 ps, 42.9 ps (SS) | flow, run 11 |
+| Clock-pin slew at TT | at most 60 ps | tile passes (run 09); engine 41.1 ps at register clock pins (sign-off, run 11), 45.7 ps at any clock pin, clock gates included (`make clock-slew`, run 11) | sign-off, runs 09 and 11 |
 | Static IR drop, per level | 1.5% | engine 0.47% (VDD) and 0.39% (VSS) at 228 mW; each tile copy at most 0.26% from the engine's landings on its M6 pins, 0.74% with the engine's drop | `make ir-share`, run 09 (the sign-off ir check passes at both levels) |
-| Router DRC | none | tile 0, engine 0 | flow, runs 09 (tile) and 10 (engine) |
+| Router DRC | none | tile 0, engine 0 | flow, runs 09 (tile) and 11 (engine) |
 | DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
-| Port-path agreement, views against flat timing | within 10 ps | every port within 1.5 ps at SS and 0.7 ps at FF; worst flat port slack without reconvergence credit -4.6 ps (SS) and +0.3 ps (FF) | `make flat-timing`, run 10 |
-| Mutants caught | 85% | tile 29 of 30; engine 30 of 30 drawn and 17 of 20 control (survivors 93, 104, 107; see `tb/README.rst`) | sign-off mutants check, run 09 (tile) and a mutants-only run on the current engine testbench |
+| Port-path agreement, views against flat timing | within 10 ps | every port within 1.4 ps at SS and 0.7 ps at FF; worst flat port slack without reconvergence credit +9.8 ps (SS) and +5.6 ps (FF) | `make flat-timing`, run 11 |
+| Mutants caught | 85% | tile 29 of 30; engine 30 of 30 drawn and 17 of 20 control (survivors 93, 104, 107; see `tb/README.rst`) | sign-off mutants check, runs 09 (tile) and 11 (engine) |
 | Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, and T1
@@ -63,15 +62,16 @@ synthesis and equivalence of both synthesized netlists and of both routed netlis
 levels through routing to GDS and views; scan shift through all 7 tile and 80 engine
 chains and a four-state reset run on the routed netlists; the tile's whole sign-off run
 ending in SIGNOFF PASS (run 09); the tile views' derates and flat timing within 1.5 ps
-at every tile port (run 10).
+at every tile port (run 10); the engine's whole sign-off run ending in SIGNOFF PASS and
+its clock-pin slew at TT (run 11).
 
-Open: the engine's clock-pin slew at TT (63.1 ps at four collector registers, run 10),
-to be fixed in the final stage's clock-driver swap and signed off by a whole run; the
-disagreement between the sign-off command and `scripts/clock_slew.tcl` on two
-engine clock gates (60 against 63.4 ps at TT, run 09, not measured again on run 10); the
-engine's size, 2.6 times the
-plan's estimate (within the ceiling that the sign-off command holds it to); global-route
-crowding over the columns of u_bank2 and u_psum1, which detailed routing clears.
+Open: the engine's setup margin, +3.3 ps at sign-off (run 11), thin enough that a small
+upstream change can take it below zero; the engine's size, 2.6 times the plan's estimate
+(within the ceiling that the sign-off command holds it to); global-route crowding over
+the columns of u_bank2, u_psum1, u_bank3 and u_bank5 (9,888 tracks before repair, run
+11), which detailed routing clears. The disagreement seen in run 09 between the sign-off
+command and `scripts/clock_slew.tcl` at two engine clock gates (60 against 63.4 ps at TT)
+was not looked into; on run 11 both read every pin under the limit.
 
 ## Layout of the repository
 
