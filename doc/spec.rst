@@ -702,7 +702,9 @@ Clock
 Even a tile tree at its 380 ps limit fits the 650 ps total (200 + 50 + 380). The
 engine's trunk is shared down to one branch per tile, which feeds the tile's clock pin
 and the engine flops and SRAMs near it. The SRAM clock pins are hung on that register
-tree, not on a separate macro tree. A crossing between the engine and a tile is
+tree, not on a separate macro tree: each on a leaf buffer of its own, driven from the
+same net as the leaf buffer of its nearest register, since an SRAM clock pin (25 fF)
+on a register leaf slows the edge at every register of that leaf. A crossing between the engine and a tile is
 timed with 5% derates on the clock paths that the two ends do not share. From the
 branch point these are about 250 ps on each side, so a crossing loses about 25 ps at
 SS. The tile insertion is aimed at 200 ps for that reason. The tile's timing views
