@@ -126,3 +126,9 @@ SIGNOFF PASS, and the levels check passed.
 Setup margin is thin: +3.3 ps at sign-off and +1.7 ps in the flow, against +13.6 ps and
 +6.0 ps in run 10. The flow's repair leaves its last few picoseconds to sizing on routed
 wires, and small changes upstream move the worst path by several picoseconds either way.
+
+A CI trial (``make ci`` through ``.ci/run`` on a clean clone with an empty HOME) at commit
+0d01ecc passed in 34 minutes. Its engine and tile GDS were byte for byte those of the
+signed-off layout above. In the same trial, equivalence of both routed netlists, scan shift
+through all 7 tile and 80 engine chains, and the four-state reset runs passed on the run-11
+netlists.
