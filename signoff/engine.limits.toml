@@ -81,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 15.5
+
+# outline at RTL freeze: tiles, SRAMs and logic at 62% utilization, 4.5:1 (778.032 x 175.770 um)
+[[goal]]
+figure = "die_area_um2"
+max = 138000

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze: logic at 62% utilization, 0.65:1 (69.768 x 107.730 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7600
