@@ -154,3 +154,6 @@ the die.
      - 9,888 before repair
      - 0
      - 136,755 um2 (die)
+
+Records that did not lay out a level have no row above: ``15-clock-slew-readings.rst``
+compares the sign-off command's clock-pin slew with the project's script on run 11.
