@@ -17,8 +17,9 @@ What each one reads
      - sign-off command
      - ``scripts/clock_slew.tcl``
    * - pins
-     - the clock pins of registers: the 24,785 ``register`` rows of its TT timing table
-       (``timing/func/TT/sta.tsv``), with no clock-gate or SRAM clock pin among them
+     - the 24,785 ``register`` rows of its TT timing table (``timing/func/TT/sta.tsv``):
+       24,763 register clock pins, the 14 SRAM and the 8 tile clock pins, and no
+       clock-gate pin
      - every pin that a clock reaches, clock-gate and SRAM clock pins included, sinks and
        tree pins apart
    * - parasitics
@@ -29,7 +30,7 @@ What each one reads
      - TT Liberty
      - TT Liberty
 
-On the 24,771 register clock pins that both read, the script reads between 1.5 ps less
+On the 24,771 clock pins of that table that the script also reads, the script reads between 1.5 ps less
 and 2.9 ps more than the sign-off command (0.7 ps more on average). The worst register
 pin is the same for both, ``u_feeder.gen_chain[6].u_feeder.gen_piece[0].segment[2]$_DFF_P_/CLK``,
 at 41.1 ps (sign-off) and 42.4 ps (script). The script's worst pin of all is a clock gate,
@@ -40,7 +41,7 @@ Answer
 ------
 
 The two disagreed in run 09 because they read different pins. The 63.4 ps pins were
-clock-gate inputs, which the sign-off command's clock-pin slew figure does not include,
+clock-gate inputs, which the sign-off command's clock-pin slew table does not hold,
 and the parasitics differ by a few picoseconds at most on the pins that both read. The
 project's script is therefore the one that covers the clock gates, and it stays in
 ``make signoff`` for that reason. Both read every pin under the limit on run 11.
