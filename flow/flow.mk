@@ -37,7 +37,7 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).key | $(3)
 	@start=$$$$(date +%s); \
 	$(call flow_env,$(1),$(4)) FLOW_CORNERS="$(or $(5),SS)" $(PNR) -exit flow/lib/$(or $(6),$(2)).tcl \
 	  > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/$(2).log; exit 1; }; \
-	grep -h '^flow: ' $(FLOW_BUILD)/$(1)/$(2).log | grep -E 'wns|tns|overflow|violations' || true; \
+	grep -h '^flow: ' $(FLOW_BUILD)/$(1)/$(2).log | grep -E 'wns|tns|overflow|violations|changed|swapped' || true; \
 	echo "flow: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
@@ -86,7 +86,8 @@ $(eval $(call flow_key,tile,place,$(TILE_FILES) flow/lib/place.tcl $(FLOW_BUILD)
 $(eval $(call flow_key,tile,cts,$(TILE_FILES) flow/lib/cts.tcl flow/tile/clock.tcl $(FLOW_BUILD)/tile/place.key))
 $(eval $(call flow_key,tile,global_route,$(TILE_FILES) flow/lib/global_route.tcl $(wildcard flow/tile/congestion.tcl) $(FLOW_BUILD)/tile/cts.key))
 $(eval $(call flow_key,tile,route,$(TILE_FILES) flow/lib/route.tcl $(FLOW_BUILD)/tile/global_route.key))
-$(eval $(call flow_key,tile,final,$(TILE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/tile/route.key))
+$(eval $(call flow_key,tile,eco,$(TILE_FILES) flow/lib/eco.tcl flow/tile/eco.tcl $(FLOW_BUILD)/tile/route.key))
+$(eval $(call flow_key,tile,final,$(TILE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/tile/eco.key))
 $(eval $(call flow_key,tile,views,$(TILE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl flow/lib/view_derate.py $(FLOW_BUILD)/tile/final.key))
 
 $(eval $(call flow_stage,tile,floorplan,,TILE))
@@ -96,7 +97,8 @@ $(eval $(call flow_stage,tile,place,$(FLOW_BUILD)/tile/scan.odb,TILE))
 $(eval $(call flow_stage,tile,cts,$(FLOW_BUILD)/tile/place.odb,TILE,$(REPAIR_CORNERS)))
 $(eval $(call flow_stage,tile,global_route,$(FLOW_BUILD)/tile/cts.odb,TILE,$(REPAIR_CORNERS)))
 $(eval $(call flow_stage,tile,route,$(FLOW_BUILD)/tile/global_route.odb,TILE,$(REPAIR_CORNERS)))
-$(eval $(call flow_stage,tile,final,$(FLOW_BUILD)/tile/route.odb,TILE,$(REPAIR_CORNERS),finish))
+$(eval $(call flow_stage,tile,eco,$(FLOW_BUILD)/tile/route.odb,TILE,$(REPAIR_CORNERS)))
+$(eval $(call flow_stage,tile,final,$(FLOW_BUILD)/tile/eco.odb,TILE,$(REPAIR_CORNERS),finish))
 $(eval $(call flow_views,tile,TILE,rajgir_tile))
 $(eval $(call flow_gds,tile,rajgir_tile,,,))
 
@@ -110,7 +112,8 @@ $(eval $(call flow_key,engine,place,$(ENGINE_FILES) flow/lib/place.tcl $(FLOW_BU
 $(eval $(call flow_key,engine,cts,$(ENGINE_FILES) flow/lib/cts.tcl flow/engine/clock.tcl $(FLOW_BUILD)/engine/place.key))
 $(eval $(call flow_key,engine,global_route,$(ENGINE_FILES) flow/lib/global_route.tcl $(wildcard flow/engine/congestion.tcl) $(FLOW_BUILD)/engine/cts.key))
 $(eval $(call flow_key,engine,route,$(ENGINE_FILES) flow/lib/route.tcl $(FLOW_BUILD)/engine/global_route.key))
-$(eval $(call flow_key,engine,final,$(ENGINE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/engine/route.key))
+$(eval $(call flow_key,engine,eco,$(ENGINE_FILES) flow/lib/eco.tcl flow/engine/eco.tcl $(FLOW_BUILD)/engine/route.key))
+$(eval $(call flow_key,engine,final,$(ENGINE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/engine/eco.key))
 $(eval $(call flow_key,engine,views,$(ENGINE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl flow/lib/view_derate.py $(FLOW_BUILD)/engine/final.key))
 
 $(eval $(call flow_stage,engine,floorplan,$(TILE_ABSTRACT),ENGINE))
@@ -120,7 +123,8 @@ $(eval $(call flow_stage,engine,place,$(FLOW_BUILD)/engine/scan.odb,ENGINE))
 $(eval $(call flow_stage,engine,cts,$(FLOW_BUILD)/engine/place.odb,ENGINE,$(REPAIR_CORNERS)))
 $(eval $(call flow_stage,engine,global_route,$(FLOW_BUILD)/engine/cts.odb,ENGINE,$(REPAIR_CORNERS)))
 $(eval $(call flow_stage,engine,route,$(FLOW_BUILD)/engine/global_route.odb,ENGINE,$(REPAIR_CORNERS)))
-$(eval $(call flow_stage,engine,final,$(FLOW_BUILD)/engine/route.odb,ENGINE,$(REPAIR_CORNERS),finish))
+$(eval $(call flow_stage,engine,eco,$(FLOW_BUILD)/engine/route.odb,ENGINE,$(REPAIR_CORNERS)))
+$(eval $(call flow_stage,engine,final,$(FLOW_BUILD)/engine/eco.odb,ENGINE,$(REPAIR_CORNERS),finish))
 $(eval $(call flow_views,engine,ENGINE,rajgir_engine))
 
 # the engine's GDS takes the tile's; the SRAMs ship no layout and stay black boxes

@@ -7,6 +7,7 @@ from pathlib import Path
 
 FIGURE = re.compile(r"^flow: final_(setup|hold)_wns_(\S+)\s+(-?[0-9.]+)\s*$")
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+CHANGED = re.compile(r"^flow: eco_cells_changed\s+(\d+)\s*$", re.MULTILINE)
 
 
 def pending_keys(path):
@@ -24,14 +25,20 @@ def listed(keys, level, check):
 
 def check_level(level, folder, keys):
     problems = []
+    eco_log = folder / "eco.log"
     final_log = folder / "final.log"
-    route_log = folder / "route.log"
-    for log in (final_log, route_log):
+    for log in (eco_log, final_log):
         if not log.is_file():
             return [f"{level}: {log} is missing"]
 
+    changed = CHANGED.findall(eco_log.read_text())
+    if not changed:
+        return [f"{level}: no count of changed cells in {eco_log}"]
+    print(f"{level}: ECO changed {changed[-1]} cells (eco_changes.txt)")
+
     figures = []
-    for line in final_log.read_text().splitlines():
+    final_text = final_log.read_text()
+    for line in final_text.splitlines():
         match = FIGURE.match(line)
         if match:
             figures.append((match.group(1), match.group(2), float(match.group(3))))
@@ -42,9 +49,10 @@ def check_level(level, folder, keys):
         if value < 0 and not listed(keys, level, "slack"):
             problems.append(f"{level}: {kind} slack {value:+.1f} ps in {scene}, not in signoff/pending")
 
-    counts = [int(count) for count in VIOLATIONS.findall(route_log.read_text())]
+    # the final stage's check covers the routes of the ECO too
+    counts = [int(count) for count in VIOLATIONS.findall(final_text)]
     if not counts:
-        return problems + [f"{level}: no router violation count in {route_log}"]
+        return problems + [f"{level}: no router violation count in {final_log}"]
     print(f"{level}: router violations {counts[-1]}")
     if counts[-1] > 0 and not listed(keys, level, "routing"):
         problems.append(f"{level}: {counts[-1]} router violations, not in signoff/pending")

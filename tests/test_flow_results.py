@@ -8,10 +8,10 @@ SCRIPT = Path(__file__).resolve().parent.parent / "scripts" / "check_flow_result
 def make_level(root, level, setup, hold, violations):
     folder = root / "flow" / level
     folder.mkdir(parents=True)
+    (folder / "eco.log").write_text("flow: eco_cells_changed            506\n")
     (folder / "final.log").write_text(
+        f"[INFO DRT-0199]   Number of violations = 7.\n[INFO DRT-0199]   Number of violations = {violations}.\n"
         f"flow: final_setup_wns_ss          {setup}\nflow: final_hold_wns_ff           {hold}\n")
-    (folder / "route.log").write_text(
-        f"[INFO DRT-0199]   Number of violations = 7.\n[INFO DRT-0199]   Number of violations = {violations}.\n")
 
 
 def run(root, pending_text, level):
@@ -53,6 +53,22 @@ def test_missing_logs_fail(tmp_path):
 def test_log_without_figures_fails(tmp_path):
     folder = tmp_path / "flow" / "tile"
     folder.mkdir(parents=True)
-    (folder / "final.log").write_text("nothing here\n")
-    (folder / "route.log").write_text("[INFO DRT-0199]   Number of violations = 0.\n")
+    (folder / "eco.log").write_text("flow: eco_cells_changed            506\n")
+    (folder / "final.log").write_text("[INFO DRT-0199]   Number of violations = 0.\n")
+    assert run(tmp_path, "", "tile").returncode == 1
+
+
+def test_missing_eco_stage_fails(tmp_path):
+    make_level(tmp_path, "tile", "5.0", "1.0", 0)
+    eco_log = tmp_path / "flow" / "tile" / "eco.log"
+    eco_log.write_text("flow: eco_repair                   added 0\n")
+    assert run(tmp_path, "", "tile").returncode == 1
+    eco_log.unlink()
+    assert run(tmp_path, "", "tile").returncode == 1
+
+
+def test_final_log_without_violation_count_fails(tmp_path):
+    make_level(tmp_path, "tile", "5.0", "1.0", 0)
+    final_log = tmp_path / "flow" / "tile" / "final.log"
+    final_log.write_text("flow: final_setup_wns_ss          5.0\nflow: final_hold_wns_ff           1.0\n")
     assert run(tmp_path, "", "tile").returncode == 1
