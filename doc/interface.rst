@@ -163,8 +163,8 @@ The engine keeps ``a_ready`` low while the core is in reset, while it has no
 configuration copy, while the copy has CTRL.ENABLE at 0, and at a matrix end until
 every row of the matrix has been accepted on the C stream. It also holds ``a_ready``
 low while its two-beat input register is full, which happens when the next beat needs
-an A-queue segment and none is free, or starts a row while eight rows wait for an
-idle chain.
+an A-queue segment and none is free, or starts a row while eight rows wait to be
+dealt.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,13 @@ idle chain.
      - counted in STREAM_ERR and dropped. It does not end a row.
 
 Rows are numbered from 0 in each matrix, in 16 bits that wrap. A row with nonzeros
-ends at the beat with bit 61 set. An A row may repeat a column index, and its
+ends at the beat with bit 61 set. No two rows in flight carry the same number. A row
+stays in flight until the C beat with its row-last bit has been accepted, and the
+engine never deals a row that is 32,768 or more rows ahead of a row in flight. It holds
+the first row of each block of 4,096 row numbers while a row 28,673 to 32,768 rows
+before it is in flight, by the rule given in the specification's section on dealing and
+output order. A row that stays in flight for long can therefore stall the A stream once
+28,673 to 32,768 rows after it have been taken. An A row may repeat a column index, and its
 nonzeros are processed in stream order.
 
 B in memory and the AXI4 read master

@@ -37,6 +37,23 @@ been decoded. The feeder chosen is the first idle one at or after the chain foll
 the last chain dealt. Up to eight decoded rows wait for an idle chain. Chain c (0 to
 15) is chain c mod 2 of tile c/2.
 
+Because row numbers wrap, the dealer also bounds how far a row may run ahead of the
+rows still in flight. A row is in flight from its deal until the C beat that carries its
+row-last bit has been accepted, which covers a row on its chain, a row waiting for a
+verdict or a restart, and folds in the shadow buffers, the collector and the C output
+register. The row numbers fall into 16 regions of 4,096 (bits [15:12]), and the dealer
+counts the rows in flight in eight counts, one for each value of bits [14:12], so that
+regions q and q + 8 share a count. The first row of a region q, whose number is a
+multiple of 4,096, is held while the count of region q is not zero, that is while a row
+of region q - 8 is in flight. No other row is ever held by this rule. The rows of region
+q - 8 are 28,673 to 32,768 rows behind the held row, and every row is dealt with each
+row in flight at most 32,767 rows behind it. Rows in flight therefore never carry the
+same number, and a row 32,768 or more ahead of a row in flight is never dealt. A row
+enters its count two cycles after its deal, which does not matter because the count of
+the region being dealt is never the one checked. It leaves the count three cycles after
+its row-last beat is accepted, which can only lengthen a hold. A held row waits among
+the eight decoded rows.
+
 C rows leave in completion order, and the host matches them by row number. Which
 chain takes a row and the order of C rows are free. The content of each C row is
 not. The folds of one row leave in ascending column order, and folds of different
@@ -196,8 +213,9 @@ Units and pipeline
      - A ingress (``a_ingress``)
      - takes the A stream through a two-beat input register into the A queue, decodes
        beats, keeps up to eight decoded rows with their first beats for the dealer,
-       deals rows with their first beat, serves the chains' nonzero reads, takes back
-       released segments, drains at matrix end, counts stream errors
+       deals rows with their first beat inside the row-number window, serves the
+       chains' nonzero reads, takes back released segments, drains at matrix end,
+       counts stream errors
    * - engine
      - chain feeder (``chain_feeder``, 16)
      - holds one row and one nonzero, looks the nonzero's pieces up in its bank into

@@ -16,6 +16,7 @@ module a_ingress
   output logic              ev_matrix_done,
   output logic              invalidate_all,
   input  logic              row_done,
+  input  logic [15:0]       done_row,
 
   output logic              queue_enable [2],
   output logic              queue_write [2],
@@ -128,6 +129,17 @@ module a_ingress
   logic        deal_found_any;
   logic [CHAINS-1:0] deal_candidate;
   logic [3:0]  deal_index;
+
+  // row window, rows in flight counted by region of 4,096 row numbers, modulo 8
+  localparam int REGIONS = 8;
+  logic [8:0]  region_rows [REGIONS];
+  logic [REGIONS-1:0] region_busy;
+  logic [2:0]  deal_region;
+  logic [REGIONS-1:0] region_up;
+  logic [REGIONS-1:0] region_down;
+  logic        hold_if_dealt;
+  logic        hold_if_idle;
+  logic        window_hold;
 
   // nonzero reads
   logic [CHAINS-1:0] read_ready;
@@ -458,7 +470,7 @@ module a_ingress
     .index   (deal_index)
   );
 
-  assign deal_found = pending_valid && deal_found_any;
+  assign deal_found = pending_valid && deal_found_any && !window_hold;
   assign pending_valid = (pending_head != pending_tail);
   assign pending_full = (pending_head[3] != pending_tail[3]) && (pending_head[2:0] == pending_tail[2:0]);
 
@@ -477,6 +489,41 @@ module a_ingress
       end
       if (mode == MODE_REFRESH) begin
         deal_count <= '0;
+      end
+    end
+  end
+
+  // Row numbers wrap at 16 bits. The first row of each region of 4,096 is held while rows of the
+  // region 8 below, which shares its count, are in flight. Those rows lie 28,673 to 32,768 rows
+  // behind, and every deal then finds each row in flight at most 32,767 rows behind. The hold is
+  // registered for the row that will be next in the following cycle. The counts see a deal two
+  // cycles late and a completion three cycles after its beat is accepted. A late deal lies in the
+  // current region, which is never the one checked, and a late completion only holds longer.
+  assign deal_region = deal_count[14:12];
+  assign hold_if_dealt = (&deal_count[11:0]) && region_busy[deal_region + 3'd1];
+  assign hold_if_idle = (deal_count[11:0] == 12'd0) && region_busy[deal_region];
+
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      region_busy[r] = (region_rows[r] != '0);
+    end
+  end
+
+  // deals and completions are decoded into registers, so that each count starts from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_hold <= 1'b0;
+      region_up <= '0;
+      region_down <= '0;
+      for (int r = 0; r < REGIONS; r++) begin
+        region_rows[r] <= '0;
+      end
+    end else begin
+      window_hold <= (deal_found && hold_if_dealt) || (!deal_found && hold_if_idle);
+      for (int r = 0; r < REGIONS; r++) begin
+        region_up[r] <= deal_found && (deal_region == 3'(r));
+        region_down[r] <= row_done && (done_row[14:12] == 3'(r));
+        region_rows[r] <= region_rows[r] + {8'd0, region_up[r]} - {8'd0, region_down[r]};
       end
     end
   end
@@ -625,5 +672,31 @@ module a_ingress
       read_return_odd <= returned_odd;
     end
   end
+
+`ifndef SYNTHESIS
+  // the checks start at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  // rows in flight by number, from the deal until the row-last beat is accepted on the C port
+  bit          in_flight [int];
+  logic [15:0] finished_row;
+
+  always @(posedge clk) begin
+    finished_row <= done_row;
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+      in_flight.delete();
+    end else if (checks_armed) begin
+      if (row_done_q === 1'b1) begin
+        in_flight.delete(int'(finished_row));
+      end
+      if (deal_found === 1'b1) begin
+        row_number_unique: assert (!in_flight.exists(int'(deal_count)))
+          else $error("row %0d dealt while a row of the same number is in flight", deal_count);
+        in_flight[int'(deal_count)] = 1'b1;
+      end
+    end
+  end
+`endif
 
 endmodule

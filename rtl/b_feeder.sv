@@ -36,6 +36,7 @@ module b_feeder
   input  logic [1:0]   res_qempty [TILES],
 
   input  logic         row_done,
+  input  logic [15:0]  done_row,
 
   input  logic         cfg_valid,
   input  logic         cfg_enable,
@@ -164,6 +165,7 @@ module b_feeder
     .ev_matrix_done  (ev_matrix_done),
     .invalidate_all  (invalidate_all),
     .row_done        (row_done),
+    .done_row        (done_row),
     .queue_enable    (queue_enable),
     .queue_write     (queue_write),
     .queue_address   (queue_address),

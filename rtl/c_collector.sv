@@ -20,6 +20,7 @@ module c_collector
 
   output logic         ev_cbeat,
   output logic         ev_row_done,
+  output logic [15:0]  done_row,
   output logic         ev_fault_row,
   output logic         ev_overflow_row,
   output logic         rec2_valid,
@@ -346,6 +347,11 @@ module c_collector
         rec2_valid <= 1'b0;
       end
     end
+  end
+
+  // number of the row whose row-last beat left, valid with ev_row_done
+  always_ff @(posedge clk) begin
+    done_row <= c_data[499:484];
   end
 
   always_ff @(posedge clk) begin

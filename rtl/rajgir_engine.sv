@@ -141,6 +141,7 @@ module rajgir_engine
   logic [4:0]  ev_restarts;
   logic        ev_cbeat;
   logic        ev_row_done;
+  logic [15:0] done_row;
   logic        ev_fault_row;
   logic        ev_overflow_row;
   logic        rec_valid;
@@ -493,6 +494,7 @@ module rajgir_engine
     .a_data            (a_data),
     .a_ready           (a_ready_flop),
     .row_done          (ev_row_done),
+    .done_row          (done_row),
     .m_axi_arvalid     (arvalid_flop),
     .m_axi_arready     (m_axi_arready),
     .m_axi_araddr      (m_axi_araddr),
@@ -662,6 +664,7 @@ module rajgir_engine
     .c_data          (c_data),
     .ev_cbeat        (ev_cbeat),
     .ev_row_done     (ev_row_done),
+    .done_row        (done_row),
     .ev_fault_row    (ev_fault_row),
     .ev_overflow_row (ev_overflow_row),
     .rec2_valid      (rec2_valid),
