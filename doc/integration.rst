@@ -134,6 +134,12 @@ the engine must be reset with it. The A source and the C sink need not be reset 
 the engine, but rows in flight are lost, and the A stream must start again at the
 first row of the interrupted matrix.
 
+A core reset does not clear the snapshot registers, since ``pclk`` reads them without a
+synchronizer. The APB side instead reports the snapshot invalid (STATUS[1] = 0) from
+the cycle in which it reports the core in reset, and the snapshot registers read 0
+until software writes SNAPSHOT again. A read that overlaps the assertion of ``rst_n``
+returns either the last snapshot or 0.
+
 Reading the timing views
 ========================
 

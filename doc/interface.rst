@@ -301,7 +301,8 @@ addresses read 0, ignore writes and return PSLVERR 0.
      - STATUS
      - RO
      - 0
-     - [0] core in reset (synchronized to ``pclk``), [1] snapshot valid
+     - [0] core in reset (synchronized to ``pclk``), [1] snapshot valid (0 while [0]
+       is 1)
    * - 0x010
      - ROWS
      - snapshot
@@ -359,13 +360,22 @@ addresses read 0, ignore writes and return PSLVERR 0.
      - 0
      - [7:0] head record address [39:32]
 
-The counters, the error-record FIFO and the snapshot live in ``clk`` and are cleared
-by ``rst_n``. Counters wrap at 2\ :sup:`32`. An event reaches its counter at most five
-``clk`` cycles after it occurs in the core (for ROWS and CBEATS, after the C beat is
+The counters and the error-record FIFO live in ``clk`` and are cleared by ``rst_n``.
+Counters wrap at 2\ :sup:`32`. An event reaches its counter at most five ``clk``
+cycles after it occurs in the core (for ROWS and CBEATS, after the C beat is
 accepted), which is less than a CMD write takes to reach the core. A SNAPSHOT copies
-all counters and the head record at once, and the snapshot registers are read from
-``pclk`` while they are stable. After ``rst_n`` the snapshot reads 0 and STATUS[1]
-stays 0 until the next SNAPSHOT completes. STATUS[1] is cleared by either reset.
+all counters and the head record at once into the snapshot registers, which also live
+in ``clk``. They have no reset and change only in the core's handshake of a CMD write
+that requests a SNAPSHOT, so they are stable whenever another APB transfer can read
+them.
+
+STATUS[1] is set when a SNAPSHOT completes. It is cleared by ``prst_n``, and by
+``rst_n`` from the ``pclk`` cycle in which STATUS[0] reads 1. It then stays 0 until the
+next SNAPSHOT completes, even after the core leaves reset. While STATUS[1] reads 0,
+every snapshot register (0x010 to 0x038) reads 0. Otherwise each reads its field of
+the last SNAPSHOT. A read of a snapshot register in the first cycles of ``rst_n``,
+before STATUS[0] reads 1, therefore returns the last snapshot, and a later one returns
+0.
 
 A write to CMD is carried to the core by a request and acknowledge handshake, and
 ``apb_pready`` stays low until the core acknowledges. This holds for any written
@@ -639,6 +649,8 @@ Where requests meet
      - both kept, entering the FIFO in either order
    * - SNAPSHOT and POP in one write
      - pop first, then snapshot
+   * - an APB read of a snapshot register while ``rst_n`` is asserted
+     - the last snapshot until STATUS[0] reads 1, then 0
    * - an APB write to CMD while the core is in reset
      - PSLVERR 1 at once, no effect
    * - an APB write to CTRL while the core is in reset
@@ -662,18 +674,19 @@ transfer is low within a gate delay of the reset's assertion.
      - outcome
    * - ``rst_n`` alone
      - The core and the AXI link restart empty. Rows in flight and C beats not yet
-       taken are lost, the counters, records and snapshot are cleared, and all tags
-       are invalid. A beat that the source saw taken in the cycle of the assertion may
-       be lost with its row. CTRL keeps its value. The APB side shows STATUS[0] = 1
-       within 3 ``pclk`` cycles, a CMD transfer in progress then ends with PSLVERR,
-       and new CMD writes get PSLVERR until the APB side sees the release. After the
-       release ``a_ready`` stays low until the configuration copy has arrived. The
-       host sends the interrupted matrix again from its first row.
+       taken are lost, the counters and records are cleared, and all tags are
+       invalid. A beat that the source saw taken in the cycle of the assertion may be
+       lost with its row. CTRL keeps its value. The APB side shows STATUS[0] = 1
+       within 3 ``pclk`` cycles, and from then on STATUS[1] and the snapshot registers
+       read 0 until the next SNAPSHOT completes. A CMD transfer in progress then ends
+       with PSLVERR, and new CMD writes get PSLVERR until the APB side sees the
+       release. After the release ``a_ready`` stays low until the configuration copy
+       has arrived. The host sends the interrupted matrix again from its first row.
    * - ``prst_n`` alone
-     - CTRL returns to 0x0000_0003 and STATUS[1] to 0. The core keeps its copy until
-       the end of the matrix and keeps working. A CMD in flight is either carried out
-       by the core or dropped, and both handshakes return to idle with no lost or
-       repeated command.
+     - CTRL returns to 0x0000_0003 and STATUS[1] to 0, so the snapshot registers read
+       0 until the next SNAPSHOT completes. The core keeps its copy until the end of
+       the matrix and keeps working. A CMD in flight is either carried out by the core
+       or dropped, and both handshakes return to idle with no lost or repeated command.
    * - both
      - Each side behaves as above. After both are released, ``a_ready`` rises once the
        copy of CTRL has arrived, which needs the APB side out of reset.

@@ -382,6 +382,13 @@ count of lost records saturates at 0xFFFF. Because the two record sources reach 
 FIFO with different delays, a fault record and an overflow record pushed in the same
 cycle may enter it in either order.
 
+A SNAPSHOT loads the snapshot registers at the clock edge at which the core raises its
+acknowledge, and at no other time. The APB side reads them from ``pclk`` without a
+synchronizer. This is safe because no other APB transfer can be in progress during the
+CMD transfer, and no reset changes them. The APB side masks them to 0 while it holds no
+valid snapshot, which covers their unknown value after power-up and the snapshot left
+from before a core reset.
+
 Memories
 ========
 
@@ -433,8 +440,11 @@ output that accepts or offers a transfer (``a_ready``, ``c_valid``,
 by the synchronized reset, which asserts at once, and every clock gate is forced on
 while its domain is in reset. ``rst_n`` is also the reset of the AXI4 link, and the
 interconnect port is reset with it, as AXI4 requires of both sides. The reduction bus
-registers have no reset. The synchronized core reset may be pipelined by at most three
-flops in the engine and two in the tile.
+registers have no reset. The snapshot registers have none either, because ``pclk``
+reads them directly and a core reset must not change them during an APB read. A core
+reset instead clears STATUS[1] once the APB side sees it, and the snapshot registers
+then read 0. The synchronized core reset may be pipelined by at most three flops in the
+engine and two in the tile.
 
 Each reset must be held for at least 4 ``pclk`` cycles and 16 ``clk`` cycles, which
 in ``func`` mode is 40 ns. The counts come from what each reset must clear.

@@ -128,13 +128,20 @@ module apb_regs
   // read data
   logic [31:0] read_value;
   logic        snapshot_valid;
+  logic        snapshot_readable;
+  logic        snapshot_word;
+
+  // The snapshot words read 0 unless a snapshot taken since the last reset of either side is
+  // held, so that pclk never samples the unreset snapshot registers.
+  assign snapshot_readable = snapshot_valid && core_out_of_reset;
+  assign snapshot_word = word >= ADDR_ROWS && word <= ADDR_ERR_ADDR_HI;
 
   always_comb begin
     read_value = '0;
     case (word)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value = {30'd0, ctrl_allow_restart, ctrl_enable};
-      ADDR_STATUS: read_value = {30'd0, snapshot_valid, !core_out_of_reset};
+      ADDR_STATUS: read_value = {30'd0, snapshot_readable, !core_out_of_reset};
       ADDR_ROWS: read_value = snap_rows;
       ADDR_CBEATS: read_value = snap_cbeats;
       ADDR_STREAM_ERR: read_value = snap_stream_errors;
@@ -148,6 +155,9 @@ module apb_regs
       ADDR_ERR_ADDR_HI: read_value = {24'd0, snap_record_addr[39:32]};
       default: read_value = '0;
     endcase
+    if (snapshot_word && !snapshot_readable) begin
+      read_value = '0;
+    end
   end
 
   // transfer control: plain registers answer in the access phase, a command waits for the core
@@ -232,7 +242,7 @@ module apb_regs
         end
       end
 
-      // a core reset clears the snapshot registers
+      // a core reset invalidates the snapshot
       if (!core_out_of_reset) begin
         snapshot_valid <= 1'b0;
       end

@@ -303,22 +303,10 @@ module core_regs (
     end
   end
 
+  // The snapshot has no reset and loads only in the SNAPSHOT handshake, because pclk reads it
+  // without a synchronizer. The APB side reads 0 in its place until a snapshot is taken.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snap_rows <= '0;
-      snap_cbeats <= '0;
-      snap_stream_errors <= '0;
-      snap_fault_rows <= '0;
-      snap_overflow_rows <= '0;
-      snap_restarts <= '0;
-      snap_matrices <= '0;
-      snap_records_held <= '0;
-      snap_records_lost <= '0;
-      snap_record_valid <= 1'b0;
-      snap_record_kind <= '0;
-      snap_record_row <= '0;
-      snap_record_addr <= '0;
-    end else if (cmd_busy && !cmd_ack && cmd_snapshot) begin
+    if (cmd_busy && !cmd_ack && cmd_snapshot) begin
       snap_rows <= count_value[ROWS];
       snap_cbeats <= count_value[CBEATS];
       snap_stream_errors <= count_value[STREAM_ERRORS];

@@ -70,7 +70,7 @@ reason = "the core acts on the command bits only after the synchronized request 
 [[crossing]]
 scheme = "other"
 from = ["u_core_regs.snap_*"]
-reason = "the snapshot changes only while a command is in flight, and the APB transfer that could read it is held in its wait state until the acknowledge"
+reason = "the snapshot registers have no reset and load only at the core's acknowledge of a SNAPSHOT command, while the APB bus is held by that command's transfer, so no APB read is in progress when they change. A core reset leaves them unchanged, and the APB read multiplexer returns 0 in their place unless a snapshot taken since the last reset of either domain is held"
 
 # core and APB resets
 [[crossing]]
