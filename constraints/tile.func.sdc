@@ -38,8 +38,8 @@ set_output_delay {*}$core -min 0 [get_ports credit_ret*]
 # result port
 set_input_delay {*}$core -max 250 [get_ports res_ready]
 set_input_delay {*}$core -min 20 [get_ports res_ready]
-set_output_delay {*}$core -max 450 [get_ports {res_valid res_chain res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
-set_output_delay {*}$core -min 0 [get_ports {res_valid res_chain res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
+set_output_delay {*}$core -max 450 [get_ports {res_valid res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
+set_output_delay {*}$core -min 0 [get_ports {res_valid res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
 
 # spill and replay
 set_input_delay {*}$core -max 250 [get_ports {spill_ready replay_valid replay_chain replay_data*}]

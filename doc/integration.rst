@@ -68,7 +68,7 @@ Pins and edges
      - ``rbus_out`` (512), each bit at the y of the same bit of ``rbus_in``
    * - tile
      - south
-     - all other ports (315), on M5
+     - all other ports (316), on M5
    * - engine
      - west
      - ``rbus_in`` (512), at the offsets of the tiles' bus pins

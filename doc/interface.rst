@@ -455,10 +455,6 @@ edges and all other ports on the south edge.
      - out, in
      - 1
      - result entry handshake, both chains
-   * - ``res_chain``
-     - out
-     - 1
-     - chain of the entry
    * - ``res_col``
      - out
      - 16

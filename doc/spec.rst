@@ -490,7 +490,7 @@ script after the floorplan and stitched by placement, because the stock scan
 replacement fails on ASAP7. The tile has 7 chains and the engine 24 of its own, and
 the engine brings the 56 tile chains to its pins. ``scan_in`` and ``scan_out``
 therefore have 80 bits. No chain mixes clocks and no chain holds more than 1,100
-flops. The tile's 6,801 flops at SLOTS = 20 need seven chains for that. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
+flops. The tile's 6,802 flops at SLOTS = 20 need seven chains for that. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
 gated by ``scan_en``, and the RTL ties it to 0 until stitching.
 
 Clock gates sit on the slot registers, the shadow buffers, the tag tables and the
@@ -545,9 +545,9 @@ buffers and result port lie along the south edge, with all other ports.
      - same offsets as west
      - 28.2 um of 114 um
    * - south
-     - 315
+     - 316
      - M5 (0.048 um), two-track pitch
-     - 30.2 um of 74 um
+     - 30.3 um of 74 um
    * - north
      - 0
      -

@@ -98,7 +98,6 @@ module rajgir_engine
   // tile results
   logic        res_valid [TILES];
   logic        res_ready [TILES];
-  logic        res_chain [TILES];
   logic [15:0] res_col [TILES];
   logic [31:0] res_sum [TILES];
   logic [15:0] res_row [TILES];
@@ -189,7 +188,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[0]),
     .res_valid    (res_valid[0]),
     .res_ready    (res_ready[0]),
-    .res_chain    (res_chain[0]),
     .res_col      (res_col[0]),
     .res_sum      (res_sum[0]),
     .res_row      (res_row[0]),
@@ -228,7 +226,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[1]),
     .res_valid    (res_valid[1]),
     .res_ready    (res_ready[1]),
-    .res_chain    (res_chain[1]),
     .res_col      (res_col[1]),
     .res_sum      (res_sum[1]),
     .res_row      (res_row[1]),
@@ -267,7 +264,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[2]),
     .res_valid    (res_valid[2]),
     .res_ready    (res_ready[2]),
-    .res_chain    (res_chain[2]),
     .res_col      (res_col[2]),
     .res_sum      (res_sum[2]),
     .res_row      (res_row[2]),
@@ -306,7 +302,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[3]),
     .res_valid    (res_valid[3]),
     .res_ready    (res_ready[3]),
-    .res_chain    (res_chain[3]),
     .res_col      (res_col[3]),
     .res_sum      (res_sum[3]),
     .res_row      (res_row[3]),
@@ -345,7 +340,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[4]),
     .res_valid    (res_valid[4]),
     .res_ready    (res_ready[4]),
-    .res_chain    (res_chain[4]),
     .res_col      (res_col[4]),
     .res_sum      (res_sum[4]),
     .res_row      (res_row[4]),
@@ -384,7 +378,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[5]),
     .res_valid    (res_valid[5]),
     .res_ready    (res_ready[5]),
-    .res_chain    (res_chain[5]),
     .res_col      (res_col[5]),
     .res_sum      (res_sum[5]),
     .res_row      (res_row[5]),
@@ -423,7 +416,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[6]),
     .res_valid    (res_valid[6]),
     .res_ready    (res_ready[6]),
-    .res_chain    (res_chain[6]),
     .res_col      (res_col[6]),
     .res_sum      (res_sum[6]),
     .res_row      (res_row[6]),
@@ -462,7 +454,6 @@ module rajgir_engine
     .credit_ret   (credit_ret[7]),
     .res_valid    (res_valid[7]),
     .res_ready    (res_ready[7]),
-    .res_chain    (res_chain[7]),
     .res_col      (res_col[7]),
     .res_sum      (res_sum[7]),
     .res_row      (res_row[7]),

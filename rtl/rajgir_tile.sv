@@ -20,7 +20,6 @@ module rajgir_tile
 
   output logic                 res_valid,
   input  logic                 res_ready,
-  output logic                 res_chain,
   output logic [15:0]          res_col,
   output logic [31:0]          res_sum,
   output logic [15:0]          res_row,
@@ -142,7 +141,6 @@ module rajgir_tile
     .fold_done     (fold_done),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
-    .res_chain     (res_chain),
     .res_col       (res_col),
     .res_sum       (res_sum),
     .res_row       (res_row),

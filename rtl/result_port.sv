@@ -15,7 +15,6 @@ module result_port
 
   output logic                 res_valid,
   input  logic                 res_ready,
-  output logic                 res_chain,
   output logic [15:0]          res_col,
   output logic [31:0]          res_sum,
   output logic [15:0]          res_row,
@@ -85,7 +84,6 @@ module result_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_chain <= 1'b0;
       res_row <= '0;
       res_status <= STATUS_OK;
       res_last <= 1'b0;
@@ -94,7 +92,6 @@ module result_port
     end else if (load) begin
       res_valid <= send;
       if (send) begin
-        res_chain <= chain;
         res_row <= fold_row[chain];
         res_status <= final_entry ? fold_status[chain] : STATUS_OK;
         res_last <= final_entry;

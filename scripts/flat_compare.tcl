@@ -20,7 +20,6 @@ set untimed {
   {replay_data\[4[89]\]}  "bits 63:48 of a spill word, zero by the format and never read"
   {replay_data\[5[0-9]\]} "bits 63:48 of a spill word, zero by the format and never read"
   {replay_data\[6[0-3]\]} "bits 63:48 of a spill word, zero by the format and never read"
-  res_chain               "the collector takes whole folds from one tile and reads no chain number"
 }
 
 proc read_table {file} {

@@ -33,7 +33,6 @@ QUALIFIED = {
         "apb_prdata": "apb_psel & apb_penable & ~apb_pwrite & apb_pready",
     },
     "tile": {
-        "res_chain": "res_valid",
         "res_col": "res_valid",
         "res_sum": "res_valid",
         "res_row": "res_valid",
