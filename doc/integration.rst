@@ -68,7 +68,7 @@ Pins and edges
      - ``rbus_out`` (512), each bit at the y of the same bit of ``rbus_in``
    * - tile
      - south
-     - all other ports (315), on M5
+     - all other ports (316), on M5
    * - engine
      - west
      - ``rbus_in`` (512), at the offsets of the tiles' bus pins
@@ -133,6 +133,12 @@ least 4 ``pclk`` cycles and 16 ``clk`` cycles, 40 ns with the functional clocks.
 the engine must be reset with it. The A source and the C sink need not be reset with
 the engine, but rows in flight are lost, and the A stream must start again at the
 first row of the interrupted matrix.
+
+A core reset does not clear the snapshot registers, since ``pclk`` reads them without a
+synchronizer. The APB side instead reports the snapshot invalid (STATUS[1] = 0) from
+the cycle in which it reports the core in reset, and the snapshot registers read 0
+until software writes SNAPSHOT again. A read that overlaps the assertion of ``rst_n``
+returns either the last snapshot or 0.
 
 Reading the timing views
 ========================
