@@ -74,3 +74,24 @@ define equiv_final
 	@cd $(final_equiv_dir) && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -3 equiv.log; exit 1; }
 	@grep -m1 'Verdict' $(final_equiv_dir)/equiv.log
 endef
+
+# Cells per unit, from a report-only synthesis that keeps every module apart, set against
+# the flat count of make synth. The table goes into build/synth_units/units.rst and into
+# the specification between its markers.
+UNITS_OUT := build/synth_units
+UNITS_FLAT ?= build/synth
+UNITS_SPEC ?= doc/spec.rst
+.PHONY: synth-units
+synth-units: synth
+	@$(foreach level,tile engine,mkdir -p $(UNITS_OUT)/$(level) && \
+	  echo "synthesis by unit: $(level)" && \
+	  SYNTH_TOP="$($(level)_TOP)" SYNTH_OUT=$(UNITS_OUT)/$(level) SYNTH_SDC="$($(level)_SDC)" SYNTH_FILES="$(call rtl_files,$(level))" \
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RESETS="$($(level)_RESETS)" SYNTH_BLACKBOXES="$($(level)_BLACKBOXES)" THREADS=$(THREADS) \
+	  TMPDIR=/tmp $(SYNTH_TOOL) tools/synth_units.tcl > $(UNITS_OUT)/$(level)/synth.log 2>&1 \
+	  || { tail -20 $(UNITS_OUT)/$(level)/synth.log; exit 1; };)
+	@rtl=$$(git log -1 --format=%h -- rtl designs); git diff --quiet HEAD -- rtl designs || rtl="$$rtl with uncommitted changes"; \
+	python3 scripts/unit_table.py \
+	  --level tile $(tile_TOP) $(UNITS_OUT)/tile/cells.txt $(UNITS_FLAT)/tile/cells_flat.txt \
+	  --level engine $(engine_TOP) $(UNITS_OUT)/engine/cells.txt $(UNITS_FLAT)/engine/cells_flat.txt \
+	  --container b_feeder --source "synthesis by unit of the RTL at commit $$rtl" \
+	  -o $(UNITS_OUT)/units.rst --spec $(UNITS_SPEC)
