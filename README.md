@@ -38,9 +38,9 @@ one (runs 07 to 11); `runs/` has the records.
 | Core clock, engine (SS) | 709 ps | setup +3.3 ps (flow +1.7 ps) | sign-off, run 11 |
 | Hold, engine (FF) | met | +9.2 ps (flow +10.2 ps) | sign-off, run 11 |
 | Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, run 07 |
-| Cells per tile | about 38,000 | 24,290 at SLOTS = 20 | synthesis, run 09 |
-| Cells of the engine's own | about 28,000 (ceiling 56,000) | 73,677 | synthesis, run 09 |
-| Cells over all levels | about 330,000 | 267,997 | synthesis, run 09 |
+| Cells per tile | about 38,000 | 24,274 at SLOTS = 20 (24,290 in run 09), by unit in the specification (Floorplan, Cell area) | synthesis of commit 8d8aee5 |
+| Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,358 (73,677 in run 09) | synthesis of commit 8d8aee5 |
+| Cells over all levels | about 330,000 | 268,550 (267,997 in run 09) | synthesis of commit 8d8aee5 |
 | SLVT share | at most 25% per level | tile 8.9%, engine 9.1% (synthesis); 7.4% of all final cells at each level | `scripts/vt_mix.tcl`, run 09 |
 | Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 09 |
 | Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um | floorplan check, run 09 |
@@ -66,7 +66,7 @@ at every tile port (run 10); the engine's whole sign-off run ending in SIGNOFF P
 its clock-pin slew at TT (run 11).
 
 Open: the engine's setup margin, +3.3 ps at sign-off (run 11), thin enough that a small
-upstream change can take it below zero; the engine's size, 2.6 times the plan's estimate
+upstream change can take it below zero; the engine's size, 2.7 times the first estimate
 (within the ceiling that the sign-off command holds it to); global-route crowding over
 the columns of u_bank2, u_psum1, u_bank3 and u_bank5 (9,888 tracks before repair, run
 11), which detailed routing clears. The disagreement seen in run 09 between the sign-off
@@ -109,7 +109,8 @@ routed netlists with the RTL (`make equiv-final`), a scan shift through every ch
 a four-state reset run on the routed netlists (`make scan-check reset-check`), and the
 early sign-off checks on the placed designs.
 
-Other targets: `make synth`, `make flow-tile flow-engine`, `make model` (the Murphi
+Other targets: `make synth`, `make synth-units` (cells per unit, written into the
+specification's table), `make flow-tile flow-engine`, `make model` (the Murphi
 models, outside CI; needs the `rumur` package), and `make signoff`, which rebuilds every
 level, runs the whole sign-off command on the tile and then the engine, and then the
 project's own checks of flat timing against the tile views (`make flat-timing`), the
