@@ -1122,7 +1122,7 @@ Each condition below is a separate cap on the rate.
    * - feed port
      - START takes a word, and so does END for a row that may restart or is faulted,
        so a bank needs 1 + 2/P words a cycle for rows of P products that end plainly
-     - large P (the cap is 15.9 at P = 152)
+     - large P (the cap is 15.8 at P = 152)
    * - folds
      - a folding row replays through a partial-sum SRAM shared by four chains
      - at most ``SLOTS`` columns per output row
@@ -1159,12 +1159,13 @@ or eight rows, waiting to be dealt. The result
 intake of each half runs at 8 x 16 / 152 = 84% of its rate. Each chain's shadow buffer
 holds one fold while the chain computes its next row of at least 48 products, which
 absorbs the waiting at that load. The START and END items cap this workload at
-16 x 152 / 154 = 15.8 products a cycle in the chains, and the feed port, which carries
-START and a last DATA word that holds the END, at 16 x 152 / 153 = 15.9. Against the
-goal of 15.5 in the engine testbench's ``+test=sustained`` run (``FIGURE
-products_per_cycle``), all other losses together must stay below 1.8%. The A stream
-then needs 0.97 beats a cycle, so the decoder may wait for a segment in at most 3% of
-cycles.
+16 x 152 / 154 = 15.8 products a cycle in the chains. The feed port, which carries
+START and a last DATA word that holds the END, caps it at the same 16 x 152 / 154 =
+15.8, because a row of 152 products takes 76 + 1 words and a bank sends one word a
+cycle for its two chains. Against the goal of 15.5 in the engine testbench's
+``+test=sustained`` run (``FIGURE products_per_cycle``), all other losses together must
+stay below 1.8%. The A stream then needs 0.97 beats a cycle, so the decoder may wait
+for a segment in at most 3% of cycles.
 
 Two runs lie just outside the envelope and have their figures recorded.
 
