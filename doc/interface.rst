@@ -733,9 +733,11 @@ Folds, restarts and overflow
 With ``SLOTS`` = 20, a row with more than 20 distinct columns folds. An A pass
 overflows exactly when more than 84 of its items neither hit a slot nor are dropped,
 since the first 20 of them are inserted and every later one spills one word into a
-queue of 64. A replay pass never overflows. An overflowed pass restarts when the row
-has at most 128 nonzeros and CTRL.ALLOW_RESTART was 1 at the start of its matrix, and
-otherwise the row ends with status overflow.
+queue of 64. The products of a faulted piece are not items. A replay pass never
+overflows. An overflowed pass restarts when the row has at most 128 nonzero beats and
+CTRL.ALLOW_RESTART was 1 at the start of its matrix, and otherwise the row ends with
+status overflow and one overflow record. The queue counts spilled items, not distinct
+columns, so a row of 21 columns can end with status overflow.
 
 The examples use a = 1 and B columns that ascend in stream order unless stated.
 
@@ -777,3 +779,15 @@ The examples use a = 1 and B columns that ascend in stream order unless stated.
    * - 129 nonzeros with one-entry B rows, columns 0 to 128
      - 109 spills overflow the queue, and the row is too long to restart. One fold
        0-19 with status overflow, columns 20 to 128 lost.
+   * - 65 nonzeros, each on the same B row of 21 entries (columns 0 to 20),
+       ALLOW_RESTART = 0
+     - the first nonzero inserts columns 0 to 19 and queues column 20, and each later
+       one accumulates columns 0 to 19 and queues column 20 again. The 65th finds the
+       queue full. One fold 0-19, each sum 65 times its B entry, as the row's last with
+       status overflow, one overflow record, two C beats, column 20 lost.
+   * - 65 to 128 such nonzeros, ALLOW_RESTART = 1
+     - pass 1 overflows, fold 0-19, L = 20. Pass 2 drops columns 0 to 19 and sums
+       column 20. Folds 0-19 and 20, one restart, three C beats, status ok.
+   * - 129 such nonzeros, ALLOW_RESTART = 1
+     - pass 1 overflows at the 65th nonzero, and the row is too long to restart. One
+       fold 0-19 with status overflow, column 20 lost.

@@ -109,6 +109,13 @@ the queue full is discarded and marks the pass as overflowed. The pass still run
 the row's last product and lowers bnd as usual, since discarded items lower bnd by
 rules 4 and 5 like any other.
 
+The queue therefore limits spilled items, not distinct columns. In an A pass the first
+``SLOTS`` items that neither hit a slot nor are dropped are inserted, and every later one
+spills exactly one word, itself by rule 4 or the tail by rule 5. An A pass overflows
+exactly when more than ``SLOTS`` + ``QUEUE_WORDS`` = 84 of its items neither hit a slot
+nor are dropped. The products of a faulted piece are skipped and are not items. A row of
+at most 84 products, or of at most ``SLOTS`` distinct columns, never overflows.
+
 Passes
 ------
 
@@ -168,6 +175,18 @@ word may already be queued. The queue reaches at most 53 words, and the pass can
 overflow. The feeder therefore rules out the restart, which its END then shows, and
 frees the row's A-queue space at once. A row that is being streamed frees the rest of
 its space at the same point.
+
+A row ends with status overflow exactly when one of its A passes overflows and the row
+is not restartable (unless it is faulted, see `Faults`_). A restartable row always
+completes. A row can therefore overflow with few columns. If every nonzero of a row
+uses the same B row of 21 entries (columns 0 to 20), the first nonzero inserts columns 0
+to 19 and spills column 20, and every later one accumulates columns 0 to 19 and spills
+column 20 again, because column 20 never becomes resident. The 65th nonzero finds the
+queue full. With ALLOW_RESTART at 0, a row of 65 or more such nonzeros ends with status
+overflow, its C row holding columns 0 to 19. With ALLOW_RESTART at 1, a row of 65 to
+128 restarts once with L = 20 and completes, and a row of 129 ends with status
+overflow, although it has only 21 columns. This is a limit of the design, since the
+spill queues are fixed at 64 words.
 
 Faults
 ------

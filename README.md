@@ -73,6 +73,17 @@ the columns of u_bank2, u_psum1, u_bank3 and u_bank5 (9,888 tracks before repair
 command and `scripts/clock_slew.tcl` at two engine clock gates (60 against 63.4 ps at TT)
 was not looked into; on run 11 both read every pin under the limit.
 
+## Limits
+
+Sixteen products a cycle hold only inside the throughput envelope that the
+specification states. A row's spill queue holds 64 words, and an A pass overflows when
+more than 84 of its products neither hit a resident column nor are dropped, so the
+queue limits spilled products, not distinct columns. An overflowed row restarts when
+CTRL.ALLOW_RESTART is set and the row has at most 128 nonzeros, and otherwise it ends
+with status overflow and one error record. For example, a row whose nonzeros all use
+one B row of 21 entries fills its queue at the 65th nonzero. It ends with status
+overflow from 65 nonzeros with ALLOW_RESTART at 0, and from 129 with ALLOW_RESTART at 1.
+
 ## Layout of the repository
 
 | Folder | Contents |
