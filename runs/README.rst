@@ -154,6 +154,15 @@ the die.
      - 9,888 before repair
      - 0
      - 136,755 um2 (die)
+   * - 12
+     - tile and engine
+     - ECO stage of its own; both levels rebuilt to GDS and views, byte for byte as run 11
+     - +1.7 (engine), +23.1 (tile)
+     - 0
+     - +10.2 (both)
+     - 9,888 before repair (engine)
+     - 0
+     - as run 11
 
 Records that did not lay out a level have no row above: ``15-clock-slew-readings.rst``
 compares the sign-off command's clock-pin slew with the project's script on run 11.
