@@ -8,7 +8,7 @@ include tools/gatesim.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine equiv-final equiv-final-tile equiv-final-engine test early early-tile early-engine model model-test flow-results vt-final signoff ci clean FORCE
+.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine equiv-final equiv-final-tile equiv-final-engine test long-runs early early-tile early-engine model model-test flow-results vt-final signoff ci clean FORCE
 
 # kit libraries, unpacked at run time
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -108,6 +108,26 @@ equiv: equiv-tile equiv-engine
 test:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/tile
 	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/engine
+
+# runs longer than the sign-off bench allows, on a bench binary of their own
+BENCH_LEVELS := engine
+BENCH_MODELS := models/fakeram_256x64.v models/fakeram7_128x64.v models/ICGx1_ASAP7_75t_R.v
+ENGINE_LONG_RUNS := row_window
+ENGINE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/engine.json"))["clocks"][0]["period_ns"])')
+
+include tools/bench.mk
+
+# a run passes as in sign-off, when its last line other than the simulator's report is BENCH PASS
+long-runs: $(BENCH_BUILD)/engine/bench
+	@status=0; \
+	for run in $(ENGINE_LONG_RUNS); do \
+	  log=$(BENCH_BUILD)/engine/$$run.log; start=$$(date +%s); \
+	  $< +test=$$run +period_ns=$(ENGINE_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  echo "long run $$run: $$verdict ($$(( $$(date +%s) - start )) s, log in $$log)"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then grep -m 10 -A 3 MISMATCH $$log; status=1; fi; \
+	done; \
+	exit $$status
 
 # constraints and taps, on the placed DEF where the flow has written one
 early: early-tile early-engine

@@ -74,7 +74,8 @@
       "+test=reused",
       "+test=sustained",
       "+test=outside_b10",
-      "+test=outside_long"
+      "+test=outside_long",
+      "+test=stride"
     ]
   },
   "spec": "doc/spec.rst",

@@ -235,4 +235,5 @@ passes on the RTL of the tile's signed-off run (runs/05).
        lose throughput.
      - medium
      - None in the RTL. The throughput envelope states the condition.
-     - not measured
+     - ``+test=stride``, the sustained workload with its 32 B rows at an 8 KB stride
+       (passes, 6.81 products a cycle against 15.65 in ``+test=sustained``)

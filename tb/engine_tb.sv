@@ -487,6 +487,7 @@ module engine_tb;
   function automatic void take_beat(bit [511:0] beat);
     int row = beat[499:484];
     expected_row match;
+    expected_row oldest;
     beats_checked++;
     if (mid_fold != null) begin
       match = mid_fold;
@@ -500,6 +501,14 @@ module engine_tb;
         foreach (outstanding[i])
           if (match == null && outstanding[i].row == row)
             match = outstanding[i];
+
+      // row numbers wrap, so a later row of the same number may not finish while an earlier one is in flight
+      foreach (outstanding[i])
+        if (oldest == null && outstanding[i].row == row)
+          oldest = outstanding[i];
+      if (match != null && oldest != match && oldest.matrix == match.matrix)
+        fail($sformatf("row number %0d in flight twice: a C beat of %s arrived while %s still expects beat %0d of %0d",
+                       row, match.label, oldest.label, oldest.next, oldest.beats.size()));
     end
     if (match == null) begin
       fail($sformatf("C beat for no outstanding row: %s", beat_text(beat)));
@@ -1447,6 +1456,62 @@ module engine_tb;
     wait_drain(30000, "fold matrix 3");
     check_counters();
     check_records();
+    narrow_overflow_rows();
+  endtask
+
+  function automatic void expect_last_status(int status, string label);
+    expected_row e = outstanding[outstanding.size() - 1];
+    if (e.beats[e.beats.size() - 1][501:500] != status[1:0])
+      fail($sformatf("bench model ends %s with status %0d, expected %0d", label,
+                     e.beats[e.beats.size() - 1][501:500], status));
+  endfunction
+
+  // Every nonzero of these rows uses one B row of SLOTS + 1 columns, so its top column spills once for
+  // each nonzero. A row past the restart limit, or any row with restarts off, then overflows with only
+  // SLOTS + 1 columns. Each matrix holds one row on each side of its limit and must give one record.
+  task automatic narrow_overflow_rows();
+    nonzero_t nzs[$];
+    int cols[$];
+    int values[$];
+    longint narrow_row;
+    string label;
+    for (int c = 0; c <= slots; c++) begin
+      cols.push_back(c);
+      values.push_back(random_value());
+    end
+    narrow_row = b_row_given(cols, values);
+
+    // restarts allowed: 128 nonzeros restart once, 129 cannot restart
+    for (int n = RESTART_LIMIT; n <= RESTART_LIMIT + 1; n++) begin
+      nzs.delete();
+      repeat (n)
+        nzs.push_back(nz(random_value() | 1, narrow_row, slots + 1));
+      label = $sformatf("%0d nonzeros on one B row of %0d columns, restarts allowed", n, slots + 1);
+      queue_row(nzs, label);
+      expect_last_status(n > RESTART_LIMIT ? STATUS_OVERFLOW : STATUS_OK, label);
+    end
+    wait_copy_taken();
+    apb_write(REG_CTRL, 32'h1);
+    send_end();
+    wait_drain(30000, "narrow B row past the restart limit");
+    check_counters();
+    check_records();
+
+    // restarts off: 64 spill words fill the queue exactly, 65 overflow it
+    for (int n = QUEUE_WORDS; n <= QUEUE_WORDS + 1; n++) begin
+      nzs.delete();
+      repeat (n)
+        nzs.push_back(nz(random_value() | 1, narrow_row, slots + 1));
+      label = $sformatf("%0d nonzeros on one B row of %0d columns, restarts off", n, slots + 1);
+      queue_row(nzs, label);
+      expect_last_status(n > QUEUE_WORDS ? STATUS_OVERFLOW : STATUS_OK, label);
+    end
+    wait_copy_taken();
+    apb_write(REG_CTRL, 32'h3);
+    send_end();
+    wait_drain(30000, "narrow B row with restarts off");
+    check_counters();
+    check_records();
   endtask
 
   task automatic run_axi();
@@ -1751,11 +1816,12 @@ module engine_tb;
   endtask
 
   // sustained workload within and just outside the envelope
+  localparam longint STRIDE_BASE = 64'h80_0000_0000;
   longint window_start = 0;
   longint window_products = 0;
 
   task automatic run_workload(string name, int short_len, int short_pct, int min_nonzeros, int max_nonzeros,
-                              int window_cycles, real floor);
+                              int window_cycles, real floor, longint stride = 0);
     int cols[$];
     longint rows[32];
     int lens[32];
@@ -1781,7 +1847,12 @@ module engine_tb;
             row_cols.push_back(cols[k]);
       foreach (row_cols[k])
         values.push_back(random_value());
-      rows[i] = b_row_given(row_cols, values);
+      if (stride > 0) begin
+        rows[i] = STRIDE_BASE + stride * i;
+        b_write(rows[i], row_cols, values);
+      end else begin
+        rows[i] = b_row_given(row_cols, values);
+      end
       fetch_watch[rows[i]] = 1;
     end
     fork
@@ -1820,7 +1891,11 @@ module engine_tb;
         window_products = a_products - products_start;
         figure = real'(window_products) / real'(window_cycles);
         $display("%s: %0d products in %0d cycles", name, window_products, window_cycles);
-        $display("FIGURE products_per_cycle %0.2f", figure);
+        // only this run gives the figure that sign-off holds to the goal
+        if (name == "sustained")
+          $display("FIGURE products_per_cycle %0.2f", figure);
+        else
+          $display("%s: products_per_cycle %0.2f", name, figure);
         if (floor > 0.0 && figure < floor)
           fail($sformatf("%s: %0.2f products a cycle, below the floor of %0.2f", name, figure, floor));
         stop = 1;
@@ -2163,6 +2238,41 @@ module engine_tb;
     check_records();
   endtask
 
+  // One row restarts many times on one chain while the other chains finish empty rows at about one a
+  // cycle, so that later rows overtake it by more than the 16-bit row number can tell apart.
+  task automatic run_row_window();
+    nonzero_t nzs[$];
+    int cols[$];
+    int values[$];
+    int entries = 4096;
+    int rows = 70000;
+    longint long_row;
+    longint start;
+    void'($value$plusargs("row_entries=%d", entries));
+    void'($value$plusargs("rows=%d", rows));
+    watchdog_ns = $realtime + 2.0 * period_ns * (real'(entries) * real'(entries) / 20.0 + 4.0 * real'(rows)) + 1.0e5;
+    a_gap_pct = 0;
+    c_ready_pct = 100;
+    random_columns(entries, 0, 65535, cols);
+    foreach (cols[i])
+      values.push_back(random_value());
+    long_row = b_row_given(cols, values);
+    start = cycle;
+    nzs = '{nz(3, long_row, entries)};
+    queue_row(nzs, $sformatf("row 0 (one nonzero on a B row of %0d columns)", entries));
+    $display("row_window: row 0 restarts %0d times in the bench model", exp_restarts);
+    for (int r = 1; r < rows; r++) begin
+      while (a_queue.size() >= 64)
+        @(posedge clk);
+      send_empty($sformatf("empty row %0d", r));
+    end
+    send_end();
+    wait_drain(20000, "row window");
+    $display("row_window: %0d rows in %0d cycles", rows, cycle - start);
+    check_counters();
+    check_records();
+  endtask
+
   // each run is a process of its own, so that each compiles as a function of its own
   bit run_started = 0;
   bit run_finished = 0;
@@ -2222,18 +2332,28 @@ module engine_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "row_window") begin
+      run_row_window();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
     int short_len;
     int short_pct;
     int min_nonzeros;
     int max_nonzeros;
     real floor;
+    longint stride;
     wait (run_started);
-    if (test_name inside {"sustained", "outside_b10", "outside_long"}) begin
+    if (test_name inside {"sustained", "outside_b10", "outside_long", "stride"}) begin
       short_len = 16;
       short_pct = 0;
       min_nonzeros = 3;
       max_nonzeros = 16;
       floor = 0.0;
+      stride = (test_name == "stride") ? 8192 : 0;
       // The goal of 15.5 is judged by sign-off from the figure. The run itself fails well below it,
       // where feeders no longer read their next nonzero while pieces are still queued.
       if (test_name == "sustained")
@@ -2246,7 +2366,7 @@ module engine_tb;
         min_nonzeros = 24;
         max_nonzeros = 24;
       end
-      run_workload(test_name, short_len, short_pct, min_nonzeros, max_nonzeros, 3000, floor);
+      run_workload(test_name, short_len, short_pct, min_nonzeros, max_nonzeros, 3000, floor, stride);
       run_finished = 1;
     end
   end
@@ -2273,7 +2393,7 @@ module engine_tb;
     read_id();
     run_started = 1;
     if (test_name inside {"random", "fold", "axi", "errors", "reset", "apb", "backpressure", "reused", "sustained",
-                          "outside_b10", "outside_long"})
+                          "outside_b10", "outside_long", "stride", "row_window"})
       wait (run_finished);
     else
       fail($sformatf("unknown test %s", test_name));

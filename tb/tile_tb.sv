@@ -39,7 +39,6 @@ module tile_tb;
   wire [1:0] credit_ret;
   wire res_valid;
   logic res_ready = 1'b0;
-  wire res_chain;
   wire [15:0] res_col;
   wire [31:0] res_sum;
   wire [15:0] res_row;
@@ -77,7 +76,6 @@ module tile_tb;
     .credit_ret(credit_ret),
     .res_valid(res_valid),
     .res_ready(res_ready),
-    .res_chain(res_chain),
     .res_col(res_col),
     .res_sum(res_sum),
     .res_row(res_row),
@@ -163,6 +161,8 @@ module tile_tb;
                      $signed(e[31:0]), e[66], e[67], e[65:64], e[68]);
   endfunction
 
+  // The result port does not name the chain. Both chains take their row numbers from one counter, so
+  // the row number of a fold's first entry tells its chain, and the fold's other entries follow it.
   tile_row rows[2][$];
   entry_t expected_results[2][$];
   pass_record expected_pass_end[2][$];
@@ -170,7 +170,7 @@ module tile_tb;
   int expected_spill_value[2][$];
   bit expected_verdicts[2][$];
   bit model_qhigh[2];
-  int row_counter[2];
+  int row_counter;
   int results_checked = 0;
   int rows_done[2];
   int rows_total[2];
@@ -179,9 +179,9 @@ module tile_tb;
   function automatic tile_row new_row(int chain_index, string label);
     tile_row r = new;
     r.chain_index = chain_index;
-    r.row = row_counter[chain_index];
+    r.row = row_counter;
     r.label = label;
-    row_counter[chain_index] = (row_counter[chain_index] + 1 + rand_range(0, 3)) & 16'hffff;
+    row_counter = (row_counter + 1 + rand_range(0, 3)) & 16'hffff;
     return r;
   endfunction
 
@@ -662,18 +662,30 @@ module tile_tb;
   // result sink
   int res_ready_pct = 100;
   longint first_result_cycle = -1;
+  int fold_chain = -1;
+
+  function automatic int result_chain(entry_t got);
+    int found = -1;
+    for (int k = 0; k < 2; k++)
+      if (expected_results[k].size() > 0 && expected_results[k][0][63:48] == got[63:48])
+        if (found < 0 || expected_results[k][0] == got)
+          found = k;
+    return found;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && res_valid && res_ready) begin
-      automatic int k = res_chain;
       automatic entry_t got = make_entry(res_empty, res_row_last, res_last, res_status, res_row, res_col, res_sum);
+      automatic int k = (fold_chain >= 0) ? fold_chain : result_chain(got);
       if (first_result_cycle < 0)
         first_result_cycle = cycle;
       results_checked++;
       if (calibrating) begin
         calibration_results.push_back(got);
+      end else if (k < 0) begin
+        fail($sformatf("result of a row that neither chain has waiting: %s", entry_text(got)));
       end else if (expected_results[k].size() == 0) begin
-        fail($sformatf("chain %0d result with none expected: %s", k, entry_text(got)));
+        fail($sformatf("chain %0d result inside its fold with none expected: %s", k, entry_text(got)));
       end else begin
         automatic entry_t want = expected_results[k].pop_front();
         automatic pass_record ended = expected_pass_end[k].pop_front();
@@ -685,6 +697,7 @@ module tile_tb;
         if (want[67] && want[66])
           rows_done[k]++;
       end
+      fold_chain = (calibrating || k < 0 || got[66]) ? -1 : k;
     end
     res_ready <= (!ready_waits_for_valid || res_valid) && chance(res_ready_pct);
   end
@@ -766,6 +779,7 @@ module tile_tb;
       live[k] = 0;
       reading[k] = 0;
     end
+    fold_chain = -1;
     read_data.delete();
     read_chain.delete();
     read_due.delete();

@@ -110,7 +110,8 @@ a four-state reset run on the routed netlists (`make scan-check reset-check`), a
 early sign-off checks on the placed designs.
 
 Other targets: `make synth`, `make flow-tile flow-engine`, `make model` (the Murphi
-models, outside CI; needs the `rumur` package), and `make signoff`, which rebuilds every
+models, outside CI; needs the `rumur` package), `make long-runs` (testbench runs too long
+for the sign-off bench list, outside CI, see `tb/README.rst`), and `make signoff`, which rebuilds every
 level, runs the whole sign-off command on the tile and then the engine, and then the
 project's own checks of flat timing against the tile views (`make flat-timing`), the
 static drop per level from real feed points (`make ir-share`) and clock-pin slew
