@@ -37,6 +37,23 @@ been decoded. The feeder chosen is the first idle one at or after the chain foll
 the last chain dealt. Up to eight decoded rows wait for an idle chain. Chain c (0 to
 15) is chain c mod 2 of tile c/2.
 
+Because row numbers wrap, the dealer also bounds how far a row may run ahead of the
+rows still in flight. A row is in flight from its deal until the C beat that carries its
+row-last bit has been accepted, which covers a row on its chain, a row waiting for a
+verdict or a restart, and folds in the shadow buffers, the collector and the C output
+register. The row numbers fall into 16 regions of 4,096 (bits [15:12]), and the dealer
+counts the rows in flight in eight counts, one for each value of bits [14:12], so that
+regions q and q + 8 share a count. The first row of a region q, whose number is a
+multiple of 4,096, is held while the count of region q is not zero, that is while a row
+of region q - 8 is in flight. No other row is ever held by this rule. The rows of region
+q - 8 are 28,673 to 32,768 rows behind the held row, and every row is dealt with each
+row in flight at most 32,767 rows behind it. Rows in flight therefore never carry the
+same number, and a row 32,768 or more ahead of a row in flight is never dealt. A row
+enters its count two cycles after its deal, which does not matter because the count of
+the region being dealt is never the one checked. It leaves the count three cycles after
+its row-last beat is accepted, which can only lengthen a hold. A held row waits among
+the eight decoded rows.
+
 C rows leave in completion order, and the host matches them by row number. Which
 chain takes a row and the order of C rows are free. The content of each C row is
 not. The folds of one row leave in ascending column order, and folds of different
@@ -196,8 +213,9 @@ Units and pipeline
      - A ingress (``a_ingress``)
      - takes the A stream through a two-beat input register into the A queue, decodes
        beats, keeps up to eight decoded rows with their first beats for the dealer,
-       deals rows with their first beat, serves the chains' nonzero reads, takes back
-       released segments, drains at matrix end, counts stream errors
+       deals rows with their first beat inside the row-number window, serves the
+       chains' nonzero reads, takes back released segments, drains at matrix end,
+       counts stream errors
    * - engine
      - chain feeder (``chain_feeder``, 16)
      - holds one row and one nonzero, looks the nonzero's pieces up in its bank into
@@ -382,6 +400,13 @@ count of lost records saturates at 0xFFFF. Because the two record sources reach 
 FIFO with different delays, a fault record and an overflow record pushed in the same
 cycle may enter it in either order.
 
+A SNAPSHOT loads the snapshot registers at the clock edge at which the core raises its
+acknowledge, and at no other time. The APB side reads them from ``pclk`` without a
+synchronizer. This is safe because no other APB transfer can be in progress during the
+CMD transfer, and no reset changes them. The APB side masks them to 0 while it holds no
+valid snapshot, which covers their unknown value after power-up and the snapshot left
+from before a core reset.
+
 Memories
 ========
 
@@ -433,8 +458,11 @@ output that accepts or offers a transfer (``a_ready``, ``c_valid``,
 by the synchronized reset, which asserts at once, and every clock gate is forced on
 while its domain is in reset. ``rst_n`` is also the reset of the AXI4 link, and the
 interconnect port is reset with it, as AXI4 requires of both sides. The reduction bus
-registers have no reset. The synchronized core reset may be pipelined by at most three
-flops in the engine and two in the tile.
+registers have no reset. The snapshot registers have none either, because ``pclk``
+reads them directly and a core reset must not change them during an APB read. A core
+reset instead clears STATUS[1] once the APB side sees it, and the snapshot registers
+then read 0. The synchronized core reset may be pipelined by at most three flops in the
+engine and two in the tile.
 
 Each reset must be held for at least 4 ``pclk`` cycles and 16 ``clk`` cycles, which
 in ``func`` mode is 40 ns. The counts come from what each reset must clear.
@@ -480,7 +508,7 @@ script after the floorplan and stitched by placement, because the stock scan
 replacement fails on ASAP7. The tile has 7 chains and the engine 24 of its own, and
 the engine brings the 56 tile chains to its pins. ``scan_in`` and ``scan_out``
 therefore have 80 bits. No chain mixes clocks and no chain holds more than 1,100
-flops. The tile's 6,801 flops at SLOTS = 20 need seven chains for that. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
+flops. The tile's 6,802 flops at SLOTS = 20 need seven chains for that. Only the reset synchronizers' flops stay out of the chains. ``scan_out`` is
 gated by ``scan_en``, and the RTL ties it to 0 until stitching.
 
 Clock gates sit on the slot registers, the shadow buffers, the tag tables and the
@@ -535,9 +563,9 @@ buffers and result port lie along the south edge, with all other ports.
      - same offsets as west
      - 28.2 um of 114 um
    * - south
-     - 315
+     - 316
      - M5 (0.048 um), two-track pitch
-     - 30.2 um of 74 um
+     - 30.3 um of 74 um
    * - north
      - 0
      -
