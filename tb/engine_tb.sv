@@ -2248,6 +2248,8 @@ module engine_tb;
     int rows = 70000;
     longint long_row;
     longint start;
+    expected_row first;
+    int overtaken;
     void'($value$plusargs("row_entries=%d", entries));
     void'($value$plusargs("rows=%d", rows));
     watchdog_ns = $realtime + 2.0 * period_ns * (real'(entries) * real'(entries) / 20.0 + 4.0 * real'(rows)) + 1.0e5;
@@ -2260,14 +2262,30 @@ module engine_tb;
     start = cycle;
     nzs = '{nz(3, long_row, entries)};
     queue_row(nzs, $sformatf("row 0 (one nonzero on a B row of %0d columns)", entries));
+    first = outstanding[outstanding.size() - 1];
     $display("row_window: row 0 restarts %0d times in the bench model", exp_restarts);
-    for (int r = 1; r < rows; r++) begin
-      while (a_queue.size() >= 64)
-        @(posedge clk);
-      send_empty($sformatf("empty row %0d", r));
-    end
-    send_end();
-    wait_drain(20000, "row window");
+    fork
+      begin
+        for (int r = 1; r < rows; r++) begin
+          while (a_queue.size() >= 64)
+            @(posedge clk);
+          send_empty($sformatf("empty row %0d", r));
+        end
+        send_end();
+        wait_drain(20000, "row window");
+      end
+
+      // no row is dealt 32,768 or more rows ahead of a row in flight, so at most 32,767 rows finish before row 0
+      begin
+        while (first.next < first.beats.size())
+          @(negedge clk);
+        overtaken = rows_checked - 1;
+        $display("row_window: row 0 done after %0d cycles, %0d later rows done before it", cycle - start, overtaken);
+        if (overtaken > 32767)
+          fail($sformatf("%0d rows finished while row 0 was in flight, so some were dealt 32,768 or more rows ahead",
+                         overtaken));
+      end
+    join
     $display("row_window: %0d rows in %0d cycles", rows, cycle - start);
     check_counters();
     check_records();
