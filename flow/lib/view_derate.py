@@ -2,6 +2,7 @@
 """Put the block's on-chip-variation derates into the delay arcs of its timing view.
 
 usage: view_derate.py CONSTRAINTS VIEW
+       view_derate.py --remove CONSTRAINTS VIEW PLAIN
 
 The timing model writer of the flow derates the setup and hold arcs of the view's inputs,
 but writes its clock-to-output, combinational and clock-tree-path delays without the
@@ -18,12 +19,19 @@ of a path, and so scale its whole delay:
 Transitions and constraint arcs are left as written. The view is rewritten in place and
 carries a line saying so; a view that already has it, a pair that is not whole, a delay
 group of another kind, or constraints whose cell and net derates differ stop the step.
+
+A level that holds hard blocks reads each block's view as PLAIN when it writes its own:
+the delay arcs divided by the derates that the block's line names, which must equal the
+level's. With no derate of its own on the blocks, the block's part of a path then scales
+with the rest and is derated once (runs/13).
 """
 
+import os
 import re
 import sys
 
 MARK = "/* delay arcs derated by view_derate.py: early %s, late %s */"
+MARK_PATTERN = r"/\* delay arcs derated by view_derate.py: early (\S+), late (\S+) \*/"
 DELAY_TYPES = ("rising_edge", "falling_edge", "combinational", "combinational_rise",
                "combinational_fall")
 DELAY_TABLES = ("cell_rise", "cell_fall")
@@ -148,8 +156,8 @@ def derate_pin(pin_name, items, factors, counts):
     return items
 
 
-def derate_view(view_text, factors):
-    if "view_derate.py" in view_text:
+def derate_view(view_text, factors, remove=False):
+    if "view_derate.py" in view_text and not remove:
         raise ViewError("the view is already derated")
     counts = {"pairs": 0, "tree": 0}
     out = []
@@ -187,6 +195,8 @@ def derate_view(view_text, factors):
         raise ViewError("the view's braces do not balance")
     if counts["pairs"] == 0:
         raise ViewError("no delay arcs found in the view")
+    if remove:
+        return "\n".join(line for line in out if not re.search(MARK_PATTERN, line)), counts
     for index, line in enumerate(out):
         if re.match(r"\s*library\s*\(", line):
             out.insert(index + 1, "  " + MARK % (factors["early"], factors["late"]))
@@ -196,25 +206,60 @@ def derate_view(view_text, factors):
     return "\n".join(out), counts
 
 
+def view_factors(view_text):
+    found = re.findall(MARK_PATTERN, view_text)
+    if len(found) != 1:
+        raise ViewError("the view was not derated by this step, so there is nothing to take out")
+    early, late = (float(value) for value in found[0])
+    return {"early": early, "late": late}
+
+
+def remove_derates(constraints, view_text):
+    factors = read_derates(constraints)
+    written = view_factors(view_text)
+    if written != factors:
+        raise ViewError("the view carries derates early %g, late %g and the constraints "
+                        "early %g, late %g, so the block would not scale with the rest of a path"
+                        % (written["early"], written["late"], factors["early"], factors["late"]))
+    inverse = {side: 1.0 / value for side, value in factors.items()}
+    result, counts = derate_view(view_text, inverse, remove=True)
+    return result, counts, factors
+
+
+def write_file(name, text):
+    with open(name + ".new", "w") as handle:
+        handle.write(text)
+    os.replace(name + ".new", name)
+
+
 def main(argv):
-    if len(argv) != 3:
-        print(__doc__.strip().splitlines()[2])
+    remove = len(argv) == 5 and argv[1] == "--remove"
+    if len(argv) != 3 and not remove:
+        print("\n".join(__doc__.strip().splitlines()[2:4]))
         return 2
+    arguments = argv[2:] if remove else argv[1:]
     try:
-        with open(argv[1]) as handle:
-            factors = read_derates(handle.read())
-        with open(argv[2]) as handle:
+        with open(arguments[0]) as handle:
+            constraints = handle.read()
+        with open(arguments[1]) as handle:
             text = handle.read()
-        result, counts = derate_view(text, factors)
+        if remove:
+            result, counts, factors = remove_derates(constraints, text)
+        else:
+            factors = read_derates(constraints)
+            result, counts = derate_view(text, factors)
     except (OSError, ViewError) as error:
-        print("view_derate: %s: %s" % (argv[2], error), file=sys.stderr)
+        print("view_derate: %s: %s" % (arguments[1], error), file=sys.stderr)
         return 1
-    with open(argv[2] + ".new", "w") as handle:
-        handle.write(result)
-    import os
-    os.replace(argv[2] + ".new", argv[2])
+    if remove:
+        write_file(arguments[2], result)
+        print("view_derate: %s: %d arc pairs and %d clock-tree paths written to %s without "
+              "their derates (early %g, late %g)" % (arguments[1], counts["pairs"],
+              counts["tree"], arguments[2], factors["early"], factors["late"]))
+        return 0
+    write_file(arguments[1], result)
     print("view_derate: %s: %d arc pairs and %d clock-tree paths derated (early %g, late %g)"
-          % (argv[2], counts["pairs"], counts["tree"], factors["early"], factors["late"]))
+          % (arguments[1], counts["pairs"], counts["tree"], factors["early"], factors["late"]))
     return 0
 
 
