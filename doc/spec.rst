@@ -1186,7 +1186,8 @@ cycle for its two chains. Against the goal of 15.5 in the engine testbench's
 stay below 1.8%. The A stream then needs 0.97 beats a cycle, so the decoder may wait
 for a segment in at most 3% of cycles.
 
-Two runs lie just outside the envelope and have their figures recorded.
+Three runs lie outside the envelope and have their figures recorded. The figure of
+``+test=stride`` was measured on the RTL of commit ``b069817``.
 
 .. list-table::
    :header-rows: 1
@@ -1202,6 +1203,11 @@ Two runs lie just outside the envelope and have their figures recorded.
      - 24 nonzeros a row, 16-entry B rows, ALLOW_RESTART = 1
      - about 11.5, since the A queue holds 64 / 6 = 10.7 rows of six segments, each
        freed when two of its pieces are left
+   * - ``+test=stride``
+     - as ``sustained``, with the 32 B rows at an 8 KB stride, so that every resident
+       piece of a bank agrees in address bits [12:5]
+     - 6.81 (seed 1; 6.77 to 6.94 with seeds 2 to 4), capped by the tag lookup, which
+       takes a cycle for each resident candidate
 
 Protocol models
 ===============
