@@ -6,9 +6,13 @@ Rajgir-SpGEMM is handed to the accelerator's top level as the hard macro
 ``rajgir_engine``, which contains eight copies of the hard macro ``rajgir_tile``, 14
 SRAMs and the engine's logic. The accelerator places 32 engines in a row, each
 abutting its neighbours so that the 512-bit reduction bus passes straight from one
-engine to the next. The engine's ports, registers and protocols are given in the
+engine to the next. The engine's die is 778.032 x 175.770 um, so the row of 32 is
+24,897.0 um long. The engine's ports, registers and protocols are given in the
 interface specification, and its floorplan and budgets in the Rajgir-SpGEMM
 specification.
+
+The figures below come from the layouts of run 11, the engine's signed-off layout,
+unless another run is named. The run records hold the reports behind them.
 
 Hand-off views
 ==============
@@ -49,96 +53,297 @@ timing view only. The kit has no layout for them, so the SRAM instances stay emp
 cells in the GDS. Their timing carries a 10% derate, and figures that rest on them are
 estimates.
 
-Pins and edges
-==============
+Pins
+====
+
+The engine has 2,172 signal pins on its west, east and south edges and none on the
+north edge. The counts, layers and offsets below are read from the abstract and the
+final DEF of run 11. Offsets are the pin's centre, measured from the engine's
+south-west corner. Every signal port is registered in the cell nearest its pin, and no
+output depends combinationally on an input.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 10 26 20 44
 
-   * - level
-     - edge
+   * - edge
      - pins
-   * - tile
-     - west
-     - ``rbus_in`` (512), in a band of about 29 um along the north part of the edge,
-       on M4 and M6 at a two-track pitch
-   * - tile
-     - east
-     - ``rbus_out`` (512), each bit at the y of the same bit of ``rbus_in``
-   * - tile
-     - south
-     - all other ports (316), on M5
-   * - engine
-     - west
-     - ``rbus_in`` (512), at the offsets of the tiles' bus pins
-   * - engine
-     - east
-     - ``rbus_out`` (512), each bit at the y of the same bit of ``rbus_in``
-   * - engine
-     - south
-     - clocks, resets, scan, AXI4, A, C and APB (1,132), on M5 and M7 in the gaps of
-       the SRAM row, the AXI, A and C pins within about 150 um of the middle
+     - layers
+     - offsets
+   * - west
+     - ``rbus_in`` (512)
+     - M4 (even bits), M6 (odd bits)
+     - y from 134.160 to 172.524 um, bit 0 at the top. M4 pins every 0.144 um and M6
+       pins every 0.128 um, with gaps where supply straps pass.
+   * - east
+     - ``rbus_out`` (512)
+     - as ``rbus_in``
+     - bit b at the y of ``rbus_in`` bit b
+   * - south
+     - every other port (1,148)
+     - M3 (686), M5 (462)
+     - see the next table
 
-The tile routes on M1 to M6 and the engine on M1 to M7. The engine's LEF obstructs
-M1 to M7 over its outline and carries its M8 and M9 straps. The top level routes its
-signals around the row of engines.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - south-edge ports
+     - pins
+     - x (um)
+   * - ``clk``, ``pclk``
+     - 2
+     - 366.957, 366.885
+   * - ``rst_n``, ``prst_n``, ``scan_en``
+     - 3
+     - 411.165, 409.869, 410.013
+   * - A stream
+     - 66
+     - 365.1 to 414.4
+   * - AXI4 read master
+     - 322
+     - 320.8 to 527.8, except ``m_axi_rresp[0]`` at 1.9
+   * - C stream
+     - 514
+     - 174.4 to 333.0
+   * - APB3
+     - 81
+     - 360.3 to 367.6, except ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]`` at 0.5 to 1.9
+   * - ``scan_in``
+     - 80
+     - bits 0 to 55 (tile chains) from 73.4 to 705.9, near their tile, bits 56 to 59
+       at 2.0 to 2.1, bits 60 to 79 at 776.6 to 777.4
+   * - ``scan_out``
+     - 80
+     - 456.6 to 498.1
+
+The inputs placed at the west end (``m_axi_rresp[0]``, ``apb_paddr[1:0]`` and
+``apb_pwdata[31:2]``) are not read by the engine. Bus pins are 0.4 um deep, M3 pins
+0.037 um and M5 pins 0.084 um.
+
+The tile, which the top level does not connect, is 69.768 x 107.730 um. Its bus pins
+use the same layers and pitch in a band from 67.344 to 105.708 um, each output at the
+y of its input. In the layout of run 11 its south edge holds 317 pins (201 on M3, 116
+on M5), which include ``res_chain``. The RTL has since removed that port, which leaves
+316.
+
+The engine's abstract obstructs M1 to M9 over the whole outline, so the top level
+routes no signal across a row of engines. It reaches the south-edge pins from below
+the row.
 
 Reduction bus and abutment
 ==========================
 
-Each bus output pin sits at the same offset as its input pin on the opposite edge, at
-both levels. Engines placed side by side with their outlines touching therefore join
-``rbus_out`` of one engine to ``rbus_in`` of the next where the pins meet on the
-shared edge, with no routing by the top level. The bus is delayed by exactly 10
-``clk`` cycles through each engine, is registered at the engine's entry and exit, and
-has no reset. Each engine meets a budget of 250 ps on each bus port, counted from the
-mean clock arrival, so the path from one engine's exit register to the next engine's
-entry register takes at most 500 ps of the 688 ps left after uncertainty.
+Engines placed in one row, all in the orientation R0 and at the same y, with their
+outlines touching, join ``rbus_out`` of each engine to ``rbus_in`` of its east
+neighbour where the pins meet on the shared edge, bit for bit on the same layer. The
+top level routes none of these 512 wires. It connects only ``rbus_in`` of the west end
+engine and ``rbus_out`` of the east end engine. An engine flipped about either axis
+no longer meets its neighbours' bus pins.
+
+The bus is registered at each engine's entry (west), once in each tile and at the exit
+(east), which is exactly 10 ``clk`` cycles an engine and 320 cycles across the row.
+The engine does not read the bus, and neither reset touches it. Its registers are in
+the scan chains, so a scan shift overwrites what it holds.
+
+A hop from one engine's exit register to the next engine's entry register crosses only
+the pins at the shared edge. Each engine meets a budget of 250 ps on each bus port,
+counted from the mean clock arrival at its port registers, with minimum delays of 0.
+With both engines clocked alike, the hop then takes at most 500 ps of the 688 ps left
+after the setup uncertainty, and each engine meets hold on its own side.
+
+**Placeholder:** the setup and hold margins at ``rbus_in`` and ``rbus_out`` at SS and
+FF from the engine's views, and the clock skew between neighbouring engines that they
+allow, are not yet entered here.
 
 Power
 =====
 
-The tile's supply pins are its M6 straps, VDD and VSS. The engine reaches them from
-its M8 and M9 straps through via stacks where the straps cross. The engine's supply
-pins are its M9 straps, and the top level connects to them from above.
+The engine's supply pins are its M9 straps, 144 for VDD and 144 for VSS. Each is
+0.544 um wide and runs from y = 1.071 um to y = 174.699 um. The straps of each net
+are on a 5.4 um pitch, VDD from x = 3.852 um and VSS from x = 2.808 um. Inside the
+engine, the M9 and M8 straps reach the cells' M5 straps and the tiles' M6 supply pins
+through via stacks where they cross.
 
-Static IR drop is at most 3% per rail inside the engine, with 1.5% from the engine's
-M9 pins to the tiles' M6 pins and 1.5% inside each tile, counted with 2.0 mW for each
-SRAM. The drop of the accelerator's own grid down to the engine's M9 pins comes on top
-of this and is the top level's to budget.
+The abstract obstructs M9 over the whole outline, so the accelerator's grid lands on
+the straps from above, through V9 from straps on Pad, the kit's top layer. Both
+analyses below feed the engine at all of its M9 pins as ideal supplies, so the
+accelerator's grid must reach every strap, often enough that its own drop along the
+strap stays within its budget.
+
+Static IR drop is limited to 3% per rail from the engine's supply pins to any cell,
+shared as 1.5% from the M9 pins to the tiles' M6 pins and 1.5% inside each tile, with
+2.0 mW for each SRAM. The drop of the accelerator's grid down to the M9 pins is not
+part of that limit and adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - static drop
+     - VDD
+     - VSS
+     - source
+   * - engine, from its M9 pins, at 228 mW
+     - 0.47%
+     - 0.39%
+     - ``make ir-share``, run 09
+   * - tile cells, with the engine's drop (worst copy ``u_tile7``)
+     - 0.74%
+     - 0.60%
+     - ``make ir-share``, run 09
+   * - engine, SRAM power from their views (3.9 mW each)
+     - 0.63%
+     - 0.60%
+     - sign-off IR check, run 11
+
+The sign-off power check gives 283.65 mW an engine (run 11), about 9.1 W for the row of
+32. The SRAM share of it is an estimate.
 
 Clocking
 ========
 
-``clk`` enters on the south edge and drives the core logic and the bus, with at most
-650 ps from the pin to any flop (tile flops included) and 120 ps of skew. The Liberty
-views carry this latency, and the top level balances its tree to the engine's clock
-pin by the latency in the views. ``pclk`` is asynchronous to ``clk`` and drives only the
-APB registers. Each crossing between the two has a synchronizer inside the engine,
-and no path between them needs a constraint at the top level beyond declaring the
-clocks asynchronous.
+``clk`` (709 ps) drives all core logic and the bus. ``pclk`` (10 ns) is asynchronous to
+``clk`` and drives only the APB registers. Every crossing between the two is a
+handshake through synchronizers inside the engine, and the top level only declares the
+two clocks asynchronous.
 
-In scan shift (``shift``) both clocks run at 10 ns, ``scan_en`` is high and both
-resets are held inactive. The 80 ``scan_in`` and ``scan_out`` bits each form one
-chain, 56 of them through the tiles, and ``scan_out`` is low while ``scan_en`` is low.
+The specification holds the engine's tree to at most 650 ps from the ``clk`` pin to
+any register, tiles included, with at most 120 ps of skew. The views carry the latency as minimum and maximum
+clock-tree path arcs on ``clk`` and ``pclk``, indexed by the input transition, and
+the top level's tree takes each engine's clock pin as a sink with that insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - clock latency from the engine's pin (ps)
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``clk`` to every register, spread
+     - 411.7 to 454.6
+     -
+     - 250.4 to 280.2
+     - flow, run 11
+   * - ``clk`` to the port registers, mean
+     - 445.2
+     - 336.7
+     - 275.7
+     - sign-off, run 11
+   * - ``clk`` port registers, largest offset from that mean
+     - 23.0
+     - 18.8
+     - 16.2
+     - sign-off, run 11
+   * - ``pclk`` to the port registers, mean
+     - 79.0
+     - 57.6
+     - 45.7
+     - sign-off, run 11
+   * - ``clk`` arcs of the views, min and max, at 20 ps input transition
+     - 356.2, 480.0
+     - 272.3, 363.4
+     - 224.5, 301.8
+     - views, run 11
+   * - ``pclk`` arcs of the views, min and max, at 20 ps input transition
+     - 56.2, 72.0
+     - 42.1, 56.5
+     - 34.0, 47.6
+     - views, run 11
+
+The engine's port budgets (AXI4 355 ps, A and C 285 ps, reduction bus 250 ps, APB 4 ns)
+count from the mean clock arrival at its port registers. The engine therefore expects
+each top-level register that faces one of its ports to be clocked at that mean, 445.2
+ps after the engine's ``clk`` pin at SS. Skew from that instant comes out of the top
+level's side of the path.
 
 Resets
 ======
 
-``rst_n`` and ``prst_n`` may be asserted asynchronously and released at any time, since
-each is released through a synchronizer in its own domain. Each must be held for at
-least 4 ``pclk`` cycles and 16 ``clk`` cycles, 40 ns with the functional clocks.
-``rst_n`` is also the reset of the AXI4 link, and the interconnect port that serves
-the engine must be reset with it. The A source and the C sink need not be reset with
-the engine, but rows in flight are lost, and the A stream must start again at the
-first row of the interrupted matrix.
+``rst_n`` (core, also the AXI4 link reset) and ``prst_n`` (APB) are active low. Each may
+be asserted asynchronously and released at any time, since each is released through a
+two-flop synchronizer in its own domain. Each must be held for at least 4 ``pclk``
+cycles and 16 ``clk`` cycles, 40 ns with the functional clocks, alone or together, and
+a shorter low pulse is not a valid reset. Every output that accepts or offers a
+transfer goes low within a gate delay of the assertion. After the release the ports
+stay as in reset for two more cycles of their domain.
 
-A core reset does not clear the snapshot registers, since ``pclk`` reads them without a
-synchronizer. The APB side instead reports the snapshot invalid (STATUS[1] = 0) from
-the cycle in which it reports the core in reset, and the snapshot registers read 0
-until software writes SNAPSHOT again. A read that overlaps the assertion of ``rst_n``
-returns either the last snapshot or 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - port
+     - ``rst_n`` alone
+     - ``prst_n`` alone
+   * - A stream
+     - ``a_ready`` low, and rows in flight are lost. The source need not be reset with
+       the engine. While ``rst_n`` is asserted the source may drop ``a_valid`` and its
+       beat, and the first beat that it offers after the release must be the first
+       beat of the interrupted matrix (interface specification, A stream).
+       ``a_ready`` rises once the configuration copy has arrived.
+     - no effect. The core keeps its configuration copy until the end of the matrix.
+   * - C stream
+     - ``c_valid`` low, and beats not yet taken are lost. The engine may drop
+       ``c_valid`` and its beat, and the sink need not be reset with the engine.
+     - no effect
+   * - AXI4
+     - ``m_axi_arvalid`` and ``m_axi_rready`` low. The interconnect port that serves
+       the engine must be reset with ``rst_n``, as AXI4 requires of both sides of a
+       link, so that no beat of an earlier burst arrives after the release.
+     - no effect
+   * - APB3
+     - STATUS[0] reads 1 within 3 ``pclk`` cycles. A CMD transfer in progress ends with
+       PSLVERR, and so do CMD writes until the APB side sees the release. CTRL keeps
+       its value. Counters and error records are cleared. STATUS[1] is cleared from
+       the cycle in which STATUS[0] reads 1, and the snapshot registers then read 0
+       until the next SNAPSHOT completes, so a read that overlaps the assertion
+       returns either the last snapshot or 0.
+     - CTRL returns to 0x0000_0003 and STATUS[1] to 0, and the snapshot registers read
+       0 until the next SNAPSHOT completes. A CMD in flight is carried out or
+       dropped, never repeated.
+   * - reduction bus
+     - no effect
+     - no effect
+
+The full behaviour, including both resets together and a transfer in the first cycle
+after each release, is in the interface specification (Resets). A scan shift leaves
+every register in an arbitrary state, so both resets are applied before functional use
+after scan, as at power-up. The sign-off gate-level simulations of run 11 (22 runs,
+from all ones and from random start states) pass from such states.
+
+Scan and modes
+==============
+
+Scan is mux-D, with 80 chains on ``scan_in`` and ``scan_out``. Bit 7t + k is chain k
+(0 to 6) of tile t, and bits 56 to 79 are the engine's own chains. Chain 79 holds the
+52 flops of the ``pclk`` domain and is clocked by ``pclk``, and every other chain by
+``clk``. In run 11 the engine's chains 56 to 77 hold 1,075 flops each, chain 78 holds
+1,057 and the tile chains 971 or 972, so a full load takes 1,075 shift cycles, 10.75
+us at the shift rate. ``scan_out`` is the AND of ``scan_en`` with the chain's last
+flop and stays low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - mode
+     - clocks
+     - case analysis
+     - ports
+   * - ``func``
+     - ``clk`` 709 ps, ``pclk`` 10 ns
+     - ``scan_en`` = 0
+     - ``scan_in`` and ``scan_out`` are false paths. ``rst_n`` and ``prst_n`` are
+       bounded by 709 ps to their synchronizers, with no hold check.
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1, ``rst_n`` = 1, ``prst_n`` = 1
+     - every port at 40% of the shift period
+
+The top level holds the same pins at the same values in its own constraints of each
+mode. The SDC of each mode is part of the hand-off set.
 
 Reading the timing views
 ========================
@@ -149,9 +354,76 @@ library for that corner, and loads one corner at a time. Reading the late view a
 gives hold from the engine's outputs with the late clock-to-output, which is
 optimistic.
 
-The views already contain the engine's 5% derates on the paths inside it. The
-top level must not derate the engine instances again, and derates only its own cells
-and nets. Port-path slacks from the views are held to within 10 ps of flat timing at
-SS and FF. The port budgets that the views assume are those of the engine's SDC: AXI4
-355 ps, A and C 285 ps, the reduction bus 250 ps and APB 40% of its period, each
-counted from the mean clock arrival at the registers.
+The views already contain the engine's 5% derates on the paths inside it. The top level
+must not derate the engine instances again, and derates only its own cells and nets.
+The engine closes against the tile's views, whose port-path slacks agree with flat
+timing within 1.4 ps at SS and 0.7 ps at FF (``make flat-timing``, run 11).
+
+Throughput and overflow
+=======================
+
+The engine sustains 16 products a cycle only inside the envelope that the specification
+states (Throughput envelope). In the host's terms the conditions are:
+
+* ``a_valid`` is always high and ``c_ready`` always high.
+* B rows average 16 entries or more, and the B rows of a matrix are few enough to stay
+  resident in the banks once fetched (32 segments of 16 entries a bank). Tags are
+  cleared at each matrix end, so each matrix fetches its B rows again.
+* Each output row has at most 20 distinct columns (``SLOTS``).
+* An output row of e entries has at least 16 x ceil(e/10) products (32 for 11 to 20
+  entries), and 8e on average.
+* Rows have at most about 16 nonzeros, since the A queue frees its space in order and
+  longer rows leave chains idle.
+* The B rows resident in a bank differ in byte-address bits [12:5], because the tag
+  lookup takes a cycle for each resident piece that agrees in those bits.
+
+The engine testbench's sustained workload, built inside the envelope, gives 15.65
+products a cycle against the goal of 15.5 (sign-off bench figure, run 07). Just outside
+it, B rows of 16 and 10 entries give 13.06 and rows of 24 nonzeros give 11.52 (run 07).
+B rows at a stride of 8 KB, which agree in those address bits, give 6.81 (the
+testbench's stride run on the RTL of commit b069817).
+
+A row's spill queue holds 64 words. A row of at most 20 distinct columns, or of at
+most 84 products (the sum of its nonzeros' B row lengths), never overflows. Beyond
+that an A pass overflows exactly as the specification states (Spill queue), and the
+queue limits spilled products, not distinct columns. A row restarts after an overflow,
+and always completes, when CTRL.ALLOW_RESTART was 1 at the start of its matrix and the
+row has at most 128 nonzeros (specification, Restart permission and limit). Any other
+row that overflows ends with status overflow on its last C beat, one error record of
+kind 2 and a count in OVERFLOW_ROWS, unless it is also faulted, and its C row holds
+only the columns below its boundary. A row whose nonzeros all use one B row of 21
+entries, for example, overflows from 65 nonzeros with ALLOW_RESTART at 0 and from 129
+with ALLOW_RESTART at 1. A host that cannot bound its rows this way checks the status
+of each C row, or OVERFLOW_ROWS and the error records after each matrix.
+
+Row numbers are 16 bits. The engine does not deal a row 32,768 or more rows ahead of a
+row still in flight, so a row that stays in flight for long can stall the A stream
+(interface specification, A stream).
+
+Limits and open items
+=====================
+
+* The layouts of run 11 are built from the RTL at commit 3cd831d. Three RTL changes
+  since then are in no layout yet: the dealer's row-number window, the snapshot
+  registers without core reset (the APB behaviour in `Resets`_) and the tile's
+  ``res_chain`` port removed. Both levels must be laid out and signed off again from
+  the current RTL before the views above describe it.
+* Setup margin is thin, +3.3 ps at sign-off and +1.7 ps in the flow (run 11), so a
+  small change upstream can take it below zero.
+* Global routing of the engine overflows by 9,888 tracks before repair, over the
+  columns of ``u_bank2``, ``u_psum1``, ``u_bank3`` and ``u_bank5`` (run 11). Detailed
+  routing clears it with no router violation.
+* The engine's views of run 11 derate the part of a path inside a tile twice (run 10),
+  so their earliest clock arrival is early and the scan-out arcs of the tile chains are
+  late. The views script derates each delay once from commit b4b55da on, and views
+  built by it replace those of run 11.
+* The SRAMs are abstract macros with typical timing only and no layout. Their timing,
+  power and drop figures are estimates, and their cells are empty in the GDS.
+* The kit has no LVS deck, so the sign-off LVS check traced the GDS's metal and vias
+  to the cells' pins and extracted no devices. The sign-off DRC deck ran on 281 of the
+  engine's 1,404 windows and left 268,019 markers in 20 rules that stock blocks also
+  break, which it does not judge (run 11).
+* Sixteen products a cycle hold only inside the envelope above, and a row can end with
+  status overflow with few distinct columns.
+* The reduction bus hop margins and the skew between neighbouring engines that they
+  allow are not yet entered (see `Reduction bus and abutment`_).

@@ -158,7 +158,12 @@ A stream
 ========
 
 A beat is transferred in a cycle where ``a_valid`` and ``a_ready`` are both high.
-Once ``a_valid`` is high, the source holds it and ``a_data`` until the beat is taken.
+Once ``a_valid`` is high, the source holds it and ``a_data`` until the beat is taken,
+unless ``rst_n`` is asserted. While ``rst_n`` is asserted the source may drop
+``a_valid`` and its beat, and the first beat that it offers after the release must be
+the first beat of the interrupted matrix. The engine numbers rows from 0 again after
+the release, so a beat from the middle of a row would be joined to row 0.
+
 The engine keeps ``a_ready`` low while the core is in reset, while it has no
 configuration copy, while the copy has CTRL.ENABLE at 0, and at a matrix end until
 every row of the matrix has been accepted on the C stream. It also holds ``a_ready``
@@ -683,7 +688,7 @@ transfer is low within a gate delay of the reset's assertion.
        read 0 until the next SNAPSHOT completes. A CMD transfer in progress then ends
        with PSLVERR, and new CMD writes get PSLVERR until the APB side sees the
        release. After the release ``a_ready`` stays low until the configuration copy
-       has arrived. The host sends the interrupted matrix again from its first row.
+       has arrived. The A stream then starts again as `A stream`_ states.
    * - ``prst_n`` alone
      - CTRL returns to 0x0000_0003 and STATUS[1] to 0, so the snapshot registers read
        0 until the next SNAPSHOT completes. The core keeps its copy until the end of
