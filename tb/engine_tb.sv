@@ -261,6 +261,7 @@ module engine_tb;
   int axi_r_gap_pct = 0;
   bit axi_ar_hold = 0;
   bit axi_r_hold = 0;
+  bit axi_r_held[8];
   int ar_order_left = 0;
   int ar_order_last = -1;
   int axi_bursts = 0;
@@ -354,7 +355,7 @@ module engine_tb;
       if (!m_axi_rvalid || m_axi_rready) begin
         automatic int ready_list[$];
         foreach (bursts[i])
-          if (bursts[i].ready_cycle <= cycle)
+          if (bursts[i].ready_cycle <= cycle && !axi_r_held[bursts[i].id])
             ready_list.push_back(i);
         if (ready_list.size() > 0 && !axi_r_hold && !chance(axi_r_gap_pct)) begin
           automatic int pick = ready_list[$urandom % ready_list.size()];
@@ -387,6 +388,9 @@ module engine_tb;
   // A stream source
   logic [63:0] a_queue[$];
   int a_queue_len[$];
+  bit a_queue_opens[$];
+  bit a_next_opens = 1;
+  bit a_after_core_reset = 0;
   int a_gap_pct = 0;
   int a_generation = 0;
   int a_presented_generation = 0;
@@ -396,13 +400,21 @@ module engine_tb;
   longint last_end_index = 0;
 
   always @(posedge clk) begin
+    if (!rst_n)
+      a_after_core_reset = 1;
     if (a_valid && a_ready) begin
       if (!rst_n)
         fail("A beat accepted during rst_n");
       if (a_presented_generation != a_generation) begin
         fail("A beat accepted after the source restarted");
       end else if (a_queue.size() > 0) begin
+        // the first beat taken after rst_n is the first beat of the matrix that the source restarted
+        if (rst_n && a_after_core_reset)
+          assert (a_queue_opens[0] && a_data == a_queue[0])
+          else fail($sformatf("first A beat taken after rst_n (%h) does not open the restarted matrix", a_data));
+        a_after_core_reset = 0;
         void'(a_queue.pop_front());
+        void'(a_queue_opens.pop_front());
         a_products += a_queue_len.pop_front();
         a_accepted++;
       end
@@ -422,12 +434,16 @@ module engine_tb;
   function automatic void a_restart();
     a_queue.delete();
     a_queue_len.delete();
+    a_queue_opens.delete();
+    a_next_opens = 1;
     a_generation++;
   endfunction
 
   function automatic void a_push(logic [63:0] beat, int products);
     a_queue.push_back(beat);
     a_queue_len.push_back(products);
+    a_queue_opens.push_back(a_next_opens);
+    a_next_opens = 0;
     a_enqueued++;
   endfunction
 
@@ -733,6 +749,7 @@ module engine_tb;
   // the copy for the next matrix is taken after this end beat, so CTRL is read now
   function automatic void send_end();
     a_push({2'd2, 30'($urandom), 32'($urandom)}, 0);
+    a_next_opens = 1;
     last_end_index = a_enqueued;
     exp_matrices++;
     matrix_number++;
@@ -2163,6 +2180,340 @@ module engine_tb;
     check_records();
   endtask
 
+  // stream restart after rst_n
+  // The source keeps to the stream rule for rst_n: it may drop a_valid and its beat while the core
+  // is in reset, and it starts again from the first row of the interrupted matrix.
+  bit a_in_row = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      a_in_row <= 1'b0;
+    else if (a_valid && a_ready && a_data[63:62] == 2'd0)
+      a_in_row <= !a_data[61];
+    else if (a_valid && a_ready && a_data[63:62] != 2'd3)
+      a_in_row <= 1'b0;
+  end
+
+  task automatic run_stream_reset();
+    nonzero_t nzs[$];
+    nonzero_t matrix_nonzeros[$];
+    int matrix_lengths[$];
+    longint short_rows[16];
+    int short_lengths[16];
+    int offered;
+    longint start;
+    axi_latency_min = 1;
+    axi_latency_max = 8;
+
+    // short B rows on 20 columns keep every row to one fold, so long rows cost few cycles
+    for (int i = 0; i < 16; i++) begin
+      short_lengths[i] = rand_range(1, 4);
+      short_rows[i] = b_row_random(short_lengths[i], 3000, 3019);
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      bit held = trial % 2;
+      bit restart_late = (trial / 2) % 2;
+      int next = 0;
+
+      // Long rows fill the A queue, so a_ready is low while a mid-row beat waits for a segment.
+      matrix_nonzeros.delete();
+      matrix_lengths.delete();
+      for (int r = 0; r < (held ? 24 : 10); r++) begin
+        int count = held ? rand_range(24, 40) : rand_range(2, 6);
+        matrix_lengths.push_back(count);
+        repeat (count) begin
+          int i = $urandom % 16;
+          matrix_nonzeros.push_back(nz(random_value() | 1, short_rows[i], short_lengths[i]));
+        end
+      end
+      foreach (matrix_lengths[r]) begin
+        nzs.delete();
+        repeat (matrix_lengths[r]) begin
+          nzs.push_back(matrix_nonzeros[next]);
+          next++;
+        end
+        queue_row(nzs, $sformatf("stream reset %0d row %0d, first pass", trial, r));
+      end
+      send_end();
+
+      // wait for a mid-row beat on the port, refused for a few cycles where the run asks for it
+      offered = 0;
+      start = cycle;
+      while (offered < (held ? 4 : 1) && cycle - start < 20000) begin
+        @(negedge clk);
+        if (a_valid && a_in_row && a_data[63:62] == 2'd0 && (!held || !a_ready))
+          offered++;
+        else
+          offered = 0;
+      end
+      if (offered == 0) begin
+        fail($sformatf("stream reset %0d: no mid-row A beat was offered", trial));
+        return;
+      end
+      $display("stream reset %0d: rst_n while a mid-row beat is offered with a_ready %b at %s", trial, a_ready,
+               now_text());
+      #(rand_range(10, clk_half_ps - 10) * 1ps);
+
+      fork
+        pulse_core_reset(min_reset_ns());
+        begin
+          #2ps;
+          if (restart_late) begin
+            wait (rst_n);
+            wait_clk(rand_range(1, 40));
+          end
+          next = 0;
+          foreach (matrix_lengths[r]) begin
+            nzs.delete();
+            repeat (matrix_lengths[r]) begin
+              nzs.push_back(matrix_nonzeros[next]);
+              next++;
+            end
+            queue_row(nzs, $sformatf("stream reset %0d row %0d, sent again", trial, r));
+          end
+          send_end();
+        end
+      join
+      wait_drain(30000, $sformatf("stream reset %0d", trial));
+      check_counters();
+      check_records();
+    end
+  endtask
+
+  // snapshot reads across rst_n
+  // Reads follow each other with no idle cycle. The reset is asserted at one more clk period into
+  // the pclk period before a capture edge in each trial, so the cleared or held snapshot meets every
+  // phase of the capture.
+  task automatic run_snapshot_reset();
+    nonzero_t nzs[$];
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] snapshot_value;
+    bit slverr;
+    int waits;
+    bit aborted;
+    longint fault_row;
+    int zero_reads = 0;
+    int old_reads = 0;
+    bit invalid_seen;
+    make_pool(4, 20, 0);
+    axi_latency_min = 1;
+    axi_latency_max = 4;
+    for (int trial = 0; trial < 30; trial++) begin
+      int step = trial % 15;
+      bit with_status = trial >= 15;
+
+      // a fault record whose address has many bits of both values
+      b_next_addr = 64'h5a_a5a5_5a40 + 64'h2_2220 * trial;
+      fault_row = b_row_random(8, 0, 60);
+      b_error_beat[fault_row >> 5] = 1;
+      nzs = '{nz(3, pool[0], pool_len[0]), nz(5, fault_row, 8)};
+      queue_row(nzs, $sformatf("snapshot trial %0d", trial));
+      send_end();
+      wait_drain(20000, $sformatf("snapshot trial %0d", trial));
+      snapshot();
+      snapshot_value = fault_row[31:0];
+      apb_read(REG_ERR_ADDR_LO, value);
+      if (value != snapshot_value)
+        fail($sformatf("ERR_ADDR_LO reads %h after the snapshot, expected %h", value, snapshot_value));
+
+      invalid_seen = 0;
+      @(negedge pclk);
+      fork
+        begin
+          for (int n = 0; n < (with_status ? 6 : 10); n++) begin
+            apb_access(0, REG_ERR_ADDR_LO, 0, value, slverr, waits, aborted, 1);
+            if (value == snapshot_value)
+              old_reads++;
+            else if (value == 0)
+              zero_reads++;
+            else
+              fail($sformatf("snapshot trial %0d: ERR_ADDR_LO reads %h, neither the snapshot %h nor 0", trial, value,
+                             snapshot_value));
+            if (with_status && invalid_seen && value != 0)
+              fail($sformatf("snapshot trial %0d: ERR_ADDR_LO reads %h after STATUS reported the snapshot invalid",
+                             trial, value));
+            if (with_status) begin
+              apb_access(0, REG_STATUS, 0, status, slverr, waits, aborted, 1);
+              if (status[1] && value != snapshot_value)
+                fail($sformatf("snapshot trial %0d: ERR_ADDR_LO read %h while STATUS still reported the snapshot valid",
+                               trial, value));
+              if (status[0] && status[1])
+                fail($sformatf("snapshot trial %0d: STATUS reports the core in reset and the snapshot valid", trial));
+              if (!status[1])
+                invalid_seen = 1;
+            end
+          end
+        end
+        begin
+          // the first capture edge, then one pclk period before the next capture of ERR_ADDR_LO
+          @(posedge pclk);
+          #((with_status ? 30.0 : 10.0) * 1ns + step * period_ns * 1ns + 50ps);
+          pulse_core_reset(min_reset_ns());
+        end
+      join
+
+      waits = 0;
+      do begin
+        apb_read(REG_STATUS, status);
+        waits++;
+      end while (status[0] && waits < 20);
+      if (status[0])
+        fail($sformatf("snapshot trial %0d: STATUS still reports the core in reset", trial));
+      if (status[1])
+        fail($sformatf("snapshot trial %0d: STATUS reports the snapshot valid after rst_n", trial));
+    end
+    $display("snapshot reads across rst_n: %0d of the snapshot, %0d of 0", old_reads, zero_reads);
+    if (old_reads == 0 || zero_reads == 0 || zero_reads + old_reads < 200)
+      fail("too few snapshot reads across rst_n");
+  endtask
+
+  // fault record still waiting for the arbiter
+  // A row's record holds the address of its first faulted piece, also when a later piece of the row
+  // answers faulted while the record waits. The later piece must be faulted in the bank before the
+  // first one is filled, which takes the other chain of the tile holding it unconsumed, and other
+  // chains' records must be ahead in the arbiter.
+  int watch_ar_count [longint];
+  int watch_ar_id [longint];
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_arvalid && m_axi_arready && watch_ar_count.exists(longint'(m_axi_araddr))) begin
+      watch_ar_count[longint'(m_axi_araddr)]++;
+      watch_ar_id[longint'(m_axi_araddr)] = m_axi_arid;
+    end
+  end
+
+  task automatic wait_fetch(longint addr, int limit, string name);
+    longint start = cycle;
+    while (watch_ar_count[addr] == 0 && cycle - start < limit)
+      @(posedge clk);
+    if (watch_ar_count[addr] == 0)
+      fail($sformatf("record wait: %s at %h never fetched", name, addr));
+  endtask
+
+  task automatic run_record_wait();
+    nonzero_t nzs[$];
+    longint probe[2];
+    longint staller;
+    longint later_fault;
+    longint first_fault;
+    longint pair_fault[3];
+    longint beats_before;
+    int first_chain;
+    int filler;
+    axi_latency_min = 1;
+    axi_latency_max = 3;
+    axi_ar_ready_pct = 100;
+    axi_r_gap_pct = 0;
+
+    // Which chain takes the first row of a matrix is found from the bank that fetches it. Empty
+    // rows then make chain 15 the last one dealt, so the next matrix starts on chain 0.
+    for (int i = 0; i < 2; i++) begin
+      probe[i] = b_row_random(8, 0, 100);
+      watch_ar_count[probe[i]] = 0;
+      nzs = '{nz(i + 2, probe[i], 8)};
+      queue_row(nzs, $sformatf("dealer probe %0d", i));
+    end
+    wait_fetch(probe[0], 4000, "probe 0");
+    wait_fetch(probe[1], 4000, "probe 1");
+    if (watch_ar_id[probe[0]] == watch_ar_id[probe[1]])
+      first_chain = 2 * watch_ar_id[probe[0]];
+    else
+      first_chain = 2 * watch_ar_id[probe[0]] + 1;
+    if (watch_ar_id[probe[1]] != ((first_chain + 1) / 2) % 8)
+      fail($sformatf("record wait: probe rows fetched by banks %0d and %0d", watch_ar_id[probe[0]],
+                     watch_ar_id[probe[1]]));
+    filler = (14 - first_chain + 16) % 16;
+    repeat (filler)
+      send_empty("dealer filler");
+    send_end();
+    wait_drain(20000, "dealer probe");
+    check_counters();
+    check_records();
+
+    // first round, C stalled: chain 0 takes a row of 50 columns, whose later folds stall its chain
+    c_ready_pct = 0;
+    staller = b_row_random(50, 2000, 2100);
+    for (int p = 0; p < 4; p++)
+      watch_ar_count[staller + 64 * p] = 0;
+    nzs = '{nz(7, staller, 50)};
+    queue_row(nzs, "stalled chain 0, three folds");
+    repeat (15)
+      send_empty("first round");
+    wait (a_queue.size() == 0);
+    wait_clk(800);
+
+    // second round: chain 0 holds a faulted piece behind two pieces that it has no credit to send
+    later_fault = b_row_random(8, 300, 400);
+    b_error_beat[later_fault >> 5] = 1;
+    watch_ar_count[later_fault] = 0;
+    nzs = '{nz(3, staller, 16), nz(-5, staller, 16), nz(9, later_fault, 8)};
+    queue_row(nzs, "chain 0 holds the later faulted piece");
+    wait_fetch(later_fault, 4000, "later faulted piece");
+    beats_before = axi_beats;
+    while (axi_beats == beats_before)
+      @(posedge clk);
+    wait_clk(20);
+
+    // chain 1: the first faulted piece waits for its fill, the later one answers faulted at once
+    axi_r_held[0] = 1;
+    first_fault = b_row_random(8, 500, 600);
+    b_error_beat[first_fault >> 5] = 1;
+    watch_ar_count[first_fault] = 0;
+    nzs = '{nz(2, first_fault, 8), nz(4, later_fault, 8), nz(-6, later_fault, 8), nz(8, later_fault, 8)};
+    queue_row(nzs, "chain 1, record waits behind other chains");
+
+    // Both chains of tiles 5 to 7 share a faulted piece, so their records come in pairs. Filled in
+    // tile order, they keep the arbiter's pointer ahead of chain 1 until its record arrives.
+    repeat (8)
+      send_empty("second round");
+    for (int t = 5; t < 8; t++) begin
+      pair_fault[t - 5] = b_row_random(8, 700, 800);
+      b_error_beat[pair_fault[t - 5] >> 5] = 1;
+      watch_ar_count[pair_fault[t - 5]] = 0;
+      axi_r_held[t] = 1;
+      for (int k = 0; k < 2; k++) begin
+        nzs = '{nz(k + t, pair_fault[t - 5], 8)};
+        queue_row(nzs, $sformatf("tile %0d chain %0d, shared faulted piece", t, k));
+      end
+    end
+    wait_fetch(first_fault, 4000, "first faulted piece");
+    for (int t = 5; t < 8; t++)
+      wait_fetch(pair_fault[t - 5], 4000, $sformatf("shared faulted piece of tile %0d", t));
+    wait_clk(60);
+
+    // the three pairs fill back to back, and chain 1's fill follows at once
+    for (int t = 5; t < 8; t++) begin
+      beats_before = axi_beats;
+      axi_r_held[t] = 0;
+      while (axi_beats == beats_before)
+        @(posedge clk);
+    end
+    axi_r_held[0] = 0;
+    wait_clk(300);
+    c_ready_pct = 100;
+    send_end();
+    wait_drain(20000, "record wait");
+    check_counters();
+    check_records();
+
+    // the case was reached only if every fetch came from the bank planned for it
+    if (watch_ar_id[later_fault] != 0 || watch_ar_id[first_fault] != 0)
+      fail($sformatf("record wait: faulted pieces fetched by banks %0d and %0d, not by bank 0",
+                     watch_ar_id[later_fault], watch_ar_id[first_fault]));
+    if (watch_ar_count[later_fault] != 1)
+      fail($sformatf("record wait: the later faulted piece was fetched %0d times, so chain 1 did not find it held",
+                     watch_ar_count[later_fault]));
+    for (int p = 0; p < 4; p++)
+      if (watch_ar_count[staller + 64 * p] != 1 || watch_ar_id[staller + 64 * p] != 0)
+        fail($sformatf("record wait: piece %0d of the stalled row fetched %0d times", p,
+                       watch_ar_count[staller + 64 * p]));
+    for (int t = 5; t < 8; t++)
+      if (watch_ar_count[pair_fault[t - 5]] != 1 || watch_ar_id[pair_fault[t - 5]] != t)
+        fail($sformatf("record wait: shared faulted piece of tile %0d fetched %0d times by bank %0d", t,
+                       watch_ar_count[pair_fault[t - 5]], watch_ar_id[pair_fault[t - 5]]));
+  endtask
+
   // each run is a process of its own, so that each compiles as a function of its own
   bit run_started = 0;
   bit run_finished = 0;
@@ -2180,6 +2531,7 @@ module engine_tb;
       end
       "axi": begin
         run_axi();
+        run_record_wait();
         run_finished = 1;
       end
     endcase
@@ -2194,6 +2546,7 @@ module engine_tb;
       end
       "apb": begin
         run_apb();
+        run_snapshot_reset();
         run_finished = 1;
       end
     endcase
@@ -2203,6 +2556,7 @@ module engine_tb;
     wait (run_started);
     if (test_name == "reset") begin
       run_reset();
+      run_stream_reset();
       run_finished = 1;
     end
   end
@@ -2251,6 +2605,25 @@ module engine_tb;
     end
   end
 
+  // Sign-off takes twelve runs at most, so these cases also close the reset, apb and axi runs.
+  initial begin
+    wait (run_started);
+    case (test_name)
+      "stream_reset": begin
+        run_stream_reset();
+        run_finished = 1;
+      end
+      "snapshot_reset": begin
+        run_snapshot_reset();
+        run_finished = 1;
+      end
+      "record_wait": begin
+        run_record_wait();
+        run_finished = 1;
+      end
+    endcase
+  end
+
   // ---------------------------------------------------------------------
   // main
   initial begin
@@ -2273,7 +2646,7 @@ module engine_tb;
     read_id();
     run_started = 1;
     if (test_name inside {"random", "fold", "axi", "errors", "reset", "apb", "backpressure", "reused", "sustained",
-                          "outside_b10", "outside_long"})
+                          "outside_b10", "outside_long", "stream_reset", "snapshot_reset", "record_wait"})
       wait (run_finished);
     else
       fail($sformatf("unknown test %s", test_name));
