@@ -2296,6 +2296,7 @@ module engine_tb;
     int zero_reads = 0;
     int old_reads = 0;
     bit invalid_seen;
+    longint start;
     make_pool(4, 20, 0);
     axi_latency_min = 1;
     axi_latency_max = 4;
@@ -2309,8 +2310,11 @@ module engine_tb;
       b_error_beat[fault_row >> 5] = 1;
       nzs = '{nz(3, pool[0], pool_len[0]), nz(5, fault_row, 8)};
       queue_row(nzs, $sformatf("snapshot trial %0d", trial));
-      send_end();
-      wait_drain(20000, $sformatf("snapshot trial %0d", trial));
+      start = cycle;
+      while (outstanding.size() > 0 && cycle - start < 20000)
+        @(posedge clk);
+      if (outstanding.size() > 0)
+        fail($sformatf("snapshot trial %0d: the faulted row never completed", trial));
       snapshot();
       snapshot_value = fault_row[31:0];
       apb_read(REG_ERR_ADDR_LO, value);
