@@ -6,7 +6,9 @@ The architecture of Rajgir-SpGEMM was reviewed twice before design work, against
 requirements and the plan only. Rows R1 to R14 are the faults of the first review and
 rows S1 to S6 those of the second, which covered the revised architecture. Rows T1 to
 T5 cover the changes made during design work, each examined against the specification
-case by case before it was taken into the RTL. Every fault was fixed in the
+case by case before it was taken into the RTL. Rows A1 to A5 are the cases of a review
+of the as-built specification, held on the requirements, the specification and the
+interface specification alone; A1 and A4 changed the RTL after freeze. Every fault was fixed in the
 specification, and no requirement was eased. The last column
 names the testbench run (by its plusarg) or the flow check that covers the fault, and
 its outcome. Flow figures are those of the runs named; every testbench run named here
@@ -237,3 +239,53 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - None in the RTL. The throughput envelope states the condition.
      - ``+test=stride``, the sustained workload with its 32 B rows at an 8 KB stride
        (passes, 6.81 products a cycle against 15.65 in ``+test=sustained``)
+   * - A1
+     - Row numbers are 16 bits and wrap, and nothing bounded how far one row may
+       overtake another. With row 0 restarting about 200 times on a 4,096-entry B row
+       while other chains finish empty rows, row 65,536 left numbered 0 while folds of
+       row 0 were still leaving.
+     - high
+     - The dealer holds the first row of each 4,096-row region while any row of the
+       region 32,768 rows earlier is in flight, so no two rows in flight share a
+       number (specification, dealing and output order; interface, A stream). An
+       assertion in the A ingress checks that no two rows in flight carry one number.
+     - ``make long-runs`` (``+test=row_window``, 70,000 rows, 1.27 million cycles):
+       fails on the RTL before the change (row number 0 in flight twice at cycle
+       65,798), passes after it with exactly 32,767 rows finishing ahead of row 0
+   * - A2
+     - A row of 129 nonzeros on one 21-entry B row spills column 20 once per nonzero,
+       fills the queue and, being over 128 nonzeros, cannot restart. It ends with
+       status overflow and 21 columns (65 nonzeros with ALLOW_RESTART at 0).
+     - low
+     - None in the RTL, since the memories are fixed. The overflow condition is stated
+       exactly in the specification (restart permission and limit), the interface
+       specification and the README's limits.
+     - ``+test=fold``: 128 nonzeros restart and end ok and 129 overflow; with
+       ALLOW_RESTART at 0, 64 end ok and 65 overflow, each with one record (pass)
+   * - A3
+     - After rst_n alone, an A source that is not reset with the engine had to hold its
+       offered beat, and the engine took it as the first beat of row 0, while the
+       integration notes said that the stream starts again at the first row of the
+       matrix. A mid-row beat then joined row 0.
+     - medium
+     - None in the RTL. The A stream has the C stream's exception: while rst_n is
+       asserted the source may drop a_valid and its beat, and its first beat after
+       release is the first beat of the interrupted matrix (interface, A stream).
+     - ``+test=reset`` (``stream_reset``): six resets on a mid-row beat, rows checked
+       against the model and an assertion that the first beat taken after rst_n starts
+       the matrix (pass); a source that holds its beat through the reset trips it
+   * - A4
+     - The snapshot registers (clk) are read from pclk because they change only while a
+       command is in flight, but rst_n cleared them asynchronously, so a core reset
+       during a read of ERR_ADDR_LO could change the word in the capture window while
+       STATUS still said that the snapshot was valid.
+     - medium
+     - The snapshot registers have no reset and load only at the acknowledge of a
+       SNAPSHOT command. STATUS reports the snapshot invalid from the first pclk cycle
+       in which it reports the core in reset, and every snapshot word then reads 0
+       until the next SNAPSHOT. The crossing's reason in the sign-off configuration
+       says so.
+     - ``+test=apb`` (``snapshot_reset``): back-to-back reads with rst_n asserted at
+       each clk edge across one pclk period, each read the old value or 0 and STATUS
+       invalid after the reset; 27 mismatches before the change (a read of 0 with
+       STATUS valid), none after it
