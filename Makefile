@@ -186,6 +186,36 @@ flat-timing: $(FLAT_TABLES) scripts/flat_compare.tcl
 	  $(FTIM)/timing/flat_ff.txt $(FTIM)/timing/views_ff.txt $(FTIM)/timing/flat_ff.txt $(FTIM)/timing/late_ff.txt \
 	  > $(FTIM)/timing/compare.txt; status=$$?; cat $(FTIM)/timing/compare.txt; exit $$status
 
+# engine port paths from the engine's views, the engine alone in a wrapper, against the
+# engine with its tiles flat, a session each; the tables of the shift mode
+# (flat_shift_ss.txt and so on) are made by name
+ETIM := $(FTIM)/engine
+ENGINE_VIEWS ?= $(FLOW_BUILD)/engine
+ENGINE_VIEW_LIMIT ?= 10
+ENGINE_VIEW_PAIRS := $(foreach corner,ss ff,$(ETIM)/flat_func_$(corner).txt $(ETIM)/views_func_$(corner).txt)
+etim_env = ETIM_MODE=$(word 1,$(subst _, ,$(1))) ETIM_CORNER=$(word 2,$(subst _, ,$(1))) ETIM_FLOW=$(FLOW_BUILD)
+
+$(ETIM)/flat_%.txt: scripts/engine_timing.tcl $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+	@mkdir -p $(@D)
+	@ETIM_STYLE=flat $(call etim_env,$*) ETIM_OUT=$@ \
+	  sta -no_init -threads $(THREADS) -exit scripts/engine_timing.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { grep '^engine_timing:' $(@D)/flat_$*.log; tail -5 $(@D)/flat_$*.log; exit 1; }
+	@grep '^engine_timing:' $(@D)/flat_$*.log
+
+$(ETIM)/views_%.txt: scripts/engine_timing.tcl $(FLOW_BUILD)/engine/views.done
+	@mkdir -p $(@D)
+	@ETIM_STYLE=views $(call etim_env,$*) ETIM_VIEWS=$(ENGINE_VIEWS) ETIM_OUT=$@ \
+	  sta -no_init -threads $(THREADS) -exit scripts/engine_timing.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { grep '^engine_timing:' $(@D)/views_$*.log; tail -5 $(@D)/views_$*.log; exit 1; }
+	@grep '^engine_timing:' $(@D)/views_$*.log
+
+# a flat session holds about 9 GB, so the two corners run one after the other
+$(ETIM)/flat_func_ff.txt: | $(ETIM)/flat_func_ss.txt
+
+engine-view-timing: $(ENGINE_VIEW_PAIRS) scripts/engine_compare.tcl
+	@tclsh scripts/engine_compare.tcl $(ENGINE_VIEW_LIMIT) $(ENGINE_VIEW_PAIRS) > $(ETIM)/compare.txt; \
+	  status=$$?; cat $(ETIM)/compare.txt; exit $$status
+
 # static drop of each level from its own feed points, on the sign-off runs' power
 IR_LIMIT ?= 1.5
 ir-share: scripts/ir_share.tcl
@@ -207,10 +237,32 @@ $(FTIM)/slew/%.txt: scripts/clock_slew.tcl $(FLOW_BUILD)/engine/final.odb $(FLOW
 
 clock-slew: $(SLEW_TABLES)
 
-.PHONY: flat-timing ir-share clock-slew
+.PHONY: flat-timing engine-view-timing ir-share clock-slew
 
 FLOW_TARGETS := $(if $(wildcard flow/flow.mk),flow-tile flow-engine)
 FLOW_CHECKS := $(if $(wildcard flow/flow.mk),flow-check)
+
+# hand-off set of each level: the flow's own outputs, the netlist with supply pins and the
+# constraints of both modes, with a manifest
+HANDOFF := build/handoff
+
+define handoff_level
+$(HANDOFF)/$(2)/$(2)_pg.v: $(FLOW_BUILD)/$(1)/final.odb scripts/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	@HANDOFF_DB=$(FLOW_BUILD)/$(1)/final.odb HANDOFF_OUT=$$@ $(PNR) -exit scripts/handoff_netlist.tcl \
+	  > $$(@D)/netlist.log 2>&1 || { tail -20 $$(@D)/netlist.log; exit 1; }
+
+$(HANDOFF)/$(2)/MANIFEST: $(HANDOFF)/$(2)/$(2)_pg.v $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/views.done \
+  $(3) $(4) scripts/handoff.sh
+	@scripts/handoff.sh $(1) $(2) $(FLOW_BUILD)/$(1) $$(@D) $(3) $(4)
+endef
+
+$(eval $(call handoff_level,tile,rajgir_tile,$(TILE_SDC),$(TILE_SHIFT_SDC)))
+$(eval $(call handoff_level,engine,rajgir_engine,$(ENGINE_SDC),$(ENGINE_SHIFT_SDC)))
+
+handoff: $(FLOW_TARGETS) $(HANDOFF)/rajgir_tile/MANIFEST $(HANDOFF)/rajgir_engine/MANIFEST
+
+.PHONY: handoff
 
 all: synth $(FLOW_TARGETS)
 
