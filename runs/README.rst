@@ -163,6 +163,16 @@ the die.
      - 9,888 before repair (engine)
      - 0
      - as run 11
+   * - 13
+     - engine
+     - views only, on the layout of run 11: each delay derated once, views within 7.3 ps of
+       flat timing at every timed port but the two resets (``make engine-view-timing``)
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
 
-Records that did not lay out a level have no row above: ``15-clock-slew-readings.rst``
-compares the sign-off command's clock-pin slew with the project's script on run 11.
+``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
+clock-pin slew with the project's script on run 11.
