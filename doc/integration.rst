@@ -152,9 +152,44 @@ counted from the mean clock arrival at its port registers, with minimum delays o
 With both engines clocked alike, the hop then takes at most 500 ps of the 688 ps left
 after the setup uncertainty, and each engine meets hold on its own side.
 
-**Placeholder:** the setup and hold margins at ``rbus_in`` and ``rbus_out`` at SS and
-FF from the engine's views, and the clock skew between neighbouring engines that they
-allow, are not yet entered here.
+The margins below are read from the engine's views alone (run 13, written on the
+run-11 layout with each delay derated once) and counted against the 250 ps budgets from
+the mean register clock arrival at the ports (433.0 ps at SS and 263.5 ps at FF in run
+11). Flat timing of the engine gives the same port slacks within 0.7 ps (SS) and 0.5 ps
+(FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - SS
+     - FF
+   * - ``rbus_in``
+     - setup
+     - +194.5 ps
+     - +307.7 ps
+   * - ``rbus_in``
+     - hold
+     - +98.8 ps
+     - +42.5 ps
+   * - ``rbus_out``
+     - setup
+     - +223.1 ps
+     - +329.7 ps
+   * - ``rbus_out``
+     - hold
+     - +80.8 ps
+     - +34.1 ps
+
+Two abutting engines, read by their views with the west ``rbus_out`` joined to the
+east ``rbus_in`` and one clock reaching both clock pins at the same instant, have a hop
+setup slack of +255.9 ps at SS and a hop hold slack of +86.1 ps at FF
+(``scripts/bus_hop.tcl``, run 13). With the skew s taken as the clock arrival at the
+receiving (east) engine's pin less that at the sending engine's pin, the hop holds for
+-255.9 ps <= s <= +86.1 ps. The receiving engine's clock may therefore come at most
+86.1 ps later (hold at FF) or 255.9 ps earlier (setup at SS) than its neighbour's. The
+top level's own variation on the two clock paths comes out of this range.
 
 Power
 =====
@@ -425,5 +460,3 @@ Limits and open items
   break, which it does not judge (run 11).
 * Sixteen products a cycle hold only inside the envelope above, and a row can end with
   status overflow with few distinct columns.
-* The reduction bus hop margins and the skew between neighbouring engines that they
-  allow are not yet entered (see `Reduction bus and abutment`_).
