@@ -289,3 +289,15 @@ passes on the RTL of the tile's signed-off run (runs/05).
        each clk edge across one pclk period, each read the old value or 0 and STATUS
        invalid after the reset; 27 mismatches before the change (a read of 0 with
        STATUS valid), none after it
+   * - A5
+     - Hold on the bus hop between tiles was estimated at about 2 ps less the skew
+       between neighbouring tiles, which flat timing of run 11 refutes (at least
+       +5.6 ps at FF with 5% OCV). The same hop lies between abutting engines, and the
+       integration notes gave no margin for it.
+     - low
+     - None in the RTL. The integration notes give the margins at ``rbus_in`` and
+       ``rbus_out`` at SS and FF from the engine's views, and the skew between
+       neighbouring engines that they allow.
+     - ``scripts/bus_hop.tcl`` on the engine's views (run 13): hop setup +255.9 ps at
+       SS and hold +86.1 ps at FF, so the receiving engine's clock may come 86.1 ps
+       later or 255.9 ps earlier than its neighbour's
