@@ -112,7 +112,7 @@ test:
 # runs longer than the sign-off bench allows, on a bench binary of their own
 BENCH_LEVELS := engine
 BENCH_MODELS := models/fakeram_256x64.v models/fakeram7_128x64.v models/ICGx1_ASAP7_75t_R.v
-ENGINE_LONG_RUNS := row_window
+ENGINE_LONG_RUNS := row_window row_window_regions
 ENGINE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/engine.json"))["clocks"][0]["period_ns"])')
 
 include tools/bench.mk

@@ -451,6 +451,7 @@ module engine_tb;
   // scoreboard
   class expected_row;
     int row;
+    int index;
     int matrix;
     string label;
     bit [511:0] beats[$];
@@ -471,6 +472,7 @@ module engine_tb;
   record_t records[$];
   int matrix_number = 0;
   int row_next = 0;
+  int row_index = 0;
   bit matrix_allow = 1;
   bit [31:0] ctrl_shadow = 32'h3;
 
@@ -700,6 +702,7 @@ module engine_tb;
     result = model.run_row(item_col, item_value, restartable, faulted);
     model_self_check(result, item_col, item_value, label);
     e.row = row_next;
+    e.index = row_index;
     e.matrix = matrix_number;
     e.label = (label == "") ? $sformatf("matrix %0d", matrix_number) : label;
     pack_row(e, result);
@@ -730,6 +733,7 @@ module engine_tb;
           send_reserved();
     end
     row_next = (row_next + 1) & 16'hffff;
+    row_index++;
     return result;
   endfunction
 
@@ -737,6 +741,7 @@ module engine_tb;
     expected_row e = new;
     bit [511:0] beat = '0;
     e.row = row_next;
+    e.index = row_index;
     e.matrix = matrix_number;
     e.label = label;
     beat[499:484] = row_next[15:0];
@@ -748,6 +753,7 @@ module engine_tb;
     exp_cbeats++;
     a_push({2'd1, 62'($urandom)}, 0);
     row_next = (row_next + 1) & 16'hffff;
+    row_index++;
   endfunction
 
   function automatic void send_reserved();
@@ -763,6 +769,7 @@ module engine_tb;
     exp_matrices++;
     matrix_number++;
     row_next = 0;
+    row_index = 0;
     matrix_allow = ctrl_shadow[1];
   endfunction
 
@@ -785,6 +792,7 @@ module engine_tb;
     lost_seen = 0;
     matrix_number++;
     row_next = 0;
+    row_index = 0;
     matrix_allow = ctrl_shadow[1];
   endfunction
 
@@ -2594,56 +2602,91 @@ module engine_tb;
   endtask
 
   // One row restarts many times on one chain while the other chains finish empty rows at about one a
-  // cycle, so that later rows overtake it by more than the 16-bit row number can tell apart.
-  task automatic run_row_window();
+  // cycle, so that later rows overtake it by more than the 16-bit row number can tell apart. With
+  // every_region set, matrix q places the long row at row 4,096q, the first row of region q, so that
+  // each of the eight window counts has to hold the row 32,768 behind it and no other.
+  task automatic run_row_window(bit every_region);
     nonzero_t nzs[$];
     int cols[$];
     int values[$];
-    int entries = 4096;
+    int entries = every_region ? 800 : 4096;
     int rows = 70000;
-    longint long_row;
+    int regions = every_region ? 8 : 1;
+    int long_index;
+    int sent;
+    int restarts_before;
+    int pending;
+    int overtaken;
+    int expected;
+    longint b_addr;
     longint start;
     expected_row first;
-    int overtaken;
     void'($value$plusargs("row_entries=%d", entries));
     void'($value$plusargs("rows=%d", rows));
-    watchdog_ns = $realtime + 2.0 * period_ns * (real'(entries) * real'(entries) / 20.0 + 4.0 * real'(rows)) + 1.0e5;
     a_gap_pct = 0;
     c_ready_pct = 100;
     random_columns(entries, 0, 65535, cols);
     foreach (cols[i])
       values.push_back(random_value());
-    long_row = b_row_given(cols, values);
-    start = cycle;
-    nzs = '{nz(3, long_row, entries)};
-    queue_row(nzs, $sformatf("row 0 (one nonzero on a B row of %0d columns)", entries));
-    first = outstanding[outstanding.size() - 1];
-    $display("row_window: row 0 restarts %0d times in the bench model", exp_restarts);
-    fork
-      begin
-        for (int r = 1; r < rows; r++) begin
-          while (a_queue.size() >= 64)
-            @(posedge clk);
-          send_empty($sformatf("empty row %0d", r));
-        end
-        send_end();
-        wait_drain(20000, "row window");
-      end
+    b_addr = b_row_given(cols, values);
 
-      // no row is dealt 32,768 or more rows ahead of a row in flight, so at most 32,767 rows finish before row 0
-      begin
-        while (first.next < first.beats.size())
-          @(negedge clk);
-        overtaken = rows_checked - 1;
-        $display("row_window: row 0 done after %0d cycles, %0d later rows done before it", cycle - start, overtaken);
-        if (overtaken > 32767)
-          fail($sformatf("%0d rows finished while row 0 was in flight, so some were dealt 32,768 or more rows ahead",
-                         overtaken));
-      end
-    join
-    $display("row_window: %0d rows in %0d cycles", rows, cycle - start);
-    check_counters();
-    check_records();
+    for (int q = 0; q < regions; q++) begin
+      long_index = 4096 * q;
+      if (every_region)
+        rows = long_index + 36864;
+      watchdog_ns = $realtime + 2.0 * period_ns * (real'(entries) * real'(entries) / 20.0 + 4.0 * real'(rows)) + 1.0e5;
+      first = null;
+      sent = 0;
+      start = cycle;
+      fork
+        begin
+          for (int r = 0; r < rows; r++) begin
+            while (a_queue.size() >= 64)
+              @(posedge clk);
+            if (r == long_index) begin
+              restarts_before = exp_restarts;
+              nzs = '{nz(3, b_addr, entries)};
+              queue_row(nzs, $sformatf("row %0d (one nonzero on a B row of %0d columns)", r, entries));
+              first = outstanding[outstanding.size() - 1];
+              $display("%s: row %0d restarts %0d times in the bench model", test_name, r,
+                       exp_restarts - restarts_before);
+            end else begin
+              send_empty($sformatf("empty row %0d", r));
+            end
+            sent = r + 1;
+          end
+          send_end();
+          wait_drain(20000, "row window");
+        end
+
+        // No row is dealt 32,768 or more rows ahead of a row in flight, and only the first row of a region
+        // is ever held, so exactly the 32,767 rows after the long row finish before it. The lower bound
+        // needs the long row to outlast them, which the default sizes give with a wide margin.
+        begin
+          while (first == null)
+            @(negedge clk);
+          while (first.next < first.beats.size())
+            @(negedge clk);
+          pending = 0;
+          foreach (outstanding[i])
+            if (outstanding[i].matrix == first.matrix && outstanding[i].index > long_index)
+              pending++;
+          overtaken = sent - long_index - 1 - pending;
+          expected = (rows - long_index - 1 < 32767) ? rows - long_index - 1 : 32767;
+          $display("%s: row %0d done after %0d cycles, %0d later rows done before it", test_name, long_index,
+                   cycle - start, overtaken);
+          if (overtaken > 32767)
+            fail($sformatf("%0d rows finished while row %0d was in flight, %s", overtaken, long_index,
+                           "so some were dealt 32,768 or more rows ahead"));
+          else if (overtaken < expected)
+            fail($sformatf("only %0d of the %0d rows after row %0d finished before it, %s", overtaken, expected,
+                           long_index, "so a row that the window does not hold was held"));
+        end
+      join
+      $display("%s: %0d rows in %0d cycles", test_name, rows, cycle - start);
+      check_counters();
+      check_records();
+    end
   endtask
 
   // each run is a process of its own, so that each compiles as a function of its own
@@ -2709,8 +2752,8 @@ module engine_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "row_window") begin
-      run_row_window();
+    if (test_name inside {"row_window", "row_window_regions"}) begin
+      run_row_window(test_name == "row_window_regions");
       run_finished = 1;
     end
   end
@@ -2789,7 +2832,7 @@ module engine_tb;
     run_started = 1;
     if (test_name inside {"random", "fold", "axi", "errors", "reset", "apb", "backpressure", "reused", "sustained",
                           "outside_b10", "outside_long", "stream_reset", "snapshot_reset", "record_wait",
-                          "stride", "row_window"})
+                          "stride", "row_window", "row_window_regions"})
       wait (run_finished);
     else
       fail($sformatf("unknown test %s", test_name));
