@@ -173,6 +173,17 @@ the die.
      - as run 11
      - as run 11
      - as run 11
+   * - 14
+     - engine
+     - ports of the middle placed by the floorplan, band over each SRAM capped at 30%
+       density, delayed clocks at the feeders' record-address registers and release
+       gates; routed, GDS, views
+     - +12.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 6,898 before repair
+     - 0
+     - 136,755 um2 (die)
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.
