@@ -75,6 +75,19 @@ define equiv_final
 	@grep -m1 'Verdict' $(final_equiv_dir)/equiv.log
 endef
 
+# Proof that a mutant of the RTL changes no output of a module, with the mutation given as a
+# patch against rtl/, for example
+#   make mutant-equiv PATCH=tests/cases/mutant_fold_lower_load.patch TOP=rajgir_tile
+# Only exit 0 is a proof, and 2 (no answer) is reported as it stands.
+MUTANT_BUDGET ?= 1800
+mutant_equiv_dir ?= $(realpath build)/mutant_equiv/$(basename $(notdir $(PATCH)))-$(TOP)
+
+.PHONY: mutant-equiv
+mutant-equiv:
+	@test -n "$(PATCH)" -a -n "$(TOP)" || { echo "mutant-equiv needs PATCH and TOP"; exit 1; }
+	@$(MAKE) -s --no-print-directory $(SLOW_LIBS)
+	@LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) BUDGET=$(MUTANT_BUDGET) tools/mutant_equiv.sh $(PATCH) $(TOP) $(mutant_equiv_dir)
+
 # Cells per unit, from a report-only synthesis that keeps every module apart, set against
 # the flat count of make synth. The table goes into build/synth_units/units.rst and into
 # the specification between its markers.
