@@ -164,22 +164,3 @@ if {$tile0 ne ""} {
   }
 }
 check bus_tile_offsets [expr {$compared > 0 && $apart == 0}] "$compared bits compared with u_tile0, $apart apart"
-
-# AXI, A and C ports between the spill SRAMs of the middle pair of tiles
-set west [lindex [dict get $psums [expr {$tile_count / 4 - 1}]] 3]
-set east [lindex [dict get $psums [expr {$tile_count / 4}]] 1]
-set outside {}
-set counted 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match m_axi_* $name] && ![string match a_* $name] && ![string match c_* $name]} {
-    continue
-  }
-  incr counted
-  lassign [pin_box $bterm] layer lx ly ux uy
-  if {$layer eq "" || ($lx + $ux) / 2 < $west || ($lx + $ux) / 2 > $east} {
-    lappend outside $name
-  }
-}
-check middle_ports [expr {$counted > 0 && [llength $outside] == 0}] \
-  [format "%d ports, %d outside x %.1f to %.1f %s" $counted [llength $outside] $west $east [lrange $outside 0 3]]

@@ -236,28 +236,3 @@ foreach iterm $srams {
   report_value "clock_[[$iterm getInst] getName]" [format "own %s beside %s, from %s, %.1f um from its register" \
     [[$leaf_driver getMaster] getName] [$leaf_driver getName] [$parent getName] $distance]
 }
-
-# Skew on purpose at two groups of feeder registers, which the tree builder would only
-# spend beyond the skew limit. The record-address registers capture the bank's resolve
-# result, the longest logic between registers in the engine, and launch only into the
-# record arbiter's gather, with some 200 ps to spare; the release clock gate takes an
-# enable from the other chain of its bank, and its registers launch into the A ingress
-# with over 300 ps to spare. Each group is clocked through one buffer more than its leaf.
-set delayed {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  foreach pattern $delayed_clock_sinks {
-    if {[string match $pattern $name]} {
-      set pin [$inst findITerm CLK]
-      dict lappend delayed [[$pin getNet] getName] $pin
-    }
-  }
-}
-set count 0
-dict for {net pins} $delayed {
-  insert_buffer -buffer_cell $delay_buffer_cell -load_pins [lmap pin $pins {get_pins [$pin getName]}] \
-    -buffer_name clock_delay_$count -net_name clock_delay_$count
-  [[lindex $pins 0] getNet] setSigType CLOCK
-  incr count
-}
-report_value clock_delayed_sinks "[llength [concat {*}[dict values $delayed]]] pins behind $count buffers"

@@ -114,15 +114,6 @@ dict for {index inst} $queues {
 # keep-outs around every macro
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Over an SRAM only M6 runs east to west, so the wires that cross an SRAM column take the
-# band between the SRAM and the tile row, where the cells placed there take M2 and M4
-# as well. The band over each SRAM is held to a low cell density for the crossing wires.
-foreach inst [dict values [dict merge $banks $psums]] {
-  set box [$inst getBBox]
-  create_blockage -region [list [expr {[microns [$box xMin]] - $sram_halo}] [microns [$box yMax]] \
-    [expr {[microns [$box xMax]] + $sram_halo}] $tile_y] -max_density $column_band_density
-}
-
 # bus pins at the offsets of the first tile's pins
 set tile0 [dict get $tiles 0]
 lassign [$tile0 getLocation] tile0_x tile0_y
@@ -140,64 +131,6 @@ foreach port [get_ports rbus_in*] {
   place_pin -pin_name rbus_out\[$bit\] -layer $layer -location [list $die_width $y] \
     -pin_size $size -force_to_die_boundary
 }
-
-# The AXI, A and C ports stand in the gaps of the SRAM row on either side of the A-queue
-# pair, from psum 1 to psum 2, on M5 and M7. Left to the pin placer, these ports followed
-# a first placement that had drawn the C collector a whole tile west, so that every C
-# wire crossed the columns of banks 2 and 3.
-set middle_ports {}
-foreach pattern {m_axi_* a_* c_*} {
-  foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
-    lappend middle_ports $port
-  }
-}
-set port_lx [microns [[[dict get $psums [expr {$tile_count / 4 - 1}]] getBBox] xMax]]
-set port_ux [microns [[[dict get $psums [expr {$tile_count / 4}]] getBBox] xMin]]
-set taken {}
-foreach inst [dict values [dict merge $banks $queues]] {
-  set box [$inst getBBox]
-  lappend taken [expr {[microns [$box xMin]] - $port_clearance}] [expr {[microns [$box xMax]] + $port_clearance}]
-}
-set strap [dict get $grid_straps M5]
-set straps [strap_keepout $core_margin [expr {$core_margin + $core_width}] [dict get $strap offset] \
-  [dict get $strap pitch] [dict get $strap width] [dict get $strap spacing]]
-set slots {}
-foreach layer $middle_port_layers {
-  lassign [track_grid $layer x] origin pitch
-  set step [expr {2 * $pitch}]
-  for {set x [snap_up [expr {$port_lx + $port_clearance - $origin}] $step]} {$x + $origin <= $port_ux - $port_clearance} {set x [expr {$x + $step}]} {
-    set position [expr {$x + $origin}]
-    set blocked 0
-    foreach {lo hi} $taken {
-      if {$position > $lo && $position < $hi} {
-        set blocked 1
-      }
-    }
-    if {$layer eq "M5"} {
-      foreach {lo hi} $straps {
-        if {$position > $lo - $pitch && $position < $hi + $pitch} {
-          set blocked 1
-        }
-      }
-    }
-    if {!$blocked} {
-      lappend slots [list $position $layer]
-    }
-  }
-}
-set slots [lsort -real -index 0 $slots]
-if {[llength $slots] < [llength $middle_ports]} {
-  error "[llength $middle_ports] middle ports, [llength $slots] pin places between x $port_lx and $port_ux"
-}
-# ports spread evenly over the places, in name order
-set spacing [expr {double([llength $slots]) / [llength $middle_ports]}]
-for {set index 0} {$index < [llength $middle_ports]} {incr index} {
-  lassign [lindex $slots [expr {int($index * $spacing)}]] x layer
-  set size [list [microns [[[ord::get_db_tech] findLayer $layer] getWidth]] $pin_length]
-  place_pin -pin_name [lindex $middle_ports $index] -layer $layer -location [list $x 0] \
-    -pin_size $size -force_to_die_boundary
-}
-report_value middle_ports [format "%d on %d places, x %.1f to %.1f" [llength $middle_ports] [llength $slots] $port_lx $port_ux]
 
 # other ports on the south edge, clear of the SRAMs
 place_south_ports

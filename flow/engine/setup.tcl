@@ -39,14 +39,12 @@ set bank_pattern       {u_bank\[?([0-9]+)\]?[./]}
 set psum_pattern       {u_psum\[?([0-9]+)\]?[./]}
 set queue_pattern      {u_aq\[?([0-9]+)\]?[./]}
 set sram_halo          2.16
-set column_band_density 30
 set sram_pin_layer     M4
 
 # pins: the bus at the tiles' offsets, every other port on the south edge
 set bus_layers         {M4 M6}
 set bus_band_share     0.75
 set port_layers        {M4 {M3 M5}}
-set middle_port_layers {M5 M7}
 set port_clearance     2.16
 
 # power grid; the deck limits M6 and M7 to 0.64 um across, so the straps that stack
@@ -86,8 +84,6 @@ set trunk_cell         BUFx12f_ASAP7_75t_L
 set trunk_drop         2.0
 set trunk_step         100.0
 set clock_max_skew     40
-set delayed_clock_sinks {u_feeder.gen_chain*.u_feeder.record_address* u_feeder.gen_chain*.u_feeder.u_release_gate.u_icg}
-set delay_buffer_cell  BUFx4f_ASAP7_75t_L
 set clock_max_slew     70
 set clock_pin_slew     68
 set setup_margin       10

@@ -5,14 +5,6 @@ load_stage scan
 global_placement -timing_driven -density $place_density
 run_hook global_placed
 
-# Blockages that only cap the density, made at the floorplan, steer the global placement.
-# The tap cells in them would fail the placement check, so they go once it is done.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # a buffer at every port that switches, so each port sees one known load; outputs that
 # are constant in the functional mode, such as the gated scan outputs, are left out by
 # buffer_ports and get theirs one by one
