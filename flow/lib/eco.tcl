@@ -109,10 +109,10 @@ proc late_scenes {} {
 # The register that launches each setup miss at a late scene, up to 100 a scene. A swap
 # is taken back where the hold slack from that register at any scene then falls below
 # the margin.
-proc swap_launch_registers {margin} {
+proc swap_launch_registers {margin {setup_target 0.0}} {
   set swapped 0
   foreach scene [late_scenes] {
-    foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 \
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100 \
         -endpoint_path_count 1 -scenes $scene] {
       set start [get_property $path startpoint]
       if {[get_property $start is_port]} {
