@@ -184,6 +184,17 @@ the die.
      - 6,898 before repair
      - 0
      - 136,755 um2 (die)
+   * - 16
+     - tile and engine
+     - RTL of the review fixes (row window, snapshot, no ``res_chain``); run 11's engine
+       scripts; engine ECO to a 15 ps margin; routed, GDS, views; tile whole sign-off run
+       (PASS)
+     - +16.2 (engine), +28.9 (tile)
+     - 0
+     - +10.1 (engine), +11.2 (tile)
+     - 7,584 before repair (engine)
+     - 0
+     - 7,510 um2 (tile), 136,755 um2 (engine)
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.
