@@ -14,15 +14,15 @@ engine,synth_cells,73677
 engine,timed_endpoints,114316
 engine,wire_length_um,1.22087e+06
 tile,bench_tile_result_latency,10
-tile,cell_area_um2,5208.21
-tile,core_area_um2,7137.38
-tile,die_area_um2,7516.11
+tile,cell_area_um2,5093.22
+tile,core_area_um2,7131.68
+tile,die_area_um2,7510.29
 tile,excepted_endpoints,0
 tile,exceptions,3
-tile,hold_slack_ns,0.009743
+tile,hold_slack_ns,0.010943
 tile,period_ns,0.709
-tile,power_mw,19.7485
-tile,setup_slack_ns,0.028008
-tile,synth_cells,24290
-tile,timed_endpoints,28635
-tile,wire_length_um,247351
+tile,power_mw,19.0943
+tile,setup_slack_ns,0.031592
+tile,synth_cells,24274
+tile,timed_endpoints,28629
+tile,wire_length_um,221664
