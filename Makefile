@@ -15,7 +15,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_DIR := build/lib
 MACRO_LIBS := $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_128x64.lib
 
-# LVT leads, since the first Vt named gives the flops and clock gates, and RVT serves
+# LVT comes first, since the first Vt named gives the flops and clock gates, and RVT serves
 # only the clock gate cell that the RTL instantiates
 kit_libs = $(foreach vt,LVT SLVT,\
   $(foreach group,SIMPLE AO OA INVBUF,\

@@ -8,11 +8,12 @@ rows S1 to S6 those of the second, which covered the revised architecture. Rows 
 T5 cover the changes made during design work, each examined against the specification
 case by case before it was taken into the RTL. Rows A1 to A5 are the cases of a review
 of the as-built specification, held on the requirements, the specification and the
-interface specification alone; A1 and A4 changed the RTL after freeze. Every fault was fixed in the
-specification, and no requirement was eased. The last column
-names the testbench run (by its plusarg) or the flow check that covers the fault, and
-its outcome. Flow figures are those of the runs named; every testbench run named here
-passes on the RTL of the tile's signed-off run (runs/05).
+interface specification alone. A1 and A4 changed the RTL after freeze. Every fault was
+fixed in the specification, and no requirement was eased. The last column names the
+testbench run (by its plusarg) or the flow check that covers the fault, and its
+outcome. Flow figures are those of the runs named. Every testbench run named in rows R1
+to S6 passes on the RTL of run 05, in which the tile first signed off, and those of rows
+T1 to T3 pass on the RTL of run 07.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
        against 1,165 tracks), results gathered separately in each half of the tile
        row.
      - floorplan check of utilization, engine early global route with overflow read
-       at each SRAM column (floorplan check passes at 63.7%; the global route still overflows over u_bank2 and u_psum1, runs/04)
+       at each SRAM column (floorplan check passes at 63.7%; the global route still overflows over u_bank2 and u_psum1, run 04)
    * - R2
      - An insert stage that uses only its own and its neighbour's compare fails on
        slots [3, 5, 9, 12, 14]. Index 4 needs slot 3 to shift and index 5 needs it to
@@ -41,7 +42,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - The choice uses the chain-wide hit, in the stage or computed a stage early and
        corrected.
      - tile ``+test=chain_hazards``, SS timing of the insert stage at ``SLOTS`` 16 and
-       20 from the first synthesis (passes; the tile signs off at 709 ps with SLOTS 20, runs/05)
+       20 from the first synthesis (passes; the tile signs off at 709 ps with SLOTS 20, run 05)
    * - R3
      - 16 products a cycle hold only in a narrow envelope. A 16-entry fold takes two C
        beats, so a row needs 32 products. B rows of 16 and 10 entries give 13 a cycle,
@@ -68,7 +69,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - medium
      - Multiply spread over stages 2 to 4 beside the mapper.
      - product-path slack at SS and SLVT share per level from the first synthesis,
-       tile ``+test=latency`` (tile SLVT 9.0%, engine 8.1%; the tile meets 709 ps, runs/05; ``+test=latency`` passes)
+       tile ``+test=latency`` (tile SLVT 9.0%, engine 8.1%; the tile meets 709 ps, run 05; ``+test=latency`` passes)
    * - R6
      - Spill queues grow with products, not columns. One nonzero with a 100-entry B
        row queues 84 items in a queue of 64, and five nonzeros on 32 shared columns
@@ -196,7 +197,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - Separate late and early views at each corner, read for setup and hold.
      - port-path hold slack flat against the early views at FF, model agreement in
        sign-off (views written per corner in sessions of their own; the flat
-       comparison fails at the tile outputs, see R4)
+       comparison passes from run 10 on, see R4)
    * - T1
      - The END of a row rides on its last DATA word (run 07). The END's restart flag
        is then fixed one word earlier, so a queue that passes ``res_qhigh`` after the
@@ -215,7 +216,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - high
      - Settle only after every nonzero has been read and looked up, with at most two
        pieces queued, no ``res_qhigh`` seen and the queue empty; at most 53 of the 64
-       words can then fill (specification, restart permission).
+       words can then fill (specification, Restart permission and limit).
      - engine ``+test=random`` and ``+test=fold``; a settle without the empty-queue
        condition fails ``+test=random`` (pass)
    * - T3
@@ -247,7 +248,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - high
      - The dealer holds the first row of each 4,096-row region while any row of the
        region 32,768 rows earlier is in flight, so no two rows in flight share a
-       number (specification, dealing and output order; interface, A stream). An
+       number (specification, Dealing and output order; interface specification, A stream). An
        assertion in the A ingress checks that no two rows in flight carry one number.
      - ``make long-runs`` (``+test=row_window``, 70,000 rows, 1.27 million cycles):
        fails on the RTL before the change (row number 0 in flight twice at cycle
@@ -258,7 +259,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
        status overflow and 21 columns (65 nonzeros with ALLOW_RESTART at 0).
      - low
      - None in the RTL, since the memories are fixed. The overflow condition is stated
-       exactly in the specification (restart permission and limit), the interface
+       exactly in the specification (Restart permission and limit), the interface
        specification and the README's limits.
      - ``+test=fold``: 128 nonzeros restart and end ok and 129 overflow; with
        ALLOW_RESTART at 0, 64 end ok and 65 overflow, each with one record (pass)
@@ -270,7 +271,7 @@ passes on the RTL of the tile's signed-off run (runs/05).
      - medium
      - None in the RTL. The A stream has the C stream's exception: while rst_n is
        asserted the source may drop a_valid and its beat, and its first beat after
-       release is the first beat of the interrupted matrix (interface, A stream).
+       release is the first beat of the interrupted matrix (interface specification, A stream).
      - ``+test=reset`` (``stream_reset``): six resets on a mid-row beat, rows checked
        against the model and an assertion that the first beat taken after rst_n starts
        the matrix (pass); a source that holds its beat through the reset trips it

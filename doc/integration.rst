@@ -17,8 +17,11 @@ unless another run is named. The run records hold the reports behind them.
 Hand-off views
 ==============
 
-Both levels are delivered with the same set of views. The Makefile builds them from a
-clean checkout. They are generated files and are not kept in the repository.
+Both levels are delivered with the same set of views. ``make handoff`` builds them from
+a clean checkout into ``build/handoff/L/``, together with a copy of the netlist whose
+instances have their supply pins connected (``L_pg.v``) and a ``MANIFEST`` that gives
+each file's corner, commit and checksum. They are generated files and are not kept in
+the repository.
 
 .. list-table::
    :header-rows: 1

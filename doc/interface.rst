@@ -729,7 +729,7 @@ Throughput envelope
 The engine sustains 16 products a cycle while the A stream is always valid, C is
 always ready, B rows average 16 entries or more and are resident in their banks, and
 each output row has at most ``SLOTS`` columns and enough products to cover its C
-beats. The limits, the sustained workload and the two runs outside the envelope are
+beats. The limits, the sustained workload and the three runs outside the envelope are
 given in the specification's section on the throughput envelope.
 
 Folds, restarts and overflow

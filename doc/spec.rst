@@ -304,7 +304,7 @@ of a word. Long paths on it are fixed in the RTL, never by adding a stage.
 =====  ================================================================
 cycle  stage
 =====  ================================================================
-0      bank read issued (engine)
+0      bank read (engine)
 1      SRAM data at the tile input register (tile south edge)
 2      serializer, multiplier partial products, mapper first step
 3      multiplier reduction, mapper second step
@@ -391,7 +391,7 @@ Every nonzero beat is written once and read once, so at 16 products a cycle with
 which holds place 0 of every row, more than one. A deal that read the first beat
 there would stall the decoder or wait behind it, and the sustained workload would
 stay near 15.2 products a cycle. With the beat kept beside the row, each SRAM is
-about 93% busy in that workload.
+about 93% busy in that workload (run 07).
 
 Result collection
 -----------------

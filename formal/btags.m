@@ -237,7 +237,7 @@ ruleset chain: chain_t; address: address_t; size: size_t do
 end;
 
 -- fetch, one burst outstanding
-rule "issue fetch"
+rule "send fetch"
   !outstanding & fetch_count > 0 & !memory_busy
 ==>
 begin

@@ -30,8 +30,8 @@ global derates from the view constraints, multiplies the late group of each arc 
 the late derate and the marked group by the early one, and the clock-tree paths likewise.
 Transitions and constraint arcs are left alone. It stops on a view that is already
 derated, an arc that is not one late and one early group, or cell and net derates that
-differ (``tests/test_view_derate.py`` feeds it each case). The tile view has 680 arc pairs
-and the engine view 1,266.
+differ (a test of the script fed it each case, and was removed later with the other
+tests of the build scripts). The tile view has 680 arc pairs and the engine view 1,266.
 
 The engine's own view is scaled the same way. Its paths into the tiles already carry
 the tile views' derates, so the clock-tree paths that end inside a tile, and any arc

@@ -4,8 +4,8 @@ Runs
 Every run that decided something has a record beside this table. Slacks are in ps at the
 slow corner (SS, 0.63 V, 100 C) with the 5% derates and 21 ps setup uncertainty of the
 functional mode, read from the flow's own stage reports, not from the sign-off command
-unless the record says so. Hold is the worst hold slack at the fast corner (FF). Area is
-the die.
+unless the record says so. Hold is the worst hold slack at the fast corner (FF). The
+last column gives the die, as width x height in um or as its area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ the die.
      - Hold (FF)
      - Overflow
      - Router DRC
-     - Area (um)
+     - Die
    * - 01
      - tile
      - placement

@@ -166,7 +166,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     continue
   }
 
-  # the timer gives a port that leads nowhere the slack of an endpoint with a required time of 0
+  # the timer gives an unconnected port the slack of an endpoint with a required time of 0
   if {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
     puts $table "$name [get_property $port direction] INF INF"
     continue

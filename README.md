@@ -91,12 +91,12 @@ overflow from 65 nonzeros with ALLOW_RESTART at 0, and from 129 with ALLOW_RESTA
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `models/` | behavioural models of the SRAM macros and the clock-gate cell for simulation |
 | `tb/` | the self-checking engine and tile testbenches |
-| `model/`, `tests/` | the Python reference model and its tests |
+| `model/`, `tests/` | the Python reference model, its tests, the tests of the flow-results check, and the test cases and mutant patches in `tests/cases/` |
 | `formal/` | Murphi models of the B-buffer tag protocol and the fold pipeline |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | the layout flow: floorplan, power grid, scan, placement, clock tree, routing, views |
-| `signoff/`, `designs/` | sign-off configuration, locked limits and design descriptions |
-| `scripts/` | the project's own checks (floorplan and scan targets, Vt mix) |
+| `flow/` | the layout flow: floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
+| `signoff/`, `designs/` | sign-off configuration, locked limits, the list of open misses (`signoff/pending`) and design descriptions |
+| `scripts/` | the project's own checks (floorplan and scan targets, flow results, Vt mix, flat timing, static drop per level, clock-pin slew, scan shift and reset simulation) and the hand-off scripts |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -104,9 +104,17 @@ overflow from 65 nonzeros with ALLOW_RESTART at 0, and from 129 with ALLOW_RESTA
 ## Building and testing
 
 The tools are those installed on the project's machines: the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for
-pictures and the GDS merge, Verilator, and the sign-off command `signoff`, which the
-project needs for every check of its results. `build/` holds every generated file.
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD (with its timer
+`sta`) and KLayout for the timing scripts, pictures and the GDS merge, Verilator, tclsh,
+Python 3 with pytest, and the sign-off command `signoff`, which the project needs for
+every check of its results. The ASAP7 cells and SRAM macros are read from the asap7
+platform of the OpenROAD flow scripts under `FLOW_HOME` (default `/opt/orfs/flow`), and
+none of their files is copied into the repository. `build/` holds every generated file
+and is made by the first build.
+
+The project keeps no setting in HOME. `.ci/run` installs pytest and, when HOME is unset
+or cannot be written, points it at a new temporary folder. A clean clone passed
+`make ci` that way in 34 minutes with eight threads (run 11).
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -121,10 +129,12 @@ a four-state reset run on the routed netlists (`make scan-check reset-check`), a
 early sign-off checks on the placed designs.
 
 Other targets: `make synth`, `make synth-units` (cells per unit, written into the
-specification's table), `make flow-tile flow-engine`, `make model` (the Murphi
-models, outside CI; needs the `rumur` package), `make long-runs` (testbench runs too long
-for the sign-off bench list, outside CI, see `tb/README.rst`), and `make signoff`, which rebuilds every
-level, runs the whole sign-off command on the tile and then the engine, and then the
-project's own checks of flat timing against the tile views (`make flat-timing`), the
-static drop per level from real feed points (`make ir-share`) and clock-pin slew
-(`make clock-slew`).
+specification's table), `make flow-tile flow-engine`, `make handoff` (the hand-off
+views of both levels in `build/handoff/`, listed in the integration notes), `make model`
+(the Murphi models, outside CI; needs the `rumur` package and a C compiler),
+`make long-runs` (testbench runs too long for the sign-off bench list, outside CI, see
+`tb/README.rst`), `make mutant-equiv` (a proof that a mutant changes no output, see
+`tools/README.rst`), and `make signoff`, which rebuilds every level, runs the whole
+sign-off command on the tile and then the engine, and then the project's own checks of
+flat timing against the tile views (`make flat-timing`), the static drop per level from
+real feed points (`make ir-share`) and clock-pin slew (`make clock-slew`).
