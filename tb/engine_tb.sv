@@ -995,7 +995,7 @@ module engine_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // flow helpers
+  // flow steps
   task automatic wait_clk(int n);
     repeat (n) @(posedge clk);
   endtask
@@ -1932,7 +1932,7 @@ module engine_tb;
     check_records();
   endtask
 
-  // reset helpers
+  // reset steps
   real reset_low_ns = 40.0;
 
   function automatic real min_reset_ns();
