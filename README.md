@@ -11,7 +11,7 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (778.0 x 175.8 um die, run 11): the eight tiles in a row along the
+The routed engine (778.0 x 175.8 um die, run 16): the eight tiles in a row along the
 north edge with the reduction bus crossing them west to east, the SRAMs upright along the
 south edge with the feeders between and above them, and every other port on the south
 edge. The picture is drawn by `make flow-pictures` from the final DEF
@@ -24,54 +24,78 @@ RTL freeze is declared at commit `f269618`, with the record-address load enable 
 (Floorplan, Outline at RTL freeze). After freeze an RTL change needs a reason from a
 report, a review or a failing test.
 
-Both levels are signed off. The tile: a whole run of the sign-off command on the layout
-of run 09 ended in SIGNOFF PASS, and runs 10 and 11 left that layout byte for byte
-unchanged. The engine: laid out in run 11 against the tile views with their derates
-(run 10), with each SRAM clock pin on a leaf buffer of its own and the final stage's
-launch-register swap, its whole run ended in SIGNOFF PASS (29 checks, setup +3.3 ps,
-hold +9.2 ps), with `signoff/pending` empty. Figures come from commits `1a604eb` to this
-one (runs 07 to 11); `runs/` has the records.
+After freeze the RTL changed for three review findings (the dealer's row window, the
+snapshot registers, and the tile without `res_chain`), and both levels were laid out
+again in run 16 at commit `68c236f`, with run 11's engine scripts and an engine ECO to a
+15 ps setup margin. The tile's whole run of the sign-off command on that layout ended in
+SIGNOFF PASS (27 checks, setup +31.6 ps, hold +10.9 ps). The engine's first whole run on
+it passed 24 checks, setup at +19.4 ps and hold at +9.1 ps among them, and failed five:
+its slow-corner constraint session ran past its 60-minute time-out while other jobs
+loaded the machine (sdc, exceptions, clocks, constrained), and it found no tile run in
+its own build folder (levels). A second whole run, alone on the machine, is the one
+whose verdict counts; `runs/16-review-rtl-layouts.rst` records its outcome. A CI trial
+(`make ci` on a clean clone with an empty HOME) passed in 38.5 minutes at commit
+`1d547a3`. Figures come from runs 07 to 16 as the table names them; `runs/` has the
+records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +28.0 ps, hold +9.7 ps, every mode and corner | sign-off, run 09 |
-| Core clock, engine (SS) | 709 ps | setup +3.3 ps (flow +1.7 ps) | sign-off, run 11 |
-| Hold, engine (FF) | met | +9.2 ps (flow +10.2 ps) | sign-off, run 11 |
-| Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, run 07 |
+| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, run 16 |
+| Core clock, engine (SS) | 709 ps | setup +19.4 ps (flow +16.2 ps) | sign-off (first whole run, see Status), run 16 |
+| Hold, engine (FF) | met | +9.1 ps (flow +10.1 ps) | sign-off (first whole run), run 16 |
+| Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, runs 07 and 16 |
 | Cells per tile | about 38,000 | 24,274 at SLOTS = 20 (24,290 in run 09), by unit in the specification (Floorplan, Cell area) | synthesis of commit 8d8aee5 |
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,358 (73,677 in run 09) | synthesis of commit 8d8aee5 |
 | Cells over all levels | about 330,000 | 268,550 (267,997 in run 09) | synthesis of commit 8d8aee5 |
-| SLVT share | at most 25% per level | tile 8.9%, engine 9.1% (synthesis); 7.4% of all final cells at each level | `scripts/vt_mix.tcl`, run 09 |
-| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4% | floorplan check, run 09 |
-| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um | floorplan check, run 09 |
-| Tile clock | at most 380 ps, 60 ps skew | 182 to 215 ps, 33.1 ps | flow, run 09 |
-| Engine clock | at most 650 ps, 120 ps skew | 411.7 to 454.6 ps, 42.9 ps (SS) | flow, run 11 |
-| Clock-pin slew at TT | at most 60 ps | tile passes (run 09); engine 41.1 ps at register clock pins (sign-off, run 11), 45.7 ps at any clock pin, clock gates included (`make clock-slew`, run 11) | sign-off, runs 09 and 11 |
+| SLVT share | at most 25% per level | tile 9.5%, engine 9.3% (synthesis); tile 4.2%, engine 6.7% of all final cells | `scripts/vt_mix.tcl`, run 16 |
+| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off run 16 |
+| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,830 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off run 16 |
+| Tile clock | at most 380 ps, 60 ps skew | 173.9 to 194.3 ps, 20.5 ps (SS) | flow, run 16 |
+| Engine clock | at most 650 ps, 120 ps skew | 396.7 to 432.5 ps, 35.8 ps (SS) | flow, run 16 |
+| Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 40.8 ps at any clock pin, clock gates included | `make clock-slew`, run 16 |
 | Static IR drop, per level | 1.5% | engine 0.47% (VDD) and 0.39% (VSS) at 228 mW; each tile copy at most 0.26% from the engine's landings on its M6 pins, 0.74% with the engine's drop | `make ir-share`, run 09 (the sign-off ir check passes at both levels) |
-| Router DRC | none | tile 0, engine 0 | flow, runs 09 (tile) and 11 (engine) |
-| DRC and LVS, tile | kit deck clean | passed | sign-off, run 09 |
-| Port-path agreement, views against flat timing | within 10 ps | every port within 1.4 ps at SS and 0.7 ps at FF; worst flat port slack without reconvergence credit +9.8 ps (SS) and +5.6 ps (FF) | `make flat-timing`, run 11 |
-| Mutants caught | 85% | tile 29 of 30; engine 30 of 30 drawn and 17 of 20 control (survivors 93, 104, 107; see `tb/README.rst`) | sign-off mutants check, runs 09 (tile) and 11 (engine) |
+| Router DRC | none | tile 0, engine 0 | flow, run 16 |
+| DRC and LVS | kit deck clean | passed at both levels | sign-off, run 16 |
+| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.1 ps at SS and 0.9 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.5 ps at SS and 2.9 ps at FF but the two resets (`make engine-view-timing`) | run 16 |
+| Mutants caught | 85% | tile: one survivor (13, the replay-buffer shift); engine: survivors 6 (caught by the long run `row_window_regions`), 93 and 104 (see `tb/README.rst`) | sign-off mutants check, run 16 |
 | Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
 
-Closed: the specification, interface and review documents (R1 to R14, S1 to S6, and T1
-to T5 for the changes made during design); the Python reference model and the Murphi
-models of the tag protocol and the fold pipeline; the RTL of both levels at full size,
-frozen; both testbenches with every run passing, coverage and mutants at both levels;
-synthesis and equivalence of both synthesized netlists and of both routed netlists; both
-levels through routing to GDS and views; scan shift through all 7 tile and 80 engine
-chains and a four-state reset run on the routed netlists; the tile's whole sign-off run
-ending in SIGNOFF PASS (run 09); the tile views' derates and flat timing within 1.5 ps
-at every tile port (run 10); the engine's whole sign-off run ending in SIGNOFF PASS and
-its clock-pin slew at TT (run 11).
+Closed: the specification, interface and review documents (R1 to R14, S1 to S6, T1 to
+T5 for the changes made during design, and A1 to A5 for the review of the as-built
+specification, each with its run); the Python reference model and the Murphi models of
+the tag protocol and the fold pipeline; the RTL of both levels at full size, with the
+review fixes; both testbenches with every run passing, coverage and mutants at both
+levels, and the long runs of the row window (`make long-runs`); synthesis and
+equivalence of both synthesized netlists and of both routed netlists; both levels
+through routing to GDS and views, with a per-level ECO stage (`flow/tile/eco.tcl`,
+`flow/engine/eco.tcl`); scan shift through every chain and a four-state reset run on the
+routed netlists; the tile's whole sign-off run on run 16 ending in SIGNOFF PASS; the
+outline goals at both levels; the engine's views derating each delay once (run 13);
+the run-09 clock-slew disagreement (the sign-off command's figure holds no clock-gate
+pin, run 15).
 
-Open: the engine's setup margin, +3.3 ps at sign-off (run 11), thin enough that a small
-upstream change can take it below zero; the engine's size, 2.7 times the first estimate
-(within the ceiling that the sign-off command holds it to); global-route crowding over
-the columns of u_bank2, u_psum1, u_bank3 and u_bank5 (9,888 tracks before repair, run
-11), which detailed routing clears. The disagreement seen in run 09 between the sign-off
-command and `scripts/clock_slew.tcl` at two engine clock gates (60 against 63.4 ps at TT)
-was not looked into; on run 11 both read every pin under the limit.
+Open:
+
+* The engine's whole sign-off run on run 16: the first failed on a time-out and on the
+  tile record's place (see Status); the second is recorded in run 16.
+* Global-route overflow at the engine: 7,584 tracks before repair (run 16), over the
+  columns on either side of the middle, which detailed routing clears. Run 14 found the
+  cause, the middle units needing more room than lies between `u_psum1` and `u_psum2`,
+  and no change tried took it to zero.
+* The engine's layout moves far with small netlist changes (run 16). The removal of
+  constant registers that the size review found (about 1,300 cells: spill word bits
+  63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
+  the multiplier) was made and proved equal at the tile and per engine unit, but not
+  taken: with the present scripts its engine read -229.6 ps at global route.
+* The engine's size, 2.7 times the first estimate (within the ceiling that the sign-off
+  command holds it to).
+* Mutant survivors 93 and 104 (engine) and 13 (tile) rest on written arguments; the
+  equivalence tool gave no answer at the engine (`tb/README.rst`). Survivor 6 is caught
+  only by a long run, which the sign-off check does not run.
+* The testbench runs take 43 to 49 s together against the 40 s that keeps the
+  gate-level and mutant checks quick.
+* Release 1.0: the hand-off set (`make handoff`) and a clean-checkout `make signoff`
+  with `signoff run --release` at both levels have not been run on run 16.
 
 ## Limits
 
