@@ -105,3 +105,35 @@ loaded machine). Its mutant check left one survivor, 13, the replay-buffer shift
 The engine's global route still overflows. Run 14 found the cause (the middle units
 need more room than lies between ``u_psum1`` and ``u_psum2``, and their wiring takes the
 tracks of the columns on either side), and no change tried here took it to zero.
+
+Sign-off and own checks
+-----------------------
+
+The engine's first whole sign-off run on this layout (79 minutes, while a CI trial and
+flat timing ran beside it) passed 24 checks, among them slack (setup +19.4 ps at SS,
+hold +9.1 ps at FF), routing, drc, lvs, gatesim, rtl, ir and both outline goals (die
+136,830 um2). It failed five::
+
+   ERROR sdc          0 of 1 items passed, 4721 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rajgir_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The same time-out ended exceptions, clocks and constrained, which share that session.
+The tile's passing run had been made in another build folder of the same commit, on a
+byte-identical GDS (md5 ``3a6d258d``); its report was placed under the engine's
+``build/signoff/tile``, and the engine's whole run was started again alone on the
+machine.
+
+Own checks on this layout:
+
+* ``make clock-slew``: at TT every clock pin is within 40.8 ps (engine) and 38.6 ps
+  (tile), clock gates included.
+* ``make flat-timing``: every tile port within 1.1 ps at SS and 0.9 ps at FF of the tile
+  views, 0 of 10,336 over 10 ps.
+* ``make engine-view-timing``: every timed engine port within 5.5 ps at SS
+  (``apb_pwrite`` hold) and 2.9 ps at FF of the engine's flat timing.
+* A CI trial on a clean clone with an empty HOME passed in 38.5 minutes at commit
+  ``1d547a3``.
+
+Not run on this layout: ``make ir-share``, ``make handoff`` and the release bars.
