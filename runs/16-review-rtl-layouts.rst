@@ -136,4 +136,9 @@ Own checks on this layout:
 * A CI trial on a clean clone with an empty HOME passed in 38.5 minutes at commit
   ``1d547a3``.
 
-Not run on this layout: ``make ir-share``, ``make handoff`` and the release bars.
+* ``make handoff`` wrote 15 files a level with their manifest (GDS, abstract, late and
+  early Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each
+  corner, SDC of each mode). The manifest names the checkout's commit, ``1d547a3``,
+  whose flow inputs are those of ``68c236f``.
+
+Not run on this layout: ``make ir-share`` and the release bars.

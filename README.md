@@ -94,8 +94,9 @@ Open:
   only by a long run, which the sign-off check does not run.
 * The testbench runs take 43 to 49 s together against the 40 s that keeps the
   gate-level and mutant checks quick.
-* Release 1.0: the hand-off set (`make handoff`) and a clean-checkout `make signoff`
-  with `signoff run --release` at both levels have not been run on run 16.
+* Release 1.0: `make handoff` built the hand-off set of run 16 (15 files a level, with
+  its manifest), but a clean-checkout `make signoff` and `signoff run --release` at both
+  levels have not been run, so no release is declared.
 
 ## Limits
 
