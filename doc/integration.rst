@@ -6,13 +6,13 @@ Rajgir-SpGEMM is handed to the accelerator's top level as the hard macro
 ``rajgir_engine``, which contains eight copies of the hard macro ``rajgir_tile``, 14
 SRAMs and the engine's logic. The accelerator places 32 engines in a row, each
 abutting its neighbours so that the 512-bit reduction bus passes straight from one
-engine to the next. The engine's die is 778.032 x 175.770 um, so the row of 32 is
-24,897.0 um long. The engine's ports, registers and protocols are given in the
+engine to the next. The engine's die is 778.464 x 175.770 um, so the row of 32 is
+24,910.8 um long. The engine's ports, registers and protocols are given in the
 interface specification, and its floorplan and budgets in the Rajgir-SpGEMM
 specification.
 
-The figures below come from the layouts of run 11, the engine's signed-off layout,
-unless another run is named. The run records hold the reports behind them.
+The figures below come from the layouts of run 16, built from the RTL at commit
+68c236f, unless another run is named. The run records hold the reports behind them.
 
 Hand-off views
 ==============
@@ -60,10 +60,11 @@ Pins
 ====
 
 The engine has 2,172 signal pins on its west, east and south edges and none on the
-north edge. The counts, layers and offsets below are read from the abstract and the
-final DEF of run 11. Offsets are the pin's centre, measured from the engine's
-south-west corner. Every signal port is registered in the cell nearest its pin, and no
-output depends combinationally on an input.
+north edge. The counts, layers and offsets below are read from the final DEF of run 16,
+and the abstract of run 16 gives every pin the same layer and centre. Offsets are the
+pin's centre, measured from the engine's south-west corner. Every signal port is
+registered in the cell nearest its pin, and no output depends combinationally on an
+input.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ output depends combinationally on an input.
      - bit b at the y of ``rbus_in`` bit b
    * - south
      - every other port (1,148)
-     - M3 (686), M5 (462)
+     - M3 (677), M5 (471)
      - see the next table
 
 .. list-table::
@@ -96,39 +97,44 @@ output depends combinationally on an input.
      - x (um)
    * - ``clk``, ``pclk``
      - 2
-     - 366.957, 366.885
+     - 367.029, 296.973
    * - ``rst_n``, ``prst_n``, ``scan_en``
      - 3
-     - 411.165, 409.869, 410.013
+     - 293.532, 293.517, 366.972
    * - A stream
      - 66
-     - 365.1 to 414.4
+     - 361.7 to 410.6
    * - AXI4 read master
      - 322
-     - 320.8 to 527.8, except ``m_axi_rresp[0]`` at 1.9
+     - 284.9 to 537.4, except ``m_axi_rresp[0]`` at 1.9
    * - C stream
      - 514
-     - 174.4 to 333.0
+     - 335.5 to 492.7
    * - APB3
      - 81
-     - 360.3 to 367.6, except ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]`` at 0.5 to 1.9
+     - 282.3 to 322.3, except ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]`` at 0.5 to 1.9
    * - ``scan_in``
      - 80
-     - bits 0 to 55 (tile chains) from 73.4 to 705.9, near their tile, bits 56 to 59
-       at 2.0 to 2.1, bits 60 to 79 at 776.6 to 777.4
+     - bits 0 to 55 (tile chains) from 73.6 to 705.9, near their tile, bits 56 to 66
+       at 2.0 to 2.4, bits 67 to 79 at 776.2 to 777.9
    * - ``scan_out``
      - 80
-     - 456.6 to 498.1
+     - 536.9 to 545.4
 
 The inputs placed at the west end (``m_axi_rresp[0]``, ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:2]``) are not read by the engine. Bus pins are 0.4 um deep, M3 pins
 0.037 um and M5 pins 0.084 um.
 
-The tile, which the top level does not connect, is 69.768 x 107.730 um. Its bus pins
+The bus pins and the supply pins are placed by the floorplan and sit where they sat in
+run 11. The south-edge pins are placed after a first global placement, next to the
+logic that they serve, so their offsets follow the placement and move from one layout
+to the next. The top level takes them from the abstract of the layout that it
+receives.
+
+The tile, which the top level does not connect, is 69.714 x 107.730 um. Its bus pins
 use the same layers and pitch in a band from 67.344 to 105.708 um, each output at the
-y of its input. In the layout of run 11 its south edge holds 317 pins (201 on M3, 116
-on M5), which include ``res_chain``. The RTL has since removed that port, which leaves
-316.
+y of its input. Its south edge holds 316 pins (188 on M3, 128 on M5), since the tile
+no longer has the ``res_chain`` port.
 
 The engine's abstract obstructs M1 to M9 over the whole outline, so the top level
 routes no signal across a row of engines. It reaches the south-edge pins from below
@@ -155,11 +161,10 @@ counted from the mean clock arrival at its port registers, with minimum delays o
 With both engines clocked alike, the hop then takes at most 500 ps of the 688 ps left
 after the setup uncertainty, and each engine meets hold on its own side.
 
-The margins below are read from the engine's views alone (run 13, written on the
-run-11 layout with each delay derated once) and counted against the 250 ps budgets from
-the mean register clock arrival at the ports (433.0 ps at SS and 263.5 ps at FF in run
-11). Flat timing of the engine gives the same port slacks within 0.7 ps (SS) and 0.5 ps
-(FF).
+The margins below are read from the engine's views alone and counted against the 250 ps
+budgets from the mean register clock arrival that the flow reports (411.2 ps at SS and
+251.2 ps at FF in run 16). In ``make engine-view-timing`` (run 16), flat timing of the
+engine gives the same bus port slacks within 0.8 ps at SS and 0.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -170,28 +175,29 @@ the mean register clock arrival at the ports (433.0 ps at SS and 263.5 ps at FF 
      - FF
    * - ``rbus_in``
      - setup
-     - +194.5 ps
-     - +307.7 ps
+     - +164.5 ps
+     - +294.4 ps
    * - ``rbus_in``
      - hold
-     - +98.8 ps
-     - +42.5 ps
+     - +88.2 ps
+     - +37.6 ps
    * - ``rbus_out``
      - setup
-     - +223.1 ps
-     - +329.7 ps
+     - +215.4 ps
+     - +322.5 ps
    * - ``rbus_out``
      - hold
-     - +80.8 ps
-     - +34.1 ps
+     - +67.9 ps
+     - +32.5 ps
 
 Two abutting engines, read by their views with the west ``rbus_out`` joined to the
 east ``rbus_in`` and one clock reaching both clock pins at the same instant, have a hop
-setup slack of +255.9 ps at SS and a hop hold slack of +86.1 ps at FF
-(``scripts/bus_hop.tcl``, run 13). With the skew s taken as the clock arrival at the
-receiving (east) engine's pin less that at the sending engine's pin, the hop holds for
--255.9 ps <= s <= +86.1 ps. The receiving engine's clock may therefore come at most
-86.1 ps later (hold at FF) or 255.9 ps earlier (setup at SS) than its neighbour's. The
+setup slack of +234.9 ps at SS and a hop hold slack of +80.7 ps at FF
+(``scripts/bus_hop.tcl`` on the views of run 16). With the skew s taken as the clock
+arrival at the receiving (east) engine's pin less that at the sending engine's pin, the
+hop holds for -234.9 ps <= s <= +80.7 ps. The receiving engine's clock may therefore
+come at most 80.7 ps later (hold at FF) or 234.9 ps earlier (setup at SS) than its
+neighbour's. The
 top level's own variation on the two clock paths comes out of this range.
 
 Power
@@ -261,10 +267,10 @@ the top level's tree takes each engine's clock pin as a sink with that insertion
      - FF
      - source
    * - ``clk`` to every register, spread
-     - 411.7 to 454.6
+     - 396.7 to 432.5
      -
-     - 250.4 to 280.2
-     - flow, run 11
+     - 242.2 to 268.1
+     - flow, run 16
    * - ``clk`` to the port registers, mean
      - 445.2
      - 336.7
@@ -281,15 +287,15 @@ the top level's tree takes each engine's clock pin as a sink with that insertion
      - 45.7
      - sign-off, run 11
    * - ``clk`` arcs of the views, min and max, at 20 ps input transition
-     - 356.2, 480.0
-     - 272.3, 363.4
-     - 224.5, 301.8
-     - views, run 11
+     - 354.2, 455.3
+     - 270.4, 343.6
+     - 222.9, 284.1
+     - views, run 16
    * - ``pclk`` arcs of the views, min and max, at 20 ps input transition
-     - 56.2, 72.0
-     - 42.1, 56.5
-     - 34.0, 47.6
-     - views, run 11
+     - 49.1, 59.1
+     - 37.4, 45.0
+     - 30.2, 36.3
+     - views, run 16
 
 The engine's port budgets (AXI4 355 ps, A and C 285 ps, reduction bus 250 ps, APB 4 ns)
 count from the mean clock arrival at its port registers. The engine therefore expects
@@ -357,8 +363,8 @@ Scan and modes
 Scan is mux-D, with 80 chains on ``scan_in`` and ``scan_out``. Bit 7t + k is chain k
 (0 to 6) of tile t, and bits 56 to 79 are the engine's own chains. Chain 79 holds the
 52 flops of the ``pclk`` domain and is clocked by ``pclk``, and every other chain by
-``clk``. In run 11 the engine's chains 56 to 77 hold 1,075 flops each, chain 78 holds
-1,057 and the tile chains 971 or 972, so a full load takes 1,075 shift cycles, 10.75
+``clk``. In run 16 the engine's chains 56 to 77 hold 1,079 flops each, chain 78 holds
+1,061 and the tile chains 970 or 972, so a full load takes 1,079 shift cycles, 10.79
 us at the shift rate. ``scan_out`` is the AND of ``scan_en`` with the chain's last
 flop and stays low in functional operation.
 
@@ -392,10 +398,16 @@ library for that corner, and loads one corner at a time. Reading the late view a
 gives hold from the engine's outputs with the late clock-to-output, which is
 optimistic.
 
-The views already contain the engine's 5% derates on the paths inside it. The top level
-must not derate the engine instances again, and derates only its own cells and nets.
-The engine closes against the tile's views, whose port-path slacks agree with flat
-timing within 1.4 ps at SS and 0.7 ps at FF (``make flat-timing``, run 11).
+The views already contain the engine's 5% derates on the paths inside it, each delay
+derated once. The top level must not derate the engine instances again, and derates
+only its own cells and nets. Read this way, the engine's views give every port the slack
+of the engine's flat timing within 5.5 ps at SS and 2.9 ps at FF, the worst being the
+hold of ``apb_pwrite`` (``make engine-view-timing``, run 16). The reset inputs are the
+exception. Each is bounded by a maximum delay of one core period that ignores clock
+latency, which no Liberty arc can carry, so the top level holds ``rst_n`` and
+``prst_n`` to that bound and not to the views' setup arcs. The engine closes against
+the tile's views, whose port-path slacks agree with flat timing within 1.1 ps at SS and
+0.9 ps at FF (``make flat-timing``, run 16).
 
 Throughput and overflow
 =======================
@@ -441,25 +453,21 @@ row still in flight, so a row that stays in flight for long can stall the A stre
 Limits and open items
 =====================
 
-* The layouts of run 11 are built from the RTL at commit 3cd831d. Three RTL changes
-  since then are in no layout yet: the dealer's row-number window, the snapshot
-  registers without core reset (the APB behaviour in `Resets`_) and the tile's
-  ``res_chain`` port removed. Both levels must be laid out and signed off again from
-  the current RTL before the views above describe it.
-* Setup margin is thin, +3.3 ps at sign-off and +1.7 ps in the flow (run 11), so a
-  small change upstream can take it below zero.
-* Global routing of the engine overflows by 9,888 tracks before repair, over the
-  columns of ``u_bank2``, ``u_psum1``, ``u_bank3`` and ``u_bank5`` (run 11). Detailed
-  routing clears it with no router violation.
-* The engine's views of run 11 derate the part of a path inside a tile twice (run 10),
-  so their earliest clock arrival is early and the scan-out arcs of the tile chains are
-  late. The views script derates each delay once from commit b4b55da on, and views
-  built by it replace those of run 11.
+* The layouts of run 16 are built from the current RTL (commit 68c236f). The tile's
+  whole sign-off run on them passed; the engine's first whole run passed its timing
+  (setup +19.4 ps at SS, hold +9.1 ps at FF) and failed on a time-out of its constraint
+  session and on the place of the tile's record, and its second run had not ended when
+  these notes were written (run 16).
+* Global routing of the engine overflows by 7,584 tracks before repair (run 16), over
+  the columns on either side of the middle. Detailed routing clears it with no router
+  violation.
+* The engine's layout moves far with small netlist changes (run 16), so an RTL change
+  can cost the engine's margin; the ECO repairs to 15 ps.
 * The SRAMs are abstract macros with typical timing only and no layout. Their timing,
   power and drop figures are estimates, and their cells are empty in the GDS.
 * The kit has no LVS deck, so the sign-off LVS check traced the GDS's metal and vias
   to the cells' pins and extracted no devices. The sign-off DRC deck ran on 281 of the
-  engine's 1,404 windows and left 268,019 markers in 20 rules that stock blocks also
-  break, which it does not judge (run 11).
+  engine's 1,404 windows and left 258,510 markers in 20 rules that stock blocks also
+  break, which it does not judge (run 16).
 * Sixteen products a cycle hold only inside the envelope above, and a row can end with
   status overflow with few distinct columns.
