@@ -123,7 +123,12 @@ The same time-out ended exceptions, clocks and constrained, which share that ses
 The tile's passing run had been made in another build folder of the same commit, on a
 byte-identical GDS (md5 ``3a6d258d``); its report was placed under the engine's
 ``build/signoff/tile``, and the engine's whole run was started again alone on the
-machine.
+machine. That run passed lock, size, structure, placement, design, grid, crossings,
+bench, coverage, equiv, parasitics, electrical, slack, corners, power, lvs, gatesim,
+macros, ir, rtl, routing and mutants (survivors 6, 93 and 104). Its two constraint
+sessions (SS in the functional and the shift mode) were still running after 51 minutes
+when this record was written, so the engine has no whole run ending in SIGNOFF PASS on
+this layout.
 
 Own checks on this layout:
 
