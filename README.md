@@ -33,7 +33,7 @@ it passed 24 checks, setup at +19.4 ps and hold at +9.1 ps among them, and faile
 its slow-corner constraint session ran past its 60-minute time-out while other jobs
 loaded the machine (sdc, exceptions, clocks, constrained), and it found no tile run in
 its own build folder (levels). A second whole run, alone on the machine, had passed
-every other check by the time this commit landed (mutants, drc and the timing figures
+every check but drc by the time this commit landed (and the constraint checks
 aside), but its two constraint sessions were still running after 51 minutes, against
 the 60-minute time-out that ended the first run's. The engine is therefore not signed
 off on run 16. A CI trial
