@@ -197,8 +197,8 @@ setup slack of +234.9 ps at SS and a hop hold slack of +80.7 ps at FF
 arrival at the receiving (east) engine's pin less that at the sending engine's pin, the
 hop holds for -234.9 ps <= s <= +80.7 ps. The receiving engine's clock may therefore
 come at most 80.7 ps later (hold at FF) or 234.9 ps earlier (setup at SS) than its
-neighbour's. The
-top level's own variation on the two clock paths comes out of this range.
+neighbour's. The top level's own variation on the two clock paths comes out of this
+range.
 
 Power
 =====
@@ -239,10 +239,11 @@ part of that limit and adds to it.
    * - engine, SRAM power from their views (3.9 mW each)
      - 0.63%
      - 0.60%
-     - sign-off IR check, run 11
+     - sign-off IR check, run 16
 
-The sign-off power check gives 283.65 mW an engine (run 11), about 9.1 W for the row of
-32. The SRAM share of it is an estimate.
+The sign-off power check gives 278.1 mW an engine at TT (run 16), with each tile counted
+at the 19.09 mW of the tile's own run, about 8.9 W for the row of 32. The SRAM share of
+it is an estimate.
 
 Clocking
 ========
@@ -297,11 +298,15 @@ the top level's tree takes each engine's clock pin as a sink with that insertion
      - 30.2, 36.3
      - views, run 16
 
+The sign-off clock check gave no answer on run 16 (see `Limits and open items`_), so
+the three sign-off rows still describe the layout of run 11. Between the two layouts the
+flow's mean arrival over all registers fell from 433.0 ps to 411.2 ps at SS.
+
 The engine's port budgets (AXI4 355 ps, A and C 285 ps, reduction bus 250 ps, APB 4 ns)
 count from the mean clock arrival at its port registers. The engine therefore expects
-each top-level register that faces one of its ports to be clocked at that mean, 445.2
-ps after the engine's ``clk`` pin at SS. Skew from that instant comes out of the top
-level's side of the path.
+each top-level register that faces one of its ports to be clocked at that mean (445.2
+ps after the engine's ``clk`` pin at SS in run 11). Skew from that instant comes out of
+the top level's side of the path.
 
 Resets
 ======
@@ -354,8 +359,9 @@ stay as in reset for two more cycles of their domain.
 The full behaviour, including both resets together and a transfer in the first cycle
 after each release, is in the interface specification (Resets). A scan shift leaves
 every register in an arbitrary state, so both resets are applied before functional use
-after scan, as at power-up. The sign-off gate-level simulations of run 11 (22 runs,
-from all ones and from random start states) pass from such states.
+after scan, as at power-up. The sign-off gate-level simulations of run 16 (12 tests on
+the routed netlist, each from all ones and from three random start states) pass from
+such states.
 
 Scan and modes
 ==============
@@ -453,16 +459,32 @@ row still in flight, so a row that stays in flight for long can stall the A stre
 Limits and open items
 =====================
 
-* The layouts of run 16 are built from the current RTL (commit 68c236f). The tile's
-  whole sign-off run on them passed; the engine's first whole run passed its timing
-  (setup +19.4 ps at SS, hold +9.1 ps at FF) and failed on a time-out of its constraint
-  session and on the place of the tile's record, and its second run had not ended when
-  these notes were written (run 16).
-* Global routing of the engine overflows by 7,584 tracks before repair (run 16), over
-  the columns on either side of the middle. Detailed routing clears it with no router
-  violation.
-* The engine's layout moves far with small netlist changes (run 16), so an RTL change
-  can cost the engine's margin; the ECO repairs to 15 ps.
+* The layouts of run 16 are built from the RTL at commit 68c236f, which holds the
+  dealer's row-number window, the snapshot registers without core reset (the APB
+  behaviour in `Resets`_) and the tile without ``res_chain``. The tile's whole sign-off
+  run on this layout passed (setup +31.6 ps, hold +10.9 ps, die 7,510.3 um2).
+* The engine is not signed off on run 16. Both of its whole sign-off runs ended in
+  SIGNOFF FAIL, because the command's constraint session did not finish within its
+  60 minute time-out, so the sdc, exceptions, clocks and constrained checks gave no
+  answer. The first run also failed its levels check, which the second passed once the
+  tile's sign-off report was in place. Every other check of the second run passed. The
+  port-register clock figures in `Clocking`_ are therefore still those of run 11.
+* The engine's setup margin is +16.2 ps at SS in the flow and +19.4 ps in the sign-off
+  slack check, with hold at +9.1 ps at FF (run 16). The ECO stage repairs to a 15 ps
+  margin, above the flow's 10 ps, because a rebuild moves the engine by several
+  picoseconds.
+* Global routing of the engine still overflows by 7,584 tracks before repair, most of
+  it over the columns of ``u_bank2``, ``u_psum1`` and ``u_bank5`` (run 16). Detailed
+  routing clears it with no router violation.
+* The engine's views derate each delay once from run 13 on, and those of run 16 are
+  written that way. The tile part of a path is no longer derated twice in their
+  clock-tree and scan-out arcs.
+* The removal of registers that hold only constants or copies of other bits was
+  prepared but not taken. It takes 1,381 cells out of the engine's own logic in
+  synthesis, but the engine laid out from that netlist with the present scripts read
+  -229.6 ps at SS at global route after repair (run 16).
+* ``make ir-share`` has not been run on the layouts of run 16, so the drop per level in
+  `Power`_ is still that of run 09.
 * The SRAMs are abstract macros with typical timing only and no layout. Their timing,
   power and drop figures are estimates, and their cells are empty in the GDS.
 * The kit has no LVS deck, so the sign-off LVS check traced the GDS's metal and vias
