@@ -125,10 +125,10 @@ byte-identical GDS (md5 ``3a6d258d``); its report was placed under the engine's
 ``build/signoff/tile``, and the engine's whole run was started again alone on the
 machine. That run passed lock, size, structure, placement, design, grid, crossings,
 bench, coverage, equiv, parasitics, electrical, slack, corners, power, lvs, gatesim,
-macros, ir, rtl, routing and mutants (survivors 6, 93 and 104). Its two constraint
-sessions (SS in the functional and the shift mode) were still running after 51 minutes
-when this record was written, so the engine has no whole run ending in SIGNOFF PASS on
-this layout.
+macros, ir, rtl, routing and mutants (survivors 6, 93 and 104). It ended in SIGNOFF FAIL,
+25 checks passed (levels among them, power 278.1 mW), with sdc, exceptions, clocks and
+constrained ended again by the 60-minute time-out of the constraint sessions. The engine
+has no whole run ending in SIGNOFF PASS on this layout.
 
 Own checks on this layout:
 

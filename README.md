@@ -32,11 +32,9 @@ SIGNOFF PASS (27 checks, setup +31.6 ps, hold +10.9 ps). The engine's first whol
 it passed 24 checks, setup at +19.4 ps and hold at +9.1 ps among them, and failed five:
 its slow-corner constraint session ran past its 60-minute time-out while other jobs
 loaded the machine (sdc, exceptions, clocks, constrained), and it found no tile run in
-its own build folder (levels). A second whole run, alone on the machine, had passed
-every check but drc by the time this commit landed (and the constraint checks
-aside), but its two constraint sessions were still running after 51 minutes, against
-the 60-minute time-out that ended the first run's. The engine is therefore not signed
-off on run 16. A CI trial
+its own build folder (levels). A second whole run, alone on the machine, ended in SIGNOFF FAIL
+with 25 checks passed (levels among them) and the same four constraint checks ended by
+the same 60-minute time-out, so the engine is not signed off on run 16. A CI trial
 (`make ci` on a clean clone with an empty HOME) passed in 38.5 minutes at commit
 `1d547a3`. Figures come from runs 07 to 16 as the table names them; `runs/` has the
 records.
@@ -80,9 +78,9 @@ pin, run 15).
 Open:
 
 * The engine's whole sign-off run on run 16 has no verdict of SIGNOFF PASS: the first
-  run's constraint sessions timed out at 60 minutes, and the second run's were still
-  running after 51 (see Status). Whether the sessions need more time than the sign-off
-  command allows on this layout, or only on a loaded machine, is not yet known.
+  and the second run's constraint sessions both timed out at 60 minutes, the second
+  alone on the machine (see Status). Run 11's passed within the limit; why run 16's
+  take longer is not yet known.
 * Global-route overflow at the engine: 7,584 tracks before repair (run 16), over the
   columns on either side of the middle, which detailed routing clears. Run 14 found the
   cause, the middle units needing more room than lies between `u_psum1` and `u_psum2`,
