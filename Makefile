@@ -8,7 +8,7 @@ include tools/gatesim.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine equiv-final equiv-final-tile equiv-final-engine test long-runs early early-tile early-engine model model-test flow-results vt-final signoff ci clean FORCE
+.PHONY: all synth synth-tile synth-engine equiv equiv-tile equiv-engine equiv-final equiv-final-tile equiv-final-engine test long-runs early early-tile early-engine model model-test flow-results vt-final signoff release ci clean FORCE
 
 # kit libraries, unpacked at run time
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -277,10 +277,15 @@ vt-final: $(FLOW_TARGETS)
 	tclsh scripts/vt_mix.tcl build/flow/tile/final.v $(SLVT_LIMIT) tile
 	tclsh scripts/vt_mix.tcl build/flow/engine/final.v $(SLVT_LIMIT) engine
 
+# SIGNOFF_ARGS=--release applies the release bars (nothing may be open)
+SIGNOFF_ARGS ?=
 signoff: synth $(FLOW_TARGETS) $(FLOW_CHECKS) vt-final equiv-final scan-check reset-check
-	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile
-	signoff run signoff/engine.toml -j $(THREADS) --out build/signoff/engine
-	$(MAKE) flat-timing ir-share clock-slew
+	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile $(SIGNOFF_ARGS)
+	signoff run signoff/engine.toml -j $(THREADS) --out build/signoff/engine $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing engine-view-timing ir-share clock-slew
+
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 clean:
 	rm -rf build/synth build/lib build/ci build/signoff build/flow

@@ -1,5 +1,9 @@
 include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
+# The slow-corner constraint audit times each of the engine's 2,098 ports on its own, before
+# and after the exceptions; on the layout of run 16 it ran past the 60-minute time-out twice
+# (about 92% done at 61 minutes, nothing else running), so every time-out is tripled.
+patience = 3
 
 [vars]
 tile_views = "build/flow/tile"
