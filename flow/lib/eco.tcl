@@ -89,7 +89,11 @@ proc swap_clock_drivers {limit} {
     }
     set faster [slvt_twin [[$driver getMaster] getName]]
     if {$faster ne ""} {
+      # trunk buffers are kept from repair, not from a swap of the same footprint
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
       $driver swapMaster $faster
+      $driver setDoNotTouch $kept
       incr swapped
     }
   }
