@@ -11,7 +11,7 @@ engine,period_ns,0.709
 engine,power_mw,278.107
 engine,setup_slack_ns,0.019405
 engine,synth_cells,74358
-engine,timed_endpoints,114316
+engine,timed_endpoints,114684
 engine,wire_length_um,1.20198e+06
 tile,bench_tile_result_latency,10
 tile,cell_area_um2,5093.22
