@@ -55,7 +55,6 @@ set grid_straps        {M5 {width 0.12 spacing 0.072 pitch 2.7 offset 2.0}
                         M9 {width 0.544 spacing 0.5 pitch 5.4 offset 2.0}}
 set grid_connects      {{M1 M2} {M2 M5} {M5 M8 {0.078 0.078}} {M8 M9 {0.114 0.114}}}
 set supply_pin_layer   M9
-set stack_free_macros  {fakeram_256x64 fakeram7_128x64}
 set macro_grids        {
   tiles {cells rajgir_tile orient {R0} halo {0 0 0 0} straps {} connects {{M6 M9 {0.114 0.114}}}}
   srams {cells {fakeram_256x64 fakeram7_128x64} orient {R0 MY} halo {0 0 0 0} straps {} connects {{M4 M5}}}

@@ -43,38 +43,6 @@ foreach {name grid} $macro_grids {
 pdngen
 run_hook pdn
 
-# Over a macro whose layers end below M5, M6 is the only layer across, and the stacks
-# from M5 to M8, with their M6 and M7 pads, would block a fifth of its tracks there.
-# The M5 straps over such a macro reach M8 through the stacks beyond its edges.
-if {[info exists stack_free_macros]} {
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $stack_free_macros} continue
-    set macro [$inst getBBox]
-    foreach net {VDD VSS} {
-      foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-        foreach shape [$swire getWires] {
-          if {[$shape isVia]} {
-            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
-            set layer [[$via getBottomLayer] getName]
-          } else {
-            set layer [[$shape getTechLayer] getName]
-            if {$layer ni {M6 M7}} continue
-          }
-          if {$layer ni {M5 M6 M7}} continue
-          set box [$shape getBox]
-          if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax]
-              && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
-            odb::dbSBox_destroy $shape
-            incr removed
-          }
-        }
-      }
-    }
-  }
-  report_value stack_shapes_removed $removed
-}
-
 check_power_grid -net VDD
 check_power_grid -net VSS
 
