@@ -11,8 +11,9 @@ engine to the next. The engine's die is 778.464 x 175.770 um, so the row of 32 i
 interface specification, and its floorplan and budgets in the Rajgir-SpGEMM
 specification.
 
-The figures below come from the layouts of run 16, built from the RTL at commit
-68c236f, unless another run is named. The run records hold the reports behind them.
+The figures below come from release 1.0, whose layouts are those of run 16, built from
+the RTL at commit 68c236f and rebuilt from a clean checkout in the release run (run 18),
+unless another run is named. The run records hold the reports behind them.
 
 Hand-off views
 ==============
@@ -228,20 +229,20 @@ part of that limit and adds to it.
      - VDD
      - VSS
      - source
-   * - engine, from its M9 pins, at 228 mW
-     - 0.47%
-     - 0.39%
-     - ``make ir-share``, run 09
+   * - engine, from its M9 pins, at 223.1 mW
+     - 0.46%
+     - 0.38%
+     - ``make ir-share``, run 18
    * - tile cells, with the engine's drop (worst copy ``u_tile7``)
-     - 0.74%
-     - 0.60%
-     - ``make ir-share``, run 09
+     - 0.75%
+     - 0.62%
+     - ``make ir-share``, run 18
    * - engine, SRAM power from their views (3.9 mW each)
      - 0.63%
      - 0.60%
-     - sign-off IR check, run 16
+     - sign-off IR check, runs 16 and 18
 
-The sign-off power check gives 278.1 mW an engine at TT (run 16), with each tile counted
+The sign-off power check gives 278.1 mW an engine at TT (runs 16 and 18), with each tile counted
 at the 19.09 mW of the tile's own run, about 8.9 W for the row of 32. The SRAM share of
 it is an estimate.
 
@@ -273,20 +274,20 @@ the top level's tree takes each engine's clock pin as a sink with that insertion
      - 242.2 to 268.1
      - flow, run 16
    * - ``clk`` to the port registers, mean
-     - 445.2
-     - 336.7
-     - 275.7
-     - sign-off, run 11
+     - 421.6
+     - 319.0
+     - 261.2
+     - sign-off, run 18
    * - ``clk`` port registers, largest offset from that mean
-     - 23.0
+     - 17.5
+     - 18.3
      - 18.8
-     - 16.2
-     - sign-off, run 11
+     - sign-off, run 18
    * - ``pclk`` to the port registers, mean
-     - 79.0
-     - 57.6
-     - 45.7
-     - sign-off, run 11
+     - 66.1
+     - 48.2
+     - 37.7
+     - sign-off, run 18
    * - ``clk`` arcs of the views, min and max, at 20 ps input transition
      - 354.2, 455.3
      - 270.4, 343.6
@@ -298,14 +299,14 @@ the top level's tree takes each engine's clock pin as a sink with that insertion
      - 30.2, 36.3
      - views, run 16
 
-The sign-off clock check gave no answer on run 16 (see `Limits and open items`_), so
-the three sign-off rows still describe the layout of run 11. Between the two layouts the
-flow's mean arrival over all registers fell from 433.0 ps to 411.2 ps at SS.
+The sign-off rows come from the clock check of the release run (run 18). Between run 11
+and run 16 the flow's mean arrival over all registers fell from 433.0 ps to 411.2 ps at
+SS, and the mean at the port registers from 445.2 ps to 421.6 ps.
 
 The engine's port budgets (AXI4 355 ps, A and C 285 ps, reduction bus 250 ps, APB 4 ns)
 count from the mean clock arrival at its port registers. The engine therefore expects
-each top-level register that faces one of its ports to be clocked at that mean (445.2
-ps after the engine's ``clk`` pin at SS in run 11). Skew from that instant comes out of
+each top-level register that faces one of its ports to be clocked at that mean (421.6
+ps after the engine's ``clk`` pin at SS in run 18). Skew from that instant comes out of
 the top level's side of the path.
 
 Resets
@@ -359,7 +360,7 @@ stay as in reset for two more cycles of their domain.
 The full behaviour, including both resets together and a transfer in the first cycle
 after each release, is in the interface specification (Resets). A scan shift leaves
 every register in an arbitrary state, so both resets are applied before functional use
-after scan, as at power-up. The sign-off gate-level simulations of run 16 (12 tests on
+after scan, as at power-up. The sign-off gate-level simulations of runs 16 and 18 (12 tests on
 the routed netlist, each from all ones and from three random start states) pass from
 such states.
 
@@ -408,12 +409,12 @@ The views already contain the engine's 5% derates on the paths inside it, each d
 derated once. The top level must not derate the engine instances again, and derates
 only its own cells and nets. Read this way, the engine's views give every port the slack
 of the engine's flat timing within 5.5 ps at SS and 2.9 ps at FF, the worst being the
-hold of ``apb_pwrite`` (``make engine-view-timing``, run 16). The reset inputs are the
+hold of ``apb_pwrite`` (``make engine-view-timing``, runs 16 and 18). The reset inputs are the
 exception. Each is bounded by a maximum delay of one core period that ignores clock
 latency, which no Liberty arc can carry, so the top level holds ``rst_n`` and
 ``prst_n`` to that bound and not to the views' setup arcs. The engine closes against
 the tile's views, whose port-path slacks agree with flat timing within 1.1 ps at SS and
-0.9 ps at FF (``make flat-timing``, run 16).
+0.9 ps at FF (``make flat-timing``, runs 16 and 18).
 
 Throughput and overflow
 =======================
@@ -459,37 +460,31 @@ row still in flight, so a row that stays in flight for long can stall the A stre
 Limits and open items
 =====================
 
-* The layouts of run 16 are built from the RTL at commit 68c236f, which holds the
-  dealer's row-number window, the snapshot registers without core reset (the APB
-  behaviour in `Resets`_) and the tile without ``res_chain``. The tile's whole sign-off
-  run on this layout passed (setup +31.6 ps, hold +10.9 ps, die 7,510.3 um2).
-* The engine is not signed off on run 16. Both of its whole sign-off runs ended in
-  SIGNOFF FAIL, because the command's constraint session did not finish within its
-  60 minute time-out, so the sdc, exceptions, clocks and constrained checks gave no
-  answer. The first run also failed its levels check, which the second passed once the
-  tile's sign-off report was in place. Every other check of the second run passed. The
-  port-register clock figures in `Clocking`_ are therefore still those of run 11.
+* Release 1.0 holds the layouts of run 16, built from the RTL at commit 68c236f, which
+  holds the dealer's row-number window, the snapshot registers without core reset (the
+  APB behaviour in `Resets`_) and the tile without ``res_chain``. Its release run from a
+  clean checkout (run 18) ended in SIGNOFF PASS at the tile (setup +31.6 ps, hold
+  +10.9 ps, die 7,510.3 um2) and at the engine (setup +19.4 ps at SS, hold +9.1 ps at
+  FF, die 136,831 um2), with nothing open.
 * The engine's setup margin is +16.2 ps at SS in the flow and +19.4 ps in the sign-off
-  slack check, with hold at +9.1 ps at FF (run 16). The ECO stage repairs to a 15 ps
-  margin, above the flow's 10 ps, because a rebuild moves the engine by several
-  picoseconds.
+  slack check. The ECO stage repairs to a 15 ps margin, above the flow's 10 ps, because
+  a rebuild moves the engine by several picoseconds.
 * Global routing of the engine still overflows by 7,584 tracks before repair, most of
   it over the columns of ``u_bank2``, ``u_psum1`` and ``u_bank5`` (run 16). Detailed
-  routing clears it with no router violation.
-* The engine's views derate each delay once from run 13 on, and those of run 16 are
-  written that way. The tile part of a path is no longer derated twice in their
-  clock-tree and scan-out arcs.
+  routing clears it with no router violation. Taking the supply stacks off the SRAMs
+  cut it to 4,525 tracks but raised the static drop at the SRAMs to 6.1% (run 17), so
+  that grid was not taken.
+* The engine's views derate each delay once from run 13 on. The tile part of a path is
+  no longer derated twice in their clock-tree and scan-out arcs.
 * The removal of registers that hold only constants or copies of other bits was
   prepared but not taken. It takes 1,381 cells out of the engine's own logic in
   synthesis, but the engine laid out from that netlist with the present scripts read
   -229.6 ps at SS at global route after repair (run 16).
-* ``make ir-share`` has not been run on the layouts of run 16, so the drop per level in
-  `Power`_ is still that of run 09.
 * The SRAMs are abstract macros with typical timing only and no layout. Their timing,
   power and drop figures are estimates, and their cells are empty in the GDS.
 * The kit has no LVS deck, so the sign-off LVS check traced the GDS's metal and vias
   to the cells' pins and extracted no devices. The sign-off DRC deck ran on 281 of the
   engine's 1,404 windows and left 258,510 markers in 20 rules that stock blocks also
-  break, which it does not judge (run 16).
+  break, which it does not judge (runs 16 and 18).
 * Sixteen products a cycle hold only inside the envelope above, and a row can end with
   status overflow with few distinct columns.

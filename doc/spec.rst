@@ -950,19 +950,17 @@ is read from the engine's early global route.
 
 AXI, A, C and APB pins sit on the south edge near the logic that registers them, in
 the gaps of the SRAM row. The south edge holds 1,148 pins, the sum of the interface
-tables, and the final layout of run 11 places all of them there, 686 on M3 and 462 on
-M5. The A pins lie within 26 um of the middle, the AXI pins from 68 um west to 139 um
-east of it and the C pins from 56 to 215 um west of it, except the unread inputs (APB
-write data bits 31 to 2, address bits 1 and 0, and RRESP bit 0), which sit at the west
-end. The R words and the A-queue read words run east and west from the middle. The bus
+tables, and the final layout of run 16 places all of them there, 677 on M3 and 471 on
+M5. The A pins lie within 28 um of the middle, the AXI pins from 104 um west to 148 um
+east of it and the C pins from 54 um west to 104 um east of it, except the unread
+inputs (APB write data bits 31 to 2, address bits 1 and 0, and RRESP bit 0), which sit
+at the west end. The R words and the A-queue read words run east and west from the middle. The bus
 pins take the same offsets as the tiles' bus pins, and the bus runs straight from
 ``rbus_in`` through the entry register, the eight tiles and the exit register to
 ``rbus_out``. The engine routes on M1 to M7, with its supply straps on M5, M8 and M9 and
 its supply pins on M9. The M8 and M9 straps are 0.544 um wide at a 5.4 um pitch, because
 the via stacks from M5 and from the tiles' M6 pins leave pads on M6 and M7 as wide as
-the strap above, and the deck allows at most 0.64 um there. No such stack stands over an
-SRAM, where its pads would cut the M6 tracks that cross the column. The M5 straps over an
-SRAM reach M8 through the stacks in the band above it.
+the strap above, and the deck allows at most 0.64 um there.
 
 Utilization, channel widths, pin sides and offsets, macro orientation, the Vt mix,
 clock latency and skew, and the share of the drop are measured by the project's own
@@ -989,6 +987,10 @@ before placement.
    * - ``rajgir_engine``
      - 778.032 x 175.770
      - 775.872 x 173.610
+
+Without the ``res_chain`` port (a review finding after freeze) the tile's outline
+narrowed to 69.714 x 107.730 um, and the engine's, which holds eight tiles in a row,
+to 778.464 x 175.770 um (136,831 um2) from run 16 on.
 
 Clock and power budgets
 =======================

@@ -1,5 +1,5 @@
-Run 17: no supply stacks over the SRAMs
-========================================
+Run 17: no supply stacks over the SRAMs (not taken)
+====================================================
 
 Over an SRAM the only layer that runs east to west is M6 (run 14). The engine's power
 grid stacked vias from its M5 straps to its M8 straps at every crossing, over the SRAMs
@@ -134,3 +134,21 @@ power of its Liberty view, none, and so gave 125.85 mW. A whole run counts each 
 the 19.09 mW of the tile's own run, which gives about 278.6 mW, so the record keeps run
 16's whole-run figure of 278.1 mW. This also explains the 125 mW of the first whole run
 on run 16, which had found no tile run in its folder.
+
+Static drop
+-----------
+
+The ``--only`` run above left out the IR check. The release run at commit ab2a93e
+(run 18) passed the tile and 18 of the engine's checks on this layout and then
+failed the engine's IR check::
+
+   FAIL  ir           0 of 2 items passed, 1441 s
+           fail drop/VDD: 6.0596 % (at most 1.5), 42.4 mV at u_psum3.u_macro (630.872, 22.272)
+           fail drop/VSS: 5.5117 % (at most 1.5), 38.6 mV at u_psum3.u_macro (630.872, 21.888)
+
+Run 16's grid reads 0.63% there (at ``u_aq1``). Each SRAM draws its supply through its
+M4 pins into the M5 straps above it, and those straps, 0.12 um wide, must then carry it
+up to 40 um to the first stack in the band. The stacks over an SRAM are what feed it,
+and the run was stopped. The grid of run 16 was restored (commit eaf669e), and the
+record went back to run 16's figures. The clock-driver swap's mend for dont-touch trunk
+buffers stays, since it changes nothing where no trunk buffer passes the slew (run 18).

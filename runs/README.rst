@@ -194,7 +194,28 @@ last column gives the die, as width x height in um or as its area in um2.
      - +10.1 (engine), +11.2 (tile)
      - 7,584 before repair (engine)
      - 0
-     - 7,510 um2 (tile), 136,755 um2 (engine)
+     - 7,510 um2 (tile), 136,831 um2 (engine)
+   * - 17
+     - engine
+     - no supply stacks from M5 to M8 over the SRAMs; routed, GDS, views; sign-off slack
+       check +25.6 ps, IR check failed (6.06% at an SRAM); not taken
+     - +22.7 (flow)
+     - 0
+     - +10.4 (flow)
+     - 4,525 before repair
+     - 0
+     - 136,831 um2 (die)
+   * - 18
+     - tile and engine
+     - release runs from a clean checkout (``make release``): at commit 027ae4c on the
+       layouts of run 16, SIGNOFF PASS at both levels and every own check passed (release
+       1.0); at commit ab2a93e on those of run 17, stopped at the engine's IR check
+     - +31.6 (tile), +19.4 (engine), sign-off
+     - 0
+     - +10.9 (tile), +9.1 (engine), sign-off
+     - 7,584 before repair (engine)
+     - 0
+     - 7,510 um2 (tile), 136,831 um2 (engine), sign-off
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.
