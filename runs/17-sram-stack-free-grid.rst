@@ -152,3 +152,41 @@ up to 40 um to the first stack in the band. The stacks over an SRAM are what fee
 and the run was stopped. The grid of run 16 was restored (commit eaf669e), and the
 record went back to run 16's figures. The clock-driver swap's mend for dont-touch trunk
 buffers stays, since it changes nothing where no trunk buffer passes the slew (run 18).
+
+A middle course was tried after the release run: the stacks under every third pair of M8
+straps kept over each SRAM, the rest removed (3,193 shapes). It was judged at the end of
+the flow and by the sign-off command's power and IR checks alone (``--only power,ir``,
+with the tile's run of release 1.0 in its folder), and was not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16 (all stacks)
+     - every third pair
+     - no stacks
+   * - global-route overflow before repair
+     - 7,584
+     - 5,997
+     - 4,525
+   * - final setup at SS, flow
+     - +16.2 ps
+     - +13.5 ps
+     - +22.7 ps
+   * - final hold at FF, flow
+     - +10.1 ps
+     - +10.3 ps
+     - +10.4 ps
+   * - sign-off static drop, VDD
+     - 0.63%
+     - 1.10%
+     - 6.06%
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The drop stays within the engine's 1.5% but takes most of it, for a fifth less overflow
+and 2.7 ps less setup, with the overflow still far from zero. The layout moves with the
+grid as it does with small netlist changes, so the setup figures differ by more than the
+grid explains.

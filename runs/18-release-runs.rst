@@ -52,10 +52,13 @@ The project's own checks at the end of the run passed::
 ``make release`` ended with exit 0 after 9,415 s (157 minutes). This commit is release
 1.0.
 
-The engine's sign-off clock check, which run 16 had not reached, gave these figures for
-the integration notes: ``clk`` reaches the port registers at a mean of 421.6 ps at SS,
-319.0 ps at TT and 261.2 ps at FF, each within 18.8 ps of that mean, and the clock pins
-see at most 39.2 ps of slew at TT.
+The engine's sign-off clock check, which the whole runs of run 16 had not reached,
+gave these figures for the integration notes: ``clk`` reaches the port registers at a
+mean of 421.6 ps at SS, 319.0 ps at TT and 261.2 ps at FF, each within 18.8 ps of that
+mean, and the clock pins see at most 39.2 ps of slew at TT.
+
+``make handoff`` in the checkout of release 1.0, after its release run, wrote the 15
+files of each level into ``build/handoff/``, with manifests that name commit 027ae4c.
 
 At commit ab2a93e, layout of run 17
 -----------------------------------
