@@ -11,7 +11,7 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (778.0 x 175.8 um die, run 16): the eight tiles in a row along the
+The routed engine (778.5 x 175.8 um die, run 16): the eight tiles in a row along the
 north edge with the reduction bus crossing them west to east, the SRAMs upright along the
 south edge with the feeders between and above them, and every other port on the south
 edge. The picture is drawn by `make flow-pictures` from the final DEF
@@ -19,47 +19,53 @@ edge. The picture is drawn by `make flow-pictures` from the final DEF
 
 ## Status
 
+Release 1.0 is commit `027ae4c`. From a clean checkout with an empty `build/`,
+`make release` (`make signoff` with the sign-off command's release bars) rebuilt both
+levels to the layouts of run 16, the whole runs of the sign-off command ended in
+SIGNOFF PASS at the tile (28 checks) and at the engine (30 checks) with nothing open in
+`signoff/pending`, and the project's own checks passed, in 157 minutes (run 18).
+`make handoff` then built the hand-off set of both levels (15 files each) in the same
+checkout. Later commits took the power grid of run 17 in and out again, and change
+documents, the run record, and one ECO step that changes nothing on these layouts: a
+rebuild from them gives the release's GDS files byte for byte (run 18).
+
 RTL freeze is declared at commit `f269618`, with the record-address load enable of
 `chain_feeder` in the same commit. The outline at freeze is in the specification
-(Floorplan, Outline at RTL freeze). After freeze an RTL change needs a reason from a
-report, a review or a failing test.
+(Floorplan, Outline at RTL freeze). After freeze the RTL changed for three review
+findings (the dealer's row window, the snapshot registers, and the tile without
+`res_chain`), with the reasons in the design review, and both levels were laid out again
+in run 16 at commit `68c236f`. The engine's constraint audit times each of its 2,098
+ports and needs more than the sign-off command's 60-minute time-out, so the engine's
+configuration sets `patience = 3`, which the command offers for a large design (run 18).
+Run 17 took the supply stacks off the engine's SRAMs, which cut its global-route
+overflow by 40% but raised the static drop at the SRAMs to 6.1%, so that grid was not
+taken. A CI trial (`make ci` on a clean clone with an empty HOME) passed in 27.7 minutes
+at commit `eaf669e`, after which only documents changed.
 
-After freeze the RTL changed for three review findings (the dealer's row window, the
-snapshot registers, and the tile without `res_chain`), and both levels were laid out
-again in run 16 at commit `68c236f`, with run 11's engine scripts and an engine ECO to a
-15 ps setup margin. The tile's whole run of the sign-off command on that layout ended in
-SIGNOFF PASS (27 checks, setup +31.6 ps, hold +10.9 ps). The engine's first whole run on
-it passed 24 checks, setup at +19.4 ps and hold at +9.1 ps among them, and failed five:
-its slow-corner constraint session ran past its 60-minute time-out while other jobs
-loaded the machine (sdc, exceptions, clocks, constrained), and it found no tile run in
-its own build folder (levels). A second whole run, alone on the machine, ended in SIGNOFF FAIL
-with 25 checks passed (levels among them) and the same four constraint checks ended by
-the same 60-minute time-out, so the engine is not signed off on run 16. A CI trial
-(`make ci` on a clean clone with an empty HOME) passed in 38.5 minutes at commit
-`1d547a3`. Figures come from runs 07 to 16 as the table names them; `runs/` has the
-records.
+Figures come from runs 07 to 18 as the table names them; `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, run 16 |
-| Core clock, engine (SS) | 709 ps | setup +19.4 ps (flow +16.2 ps) | sign-off (first whole run, see Status), run 16 |
-| Hold, engine (FF) | met | +9.1 ps (flow +10.1 ps) | sign-off (first whole run), run 16 |
-| Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, runs 07 and 16 |
+| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, release run 18 |
+| Core clock, engine (SS) | 709 ps | setup +19.4 ps (flow +16.2 ps) | sign-off, release run 18 |
+| Hold, engine (FF) | met | +9.1 ps (flow +10.1 ps) | sign-off, release run 18 |
+| Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, runs 07 and 18 |
 | Cells per tile | about 38,000 | 24,274 at SLOTS = 20 (24,290 in run 09), by unit in the specification (Floorplan, Cell area) | synthesis of commit 8d8aee5 |
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,358 (73,677 in run 09) | synthesis of commit 8d8aee5 |
 | Cells over all levels | about 330,000 | 268,550 (267,997 in run 09) | synthesis of commit 8d8aee5 |
 | SLVT share | at most 25% per level | tile 9.5%, engine 9.3% (synthesis); tile 4.2%, engine 6.7% of all final cells | `scripts/vt_mix.tcl`, run 16 |
-| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off run 16 |
-| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,830 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off run 16 |
+| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off run 18 |
+| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,831 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off run 18 |
 | Tile clock | at most 380 ps, 60 ps skew | 173.9 to 194.3 ps, 20.5 ps (SS) | flow, run 16 |
 | Engine clock | at most 650 ps, 120 ps skew | 396.7 to 432.5 ps, 35.8 ps (SS) | flow, run 16 |
-| Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 40.8 ps at any clock pin, clock gates included | `make clock-slew`, run 16 |
-| Static IR drop, per level | 1.5% | engine 0.47% (VDD) and 0.39% (VSS) at 228 mW; each tile copy at most 0.26% from the engine's landings on its M6 pins, 0.74% with the engine's drop | `make ir-share`, run 09 (the sign-off ir check passes at both levels) |
+| Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 40.8 ps at any clock pin, clock gates included; the sign-off clock check reads 39.2 ps at the engine | `make clock-slew` and sign-off, release run 18 |
+| Static IR drop, per level | 1.5% | engine 0.46% (VDD) and 0.38% (VSS) at 223 mW; each tile copy at most 0.29% from the engine's landings on its M6 pins, 0.75% with the engine's drop | `make ir-share`, release run 18 (the sign-off ir check passes at both levels) |
+| Global-route overflow, engine | none before detailed routing | 7,584 tracks | flow, run 16 |
 | Router DRC | none | tile 0, engine 0 | flow, run 16 |
-| DRC and LVS | kit deck clean | passed at both levels | sign-off, run 16 |
-| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.1 ps at SS and 0.9 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.5 ps at SS and 2.9 ps at FF but the two resets (`make engine-view-timing`) | run 16 |
-| Mutants caught | 85% | tile: one survivor (13, the replay-buffer shift); engine: survivors 6 (caught by the long run `row_window_regions`), 93 and 104 (see `tb/README.rst`) | sign-off mutants check, run 16 |
-| Line and branch coverage | 90% | tile 99.6%, engine 99.3% | sign-off coverage check |
+| DRC and LVS | kit deck clean | passed at both levels | sign-off, release run 18 |
+| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.1 ps at SS and 0.9 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.5 ps at SS and 2.9 ps at FF but the two resets (`make engine-view-timing`) | release run 18 |
+| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104; see `tb/README.rst`) | sign-off mutants check, release run 18 |
+| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release run 18 |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, T1 to
 T5 for the changes made during design, and A1 to A5 for the review of the as-built
@@ -70,36 +76,35 @@ levels, and the long runs of the row window (`make long-runs`); synthesis and
 equivalence of both synthesized netlists and of both routed netlists; both levels
 through routing to GDS and views, with a per-level ECO stage (`flow/tile/eco.tcl`,
 `flow/engine/eco.tcl`); scan shift through every chain and a four-state reset run on the
-routed netlists; the tile's whole sign-off run on run 16 ending in SIGNOFF PASS; the
-outline goals at both levels; the engine's views derating each delay once (run 13);
-the run-09 clock-slew disagreement (the sign-off command's figure holds no clock-gate
-pin, run 15).
+routed netlists; whole sign-off runs ending in SIGNOFF PASS under the release bars at
+both levels from a clean checkout; the outline goals at both levels; the engine's views
+derating each delay once (run 13); the hand-off set (`make handoff`) and the integration
+notes; the run-09 clock-slew disagreement (the sign-off command's figure holds no
+clock-gate pin, run 15).
 
-Open:
+Open and limited:
 
-* The engine's whole sign-off run on run 16 has no verdict of SIGNOFF PASS: the first
-  and the second run's constraint sessions both timed out at 60 minutes, the second
-  alone on the machine (see Status). Run 11's passed within the limit; why run 16's
-  take longer is not yet known.
 * Global-route overflow at the engine: 7,584 tracks before repair (run 16), over the
-  columns on either side of the middle, which detailed routing clears. Run 14 found the
-  cause, the middle units needing more room than lies between `u_psum1` and `u_psum2`,
-  and no change tried took it to zero.
+  columns of `u_bank2`, `u_psum1` and `u_bank5` and in the band above them, which
+  detailed routing clears. Run 14 found the cause, the middle units needing more room
+  than lies between `u_psum1` and `u_psum2`, and no change tried took it to zero. The
+  supply stacks over the SRAMs take a fifth of the only east-west layer there, but the
+  SRAMs need them for their supply (run 17).
 * The engine's layout moves far with small netlist changes (run 16). The removal of
   constant registers that the size review found (about 1,300 cells: spill word bits
   63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
   the multiplier) was made and proved equal at the tile and per engine unit, but not
-  taken: with the present scripts its engine read -229.6 ps at global route.
+  taken: with run 16's scripts its engine read -229.6 ps at global route.
 * The engine's size, 2.7 times the first estimate (within the ceiling that the sign-off
   command holds it to).
 * Mutant survivors 93 and 104 (engine) and 13 (tile) rest on written arguments; the
   equivalence tool gave no answer at the engine (`tb/README.rst`). Survivor 6 is caught
   only by a long run, which the sign-off check does not run.
-* The testbench runs take 43 to 49 s together against the 40 s that keeps the
+* The engine's testbench runs take 45 to 50 s together against the 40 s that keeps the
   gate-level and mutant checks quick.
-* Release 1.0: `make handoff` built the hand-off set of run 16 (15 files a level, with
-  its manifest), but a clean-checkout `make signoff` and `signoff run --release` at both
-  levels have not been run, so no release is declared.
+* The engine's views cannot carry the bound on its two reset inputs, so
+  `make engine-view-timing` leaves them out and the top level holds them to that bound
+  (integration notes, Reading the timing views).
 
 ## Limits
 
@@ -142,7 +147,7 @@ and is made by the first build.
 
 The project keeps no setting in HOME. `.ci/run` installs pytest and, when HOME is unset
 or cannot be written, points it at a new temporary folder. A clean clone passed
-`make ci` that way in 34 minutes with eight threads (run 11).
+`make ci` that way in 27.7 minutes with eight threads at commit `eaf669e`.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -165,4 +170,8 @@ views of both levels in `build/handoff/`, listed in the integration notes), `mak
 `tools/README.rst`), and `make signoff`, which rebuilds every level, runs the whole
 sign-off command on the tile and then the engine, and then the project's own checks of
 flat timing against the tile views (`make flat-timing`), the static drop per level from
-real feed points (`make ir-share`) and clock-pin slew (`make clock-slew`).
+real feed points (`make ir-share`), clock-pin slew (`make clock-slew`) and the engine's
+views against its flat timing (`make engine-view-timing`). `make release` is
+`make signoff` with the sign-off command's release bars, under which nothing may be
+open. The engine's whole run takes about 80 minutes, most of it in the constraint
+audit of its 2,098 ports.
