@@ -77,3 +77,5 @@ the ECO's clock-driver swap, which now lifts a trunk buffer's dont-touch for the
 rebuild of both levels from that commit gave GDS files byte for byte equal to the release
 run's (md5 ``3a6d258d`` for the tile, ``1315eccd`` for the engine), since no trunk buffer
 of these layouts passes the slew that the swap aims at.
+A CI trial at that commit (``.ci/run`` on a clean clone with an empty HOME) passed in
+27.7 minutes.
