@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tools/mutant_equiv.sh PATCH TOP WORKDIR
+# CONTEXT may name extra sources, such as a wrapper that cuts a sound context out of the engine
 set -eu
 
 patch_file=$(realpath "$1")
@@ -14,6 +15,7 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/src" "$work/rtl" "$work/mutant" "$work/synthesis"
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/engine.json")
+files="$files ${CONTEXT:-}"
 libs=""
 for lib in $LIBS; do
   libs="$libs $(realpath "$lib")"

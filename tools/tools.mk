@@ -80,13 +80,14 @@ endef
 #   make mutant-equiv PATCH=tests/cases/mutant_fold_lower_load.patch TOP=rajgir_tile
 # Only exit 0 is a proof, and 2 (no answer) is reported as it stands.
 MUTANT_BUDGET ?= 1800
+MUTANT_CONTEXT ?=
 mutant_equiv_dir ?= $(realpath build)/mutant_equiv/$(basename $(notdir $(PATCH)))-$(TOP)
 
 .PHONY: mutant-equiv
 mutant-equiv:
 	@test -n "$(PATCH)" -a -n "$(TOP)" || { echo "mutant-equiv needs PATCH and TOP"; exit 1; }
 	@$(MAKE) -s --no-print-directory $(SLOW_LIBS)
-	@LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) BUDGET=$(MUTANT_BUDGET) tools/mutant_equiv.sh $(PATCH) $(TOP) $(mutant_equiv_dir)
+	@LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) BUDGET=$(MUTANT_BUDGET) CONTEXT="$(MUTANT_CONTEXT)" tools/mutant_equiv.sh $(PATCH) $(TOP) $(mutant_equiv_dir)
 
 # Cells per unit, from a report-only synthesis that keeps every module apart, set against
 # the flat count of make synth. The table goes into build/synth_units/units.rst and into
