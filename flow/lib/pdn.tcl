@@ -12,12 +12,15 @@ proc add_straps {grid straps} {
 
 proc add_connects {grid connects} {
   foreach connect $connects {
-    lassign $connect lower upper cut_pitch
-    if {$cut_pitch eq ""} {
-      add_pdn_connect -grid $grid -layers [list $lower $upper]
-    } else {
-      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    lassign $connect lower upper cut_pitch max_rows
+    set options {}
+    if {$cut_pitch ne ""} {
+      lappend options -cut_pitch $cut_pitch
     }
+    if {$max_rows ne ""} {
+      lappend options -max_rows $max_rows
+    }
+    add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$options
   }
 }
 
