@@ -49,9 +49,9 @@ set port_clearance     2.16
 
 # power grid; the deck limits M6 and M7 to 0.64 um across, so the straps that stack
 # through them are narrow and close, and the via arrays are spaced for V6 and V8. The
-# stacks from M5 to M8 take one row of cuts: a full array under a 0.544 um M8 strap left an
-# M6 pad across eight tracks at every M5 strap, a fifth of the only east-west layer over
-# the SRAMs.
+# stacks from M5 to M8 take one row of cuts, and three over the SRAMs, whose supply they
+# carry: a full array under a 0.544 um M8 strap left an M6 pad across eight tracks at
+# every M5 strap, a fifth of the only east-west layer over the SRAMs.
 set grid_rails         {M1 M2}
 set grid_straps        {M5 {width 0.12 spacing 0.072 pitch 2.7 offset 2.0}
                         M8 {width 0.544 spacing 0.5 pitch 5.4 offset 2.0}
@@ -60,7 +60,7 @@ set grid_connects      {{M1 M2} {M2 M5} {M5 M8 {0.078 0.078} 1} {M8 M9 {0.114 0.
 set supply_pin_layer   M9
 set macro_grids        {
   tiles {cells rajgir_tile orient {R0} halo {0 0 0 0} straps {} connects {{M6 M9 {0.114 0.114}}}}
-  srams {cells {fakeram_256x64 fakeram7_128x64} orient {R0 MY} halo {0 0 0 0} straps {} connects {{M4 M5}}}
+  srams {cells {fakeram_256x64 fakeram7_128x64} orient {R0 MY} halo {0 0 0 0} straps {} connects {{M4 M5} {M5 M8 {0.078 0.078} 3}}}
 }
 
 # scan: own chains after the tiles' chains on the scan ports
