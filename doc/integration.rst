@@ -13,7 +13,10 @@ specification.
 
 The figures below come from release 1.0, whose layouts are those of run 16, built from
 the RTL at commit 68c236f and rebuilt from a clean checkout in the release run (run 18),
-unless another run is named. The run records hold the reports behind them.
+unless another run is named. The run records hold the reports behind them. Run 19
+changes only the engine's via stacks from its M5 straps to its M8 straps (fewer rows of
+cuts) and, through them, its placement. Its whole sign-off runs pass, but it has not been
+through a release run, and none of the figures here is taken from it.
 
 Hand-off views
 ==============

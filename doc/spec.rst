@@ -960,7 +960,10 @@ pins take the same offsets as the tiles' bus pins, and the bus runs straight fro
 ``rbus_out``. The engine routes on M1 to M7, with its supply straps on M5, M8 and M9 and
 its supply pins on M9. The M8 and M9 straps are 0.544 um wide at a 5.4 um pitch, because
 the via stacks from M5 and from the tiles' M6 pins leave pads on M6 and M7 as wide as
-the strap above, and the deck allows at most 0.64 um there.
+the strap above, and the deck allows at most 0.64 um there. The stacks from the M5
+straps take one row of cuts, and three over the SRAMs, whose supply they carry, so that
+their M6 pads cross one track (four over an SRAM) of the only east-west layer over the
+SRAM row.
 
 Utilization, channel widths, pin sides and offsets, macro orientation, the Vt mix,
 clock latency and skew, and the share of the drop are measured by the project's own

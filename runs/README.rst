@@ -216,6 +216,17 @@ last column gives the die, as width x height in um or as its area in um2.
      - 7,584 before repair (engine)
      - 0
      - 7,510 um2 (tile), 136,831 um2 (engine), sign-off
+   * - 19
+     - tile and engine
+     - engine supply stacks from M5 to M8 with one row of cuts (three over the SRAMs);
+       routed, GDS, views; whole sign-off runs at both levels (PASS) and the project's
+       own checks; one-row stacks over the SRAMs failed the IR check (1.63%)
+     - +19.0 (engine, flow), +20.4 (engine, sign-off)
+     - 0
+     - +10.0 (engine, flow), +9.2 (engine, sign-off)
+     - 4,107 before repair (engine)
+     - 0
+     - 136,831 um2 (engine), sign-off
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.
