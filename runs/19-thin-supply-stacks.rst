@@ -233,6 +233,10 @@ The sign-off IR check reads 0.91% (VDD) and 0.88% (VSS) at the engine, against 0
 in release 1.0, from the thinner stacks. ``make ir-share``, which feeds each level from
 its own feed points, reads 0.648% at the engine against 0.460%.
 
+A CI trial at commit 03cdc04 (``.ci/run`` on a clean clone with an empty HOME, beside
+the engine's sign-off run) passed in 2,215 s. Its build gave the same engine and tile
+GDS files as the layouts signed off here, byte for byte.
+
 What was not run
 ----------------
 
