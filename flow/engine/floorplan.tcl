@@ -66,7 +66,7 @@ for {set index 0} {$index < $tile_count} {incr index} {
 }
 report_value tile_row_um [format "x %.3f, y %.3f, channel %.3f" $row_x $tile_y $channel]
 
-# SRAM row along the south edge, pins facing the middle
+# SRAM row along the south edge, pins facing the middle unless named otherwise
 set middle [expr {$die_width / 2}]
 # The SRAM pins lie on M4 along one edge, half a track off the core's M4 grid, so each
 # SRAM is lifted by the part of a pitch that puts its pins on the tracks; the router
@@ -91,15 +91,40 @@ proc place_sram {inst centre} {
   set x [snap_down [expr {$centre - $width / 2}] $::tile_x_grid]
   set y [expr {$::sram_y + [pin_track_lift $master $::sram_y]}]
   set orient [expr {$centre < $::middle ? "MY" : "R0"}]
+  foreach outward $::sram_pins_outward {
+    if {[string match "*$outward.*" [$inst getName]]} {
+      set orient [expr {$orient eq "MY" ? "R0" : "MY"}]
+    }
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 dict for {index inst} $banks {
   place_sram $inst [expr {[dict get $tile_x $index] + $tile_width / 2}]
 }
 dict for {index inst} $psums {
+  if {$index in [concat $psum_end_west $psum_end_east]} {
+    continue
+  }
   set west [expr {[dict get $tile_x [expr {2 * $index}]] + $tile_width / 2}]
   set east [expr {[dict get $tile_x [expr {2 * $index + 1}]] + $tile_width / 2}]
   place_sram $inst [expr {($west + $east) / 2}]
+}
+
+# partial-sum SRAMs at the die's ends, beside the tile row, their pins facing it; the
+# nearest to the row first
+set end_x [expr {$row_x - $sram_halo}]
+foreach index $psum_end_west {
+  set inst [dict get $psums $index]
+  set width [microns [[$inst getMaster] getWidth]]
+  place_sram $inst [expr {$end_x - $width / 2}]
+  set end_x [expr {$end_x - $width - 2 * $sram_halo - 0.5}]
+}
+set end_x [expr {$row_x + $row_width + $sram_halo}]
+foreach index $psum_end_east {
+  set inst [dict get $psums $index]
+  set width [microns [[$inst getMaster] getWidth]]
+  place_sram $inst [expr {$end_x + $width / 2 + 0.5}]
+  set end_x [expr {$end_x + $width + 2 * $sram_halo + 0.5}]
 }
 
 # the A-queue pair between the two middle banks

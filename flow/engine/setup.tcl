@@ -40,6 +40,14 @@ set psum_pattern       {u_psum\[?([0-9]+)\]?[./]}
 set queue_pattern      {u_aq\[?([0-9]+)\]?[./]}
 set sram_halo          2.16
 set sram_pin_layer     M4
+# Partial-sum SRAMs 1 and 2 stand at the die's ends beside the tile row instead of under
+# the channels of tiles 2-3 and 4-5: with them there, the wires of the middle units and
+# the chain feeders crossed their columns and those of banks 2 and 5 (run 20).
+set psum_end_west      {1}
+set psum_end_east      {2}
+# SRAMs whose pin edge faces away from the middle: bank 5's controller stands east of
+# its SRAM, and with the pins on the west edge its ~220 wires crossed the SRAM (run 20).
+set sram_pins_outward  {u_bank5}
 
 # pins: the bus at the tiles' offsets, every other port on the south edge
 set bus_layers         {M4 M6}
