@@ -1,4 +1,5 @@
-# macro row order, orientation, channels and keep-outs
+# macro row order, orientation, channels and keep-outs; the partial-sum SRAMs that the
+# setup names in psum_end_west and psum_end_east stand beyond the ends of the tile row
 proc macro_boxes {masters pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,8 +63,20 @@ dict for {index entry} $banks {
     lappend problems "bank $index not under tile $index"
   }
 }
+set row_lx [lindex [dict get $tiles 0] 1]
+set row_ux [lindex [dict get $tiles [expr {$tile_count - 1}]] 3]
 dict for {index entry} $psums {
   set x [centre $entry]
+  if {$index in $psum_end_west || $index in $psum_end_east} {
+    # named in the setup to stand at the die's west or east end, beside the tile row
+    if {$index in $psum_end_west && [lindex $entry 3] > $row_lx} {
+      lappend problems "psum $index not west of the tile row"
+    }
+    if {$index in $psum_end_east && [lindex $entry 1] < $row_ux} {
+      lappend problems "psum $index not east of the tile row"
+    }
+    continue
+  }
   set west [centre [dict get $banks [expr {2 * $index}]]]
   set east [centre [dict get $banks [expr {2 * $index + 1}]]]
   if {$x < $west || $x > $east} {
