@@ -33,7 +33,8 @@ T1 to T3 pass on the RTL of run 07.
        against 1,165 tracks), results gathered separately in each half of the tile
        row.
      - floorplan check of utilization, engine early global route with overflow read
-       at each SRAM column (floorplan check passes at 63.7%; the global route still overflows over u_bank2 and u_psum1, run 04)
+       at each SRAM column (floorplan check passes at 63.7%; the global route still overflows over u_bank2 and u_psum1, run 04;
+       1,261 tracks at run 20, with u_psum1 and u_psum2 at the die's ends)
    * - R2
      - An insert stage that uses only its own and its neighbour's compare fails on
        slots [3, 5, 9, 12, 14]. Index 4 needs slot 3 to shift and index 5 needs it to

@@ -227,6 +227,18 @@ last column gives the die, as width x height in um or as its area in um2.
      - 4,107 before repair (engine)
      - 0
      - 136,831 um2 (engine), sign-off
+   * - 20
+     - engine
+     - partial-sum SRAMs 1 and 2 at the die's ends and bank 5's pins on the east edge,
+       chosen over eight floorplans judged at global route (three placements each for
+       the leading ones); routed, GDS, views; whole sign-off run (PASS, record renewed)
+       and the project's own checks
+     - +16.9 (flow), +17.3 (sign-off)
+     - 0
+     - +19.0 (flow), +9.8 (sign-off)
+     - 1,261 before repair
+     - 0
+     - 136,831 um2, sign-off
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.

@@ -11,25 +11,28 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (778.5 x 175.8 um die, run 19): the eight tiles in a row along the
+The routed engine (778.5 x 175.8 um die, run 20): the eight tiles in a row along the
 north edge with the reduction bus crossing them west to east, the SRAMs upright along the
-south edge with the feeders between and above them, and every other port on the south
+south edge with the feeders between and above them (two partial-sum SRAMs at the die's
+ends), and every other port on the south
 edge. The picture is drawn by `make flow-pictures` from the final DEF
 (`FLOW_PICTURE_WIDTH=1400`).
 
 ## Status
 
-Commit `8b81b33` holds the layouts of run 19. They differ from release 1.0
-only in the engine's power grid: the via stacks from the M5 straps to the M8 straps take
-one row of cuts, and three over the SRAMs, where a full array had blocked a fifth of M6,
-the only east-west layer there. The engine's global-route overflow fell from 7,584 to
-4,107 tracks, and its flow setup margin rose from +16.2 to +19.0 ps. The netlists and the
-tile's GDS are those of release 1.0. Whole runs of the sign-off command on these layouts
-ended in SIGNOFF PASS at the tile (28 checks, under the release bars) and at the engine
-(29 checks, run with `--record` to renew the engine's figures in `runs/signoff.csv`, and
-so without the release bars, which the command does not take together with it), and the
-project's own checks of flat timing, the engine's views, the static drop and clock-pin
-slew passed (run 19).
+Commit `adfb755` holds the layouts of run 20. They differ from run 19 only in the
+engine's floorplan: the partial-sum SRAMs of tiles 2-3 and 4-5 (`u_psum1`, `u_psum2`)
+stand at the die's west and east ends beside the tile row instead of under the channels
+in the middle, and bank 5's SRAM has its pins on the east edge, towards its controller.
+The engine's global-route overflow fell from 4,107 to 1,261 tracks (7,584 in release
+1.0). Its setup margin is +16.9 ps in the flow and +17.3 ps at sign-off, limited now by
+the replay words from `u_psum2` to tile 4. The netlists and the tile's GDS are those of
+release 1.0. A whole run of the sign-off command on the engine of run 20 ended in
+SIGNOFF PASS (29 checks, run with `--record` to renew the engine's figures in
+`runs/signoff.csv`, and so without the release bars, which the command does not take
+together with it), and the project's own checks of flat timing, the engine's views, the
+static drop and clock-pin slew passed. The tile's whole run under the release bars
+(run 19, the same GDS) ended in SIGNOFF PASS with 28 checks.
 
 Release 1.0 is commit `027ae4c`. From a clean checkout with an empty `build/`,
 `make release` (`make signoff` with the sign-off command's release bars) rebuilt both
@@ -37,8 +40,8 @@ levels to the layouts of run 16, the whole runs of the sign-off command ended in
 SIGNOFF PASS at the tile (28 checks) and at the engine (30 checks) with nothing open in
 `signoff/pending`, and the project's own checks passed, in 157 minutes (run 18).
 `make handoff` then built the hand-off set of both levels (15 files each) in the same
-checkout. The integration notes describe release 1.0. Run 19 has not yet been through a
-release run from a clean checkout.
+checkout. The integration notes describe release 1.0. Runs 19 and 20 have not yet been
+through a release run from a clean checkout.
 
 RTL freeze is declared at commit `f269618`, with the record-address load enable of
 `chain_feeder` in the same commit. The outline at freeze is in the specification
@@ -52,13 +55,13 @@ A CI trial (`make ci` on a clean clone with an empty HOME) passed in 36.9 minute
 commit `03cdc04`, after which only documents and the record changed. Its build gave
 run 19's GDS files byte for byte.
 
-Figures come from runs 07 to 19 as the table names them; `runs/` has the records.
+Figures come from runs 07 to 20 as the table names them; `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, release run 18 |
-| Core clock, engine (SS) | 709 ps | setup +20.4 ps (flow +19.0 ps) | sign-off, run 19 |
-| Hold, engine (FF) | met | +9.2 ps (flow +10.0 ps) | sign-off, run 19 |
+| Core clock, engine (SS) | 709 ps | setup +17.3 ps (flow +16.9 ps) | sign-off, run 20 |
+| Hold, engine (FF) | met | +9.8 ps (flow +19.0 ps) | sign-off, run 20 |
 | Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, runs 07 and 18 |
 | Cells per tile | about 38,000 | 24,274 at SLOTS = 20 (24,290 in run 09), by unit in the specification (Floorplan, Cell area) | synthesis of commit 8d8aee5 |
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,358 (73,677 in run 09) | synthesis of commit 8d8aee5 |
@@ -67,13 +70,13 @@ Figures come from runs 07 to 19 as the table names them; `runs/` has the records
 | Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off run 18 |
 | Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,831 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off run 18 |
 | Tile clock | at most 380 ps, 60 ps skew | 173.9 to 194.3 ps, 20.5 ps (SS) | flow, run 16 |
-| Engine clock | at most 650 ps, 120 ps skew | 385.2 to 425.0 ps, 39.9 ps (SS) | flow, run 19 |
-| Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 37.4 ps at any clock pin, clock gates included | `make clock-slew`, run 19 (the sign-off clock check passes) |
-| Static IR drop, per level | 1.5% | engine 0.65% (VDD) and 0.63% (VSS) at 224 mW; each tile copy at most 0.29% from the engine's landings on its M6 pins, 0.75% with the engine's drop | `make ir-share`, run 19 (the sign-off ir check passes at both levels, 0.91% at the engine) |
-| Global-route overflow, engine | none before detailed routing | 4,107 tracks against the 25% adjusted capacity, each such gcell edge with free tracks (7,584 in run 16) | flow, run 19 |
-| Router DRC | none | tile 0, engine 0 | flow, run 19 |
-| DRC and LVS | kit deck clean | passed at both levels | sign-off, run 19 |
-| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.2 ps at SS and 1.0 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.3 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | run 19 |
+| Engine clock | at most 650 ps, 120 ps skew | 382.7 to 431.1 ps, 48.4 ps (SS) | flow, run 20 |
+| Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 48.0 ps at any clock pin, clock gates included | `make clock-slew`, run 20 (the sign-off clock check passes) |
+| Static IR drop, per level | 1.5% | engine 0.58% (VDD) and 0.58% (VSS) at 223 mW; each tile copy at most 0.29% from the engine's landings on its M6 pins, 0.75% with the engine's drop | `make ir-share`, run 20 (the sign-off ir check passes at both levels, 0.91% at the engine) |
+| Global-route overflow, engine | none before detailed routing | 1,261 tracks against the 25% adjusted capacity, each such gcell edge with free tracks (4,107 in run 19, 7,584 in run 16) | flow, run 20 |
+| Router DRC | none | tile 0, engine 0 | flow, runs 19 and 20 |
+| DRC and LVS | kit deck clean | passed at both levels | sign-off, runs 19 (tile) and 20 (engine) |
+| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.2 ps at SS and 1.0 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 19 (tile) and 20 (engine) |
 | Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104; see `tb/README.rst`) | sign-off mutants check, release run 18 |
 | Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release run 18 |
 
@@ -94,14 +97,13 @@ clock-gate pin, run 15).
 
 Open and limited:
 
-* Global-route overflow at the engine: 4,107 tracks before repair (run 19), over the
-  columns of `u_bank2`, `u_psum1` and `u_bank5` and in the band above them, which
-  detailed routing clears. Every gcell edge over the router's adjusted capacity still has
-  free tracks. The placer puts the controllers of banks 2 to 5 up to 175 um from their
-  SRAMs' pins, beyond their own columns, because the chain feeders and the middle units
-  take the room beside the middle, and each controller's 140 SRAM wires then cross the
-  columns. Holding the controllers at their SRAMs by placement regions or by fixed cells
-  cost far more timing than the engine has (run 19).
+* Global-route overflow at the engine: 1,261 tracks before repair (run 20), in the upper
+  half of the band below the tile row at x 240 to 320 and 460 to 540 um, which detailed
+  routing clears. Every gcell edge over the router's adjusted capacity still has free
+  tracks. There the tiles' results, the spill and replay words of tiles 2 to 5 on their
+  way to the partial-sum SRAMs at the die's ends, and the bank controllers' wires meet.
+  Of eight floorplans judged at global route, over three placements each for the
+  leading ones, none reached zero (run 20).
 * The engine's layout moves far with small netlist changes (run 16). The removal of
   constant registers that the size review found (about 1,300 cells: spill word bits
   63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
