@@ -51,9 +51,9 @@ findings (the dealer's row window, the snapshot registers, and the tile without
 in run 16 at commit `68c236f`. The engine's constraint audit times each of its 2,098
 ports and needs more than the sign-off command's 60-minute time-out, so the engine's
 configuration sets `patience = 3`, which the command offers for a large design (run 18).
-A CI trial (`make ci` on a clean clone with an empty HOME) passed in 36.9 minutes at
-commit `03cdc04`, after which only documents and the record changed. Its build gave
-run 19's GDS files byte for byte.
+A CI trial (`make ci` on a clean clone with an empty HOME) passed in 33.1 minutes at
+commit `7eb120f`, after which only documents and records changed. Its build gave
+run 20's GDS files byte for byte.
 
 Figures come from runs 07 to 20 as the table names them; `runs/` has the records.
 
