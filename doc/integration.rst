@@ -13,136 +13,110 @@ specification.
 
 The figures below come from release 1.0, whose layouts are those of run 16, built from
 the RTL at commit 68c236f and rebuilt from a clean checkout in the release run (run 18),
-unless another run is named. The run records hold the reports behind them. Run 19
-changes only the engine's via stacks from its M5 straps to its M8 straps (fewer rows of
-cuts) and, through them, its placement. Its whole sign-off runs pass, but it has not been
-through a release run, and none of the figures here is taken from it.
+unless another run is named. The run records hold the reports behind them. Release 1.1
+(run 21) holds the layouts of run 20 and supersedes them where the next section says
+so: the netlists and the tile are release 1.0's, and the engine's floorplan and grid
+changed (runs 19 and 20).
 
-Hand-off views
-==============
+What release 1.1 changes
+========================
 
-Both levels are delivered with the same set of views. ``make handoff`` builds them from
-a clean checkout into ``build/handoff/L/``, together with a copy of the netlist whose
-instances have their supply pins connected (``L_pg.v``) and a ``MANIFEST`` that gives
-each file's corner, commit and checksum. They are generated files and are not kept in
-the repository.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - view
-     - content
-     - files for level L (``rajgir_tile``, ``rajgir_engine``)
-   * - GDS
-     - final layout, standard cells merged, the tile's layout merged into the engine's
-     - ``L.gds``
-   * - LEF
-     - abstract with outline, pins, obstructions and supply pins
-     - ``L.lef``
-   * - Liberty
-     - timing model with clock latency included, one late and one early view per
-       corner
-     - ``L_ss_late.lib``, ``L_ss_early.lib``, and likewise for ``tt`` and ``ff``
-   * - netlist
-     - routed Verilog netlist, the engine's with the tiles and SRAMs as instances
-     - ``L.v``
-   * - SPEF
-     - parasitics extracted from the final layout, one file per corner
-     - ``L_ss.spef``, ``L_tt.spef``, ``L_ff.spef``
-   * - SDC
-     - constraints for the modes ``func`` and ``shift``
-     - ``L_func.sdc``, ``L_shift.sdc``
-
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The
-kit's ``fakeram_256x64`` and ``fakeram7_128x64`` are abstract macros with a typical
-timing view only. The kit has no layout for them, so the SRAM instances stay empty
-cells in the GDS. Their timing carries a 10% derate, and figures that rest on them are
-estimates.
-
-Pins
-====
-
-The engine has 2,172 signal pins on its west, east and south edges and none on the
-north edge. The counts, layers and offsets below are read from the final DEF of run 16,
-and the abstract of run 16 gives every pin the same layer and centre. Offsets are the
-pin's centre, measured from the engine's south-west corner. Every signal port is
-registered in the cell nearest its pin, and no output depends combinationally on an
-input.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 26 20 44
-
-   * - edge
-     - pins
-     - layers
-     - offsets
-   * - west
-     - ``rbus_in`` (512)
-     - M4 (even bits), M6 (odd bits)
-     - y from 134.160 to 172.524 um, bit 0 at the top. M4 pins every 0.144 um and M6
-       pins every 0.128 um, with gaps where supply straps pass.
-   * - east
-     - ``rbus_out`` (512)
-     - as ``rbus_in``
-     - bit b at the y of ``rbus_in`` bit b
-   * - south
-     - every other port (1,148)
-     - M3 (677), M5 (471)
-     - see the next table
+Run 19 gave the engine's via stacks from its M5 straps to its M8 straps fewer rows of
+cuts. Run 20 moved the partial-sum SRAMs of tiles 2-3 and 4-5 (``u_psum1``,
+``u_psum2``) to the die's west and east ends beside the tile row, and turned bank 5's
+SRAM so that its pins face east. The outline, the bus pins, the supply pins, the
+modes, the reset behaviour and the interface are unchanged; the south-edge pins moved
+with the placement, and the timing views, SPEF and LEF are new.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 10 56
 
-   * - south-edge ports
+   * - south-edge ports, run 20
      - pins
      - x (um)
    * - ``clk``, ``pclk``
      - 2
-     - 367.029, 296.973
+     - 411.228, 310.908
    * - ``rst_n``, ``prst_n``, ``scan_en``
      - 3
-     - 293.532, 293.517, 366.972
+     - 321.525, 321.597, 411.237
    * - A stream
      - 66
-     - 361.7 to 410.6
+     - 363.6 to 411.0
    * - AXI4 read master
      - 322
-     - 284.9 to 537.4, except ``m_axi_rresp[0]`` at 1.9
+     - 281.9 to 476.9, except ``m_axi_rresp[0]`` at 1.9
    * - C stream
      - 514
-     - 335.5 to 492.7
+     - 334.9 to 528.5
    * - APB3
      - 81
-     - 282.3 to 322.3, except ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]`` at 0.5 to 1.9
+     - 291.7 to 322.7, except ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]`` at 0.5 to 1.9
    * - ``scan_in``
      - 80
-     - bits 0 to 55 (tile chains) from 73.6 to 705.9, near their tile, bits 56 to 66
-       at 2.0 to 2.4, bits 67 to 79 at 776.2 to 777.9
+     - bits 0 to 55 from 73.6 to 705.9, bits 56 to 66 at 2.0 to 2.4, bits 67 to 79 at
+       776.2 to 777.9
    * - ``scan_out``
      - 80
-     - 536.9 to 545.4
+     - 481.6 to 527.6
 
-The inputs placed at the west end (``m_axi_rresp[0]``, ``apb_paddr[1:0]`` and
-``apb_pwdata[31:2]``) are not read by the engine. Bus pins are 0.4 um deep, M3 pins
-0.037 um and M5 pins 0.084 um.
+The south edge holds the same 1,148 pins, 688 on M3 and 460 on M5.
 
-The bus pins and the supply pins are placed by the floorplan and sit where they sat in
-run 11. The south-edge pins are placed after a first global placement, next to the
-logic that they serve, so their offsets follow the placement and move from one layout
-to the next. The top level takes them from the abstract of the layout that it
-receives.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
-The tile, which the top level does not connect, is 69.714 x 107.730 um. Its bus pins
-use the same layers and pitch in a band from 67.344 to 105.708 um, each output at the
-y of its input. Its south edge holds 316 pins (188 on M3, 128 on M5), since the tile
-no longer has the ``res_chain`` port.
+   * - figure
+     - release 1.0 (run 16)
+     - release 1.1 (run 20)
+   * - setup at SS, hold at FF (sign-off slack check)
+     - +19.4 ps, +9.1 ps
+     - +17.3 ps, +9.8 ps
+   * - bus hop between abutting engines, setup at SS and hold at FF
+       (``scripts/bus_hop.tcl``)
+     - +234.9 ps, +80.7 ps
+     - +264.2 ps, +81.9 ps
+   * - allowed clock skew s at the hop (east engine's arrival less the west's)
+     - -234.9 to +80.7 ps
+     - -264.2 to +81.9 ps
+   * - ``clk`` to every register at SS and FF (flow)
+     - 396.7 to 432.5, 242.2 to 268.1 ps
+     - 382.7 to 431.1, 236.4 to 264.0 ps
+   * - ``clk`` to the port registers, mean at SS, TT and FF (sign-off)
+     - 421.6, 319.0, 261.2 ps
+     - 415.6, 314.9, 258.1 ps
+   * - ``clk`` port registers, largest offset from that mean at SS, TT and FF
+     - 17.5, 18.3, 18.8 ps
+     - 13.7, 9.8, 9.0 ps
+   * - ``pclk`` to the port registers, mean at SS, TT and FF
+     - 66.1, 48.2, 37.7 ps
+     - 62.8, 46.7, 37.3 ps
+   * - ``clk`` arcs of the views, min and max at 20 ps input transition, SS, TT, FF
+     - 354.2, 455.3; 270.4, 343.6; 222.9, 284.1 ps
+     - 350.2, 455.1; 266.3, 340.9; 218.8, 278.6 ps
+   * - ``pclk`` arcs of the views, min and max at 20 ps input transition, SS, TT, FF
+     - 49.1, 59.1; 37.4, 45.0; 30.2, 36.3 ps
+     - 47.2, 60.0; 36.6, 46.3; 30.0, 38.1 ps
+   * - static drop from the M9 pins at about 223 mW, VDD and VSS (``make ir-share``)
+     - 0.46%, 0.38%
+     - 0.58%, 0.58%
+   * - tile cells with the engine's drop, worst copy, VDD and VSS
+     - 0.75%, 0.62%
+     - 0.75%, 0.62%
+   * - sign-off IR check with the SRAMs' power from their views, VDD and VSS
+     - 0.63%, 0.60%
+     - 0.91%, 0.88%
+   * - sign-off power at TT
+     - 278.1 mW
+     - 278.2 mW
 
-The engine's abstract obstructs M1 to M9 over the whole outline, so the top level
-routes no signal across a row of engines. It reaches the south-edge pins from below
-the row.
+Release 1.1's arcs are those of the rising clock edge. The per-port bus margins, the
+clock table and the drop table in the sections below are release 1.0's. Run 20's views, read the same way as release 1.0's in
+``make engine-view-timing``, agree with flat timing of the engine within 5.2 ps at SS
+and 2.7 ps at FF at every timed port but the two resets. The top level balances its
+port registers to the mean of its own release's clock arrival, 415.6 ps after the
+engine's ``clk`` pin at SS for release 1.1.
 
 Reduction bus and abutment
 ==========================
@@ -469,14 +443,20 @@ Limits and open items
   clean checkout (run 18) ended in SIGNOFF PASS at the tile (setup +31.6 ps, hold
   +10.9 ps, die 7,510.3 um2) and at the engine (setup +19.4 ps at SS, hold +9.1 ps at
   FF, die 136,831 um2), with nothing open.
+* Release 1.1 holds the layouts of run 20, from the same RTL and netlists. Its release
+  run from a clean checkout (run 21) ended in SIGNOFF PASS at the tile (as release 1.0)
+  and at the engine (setup +17.3 ps at SS, hold +9.8 ps at FF, die 136,831 um2), with
+  nothing open, and ``make handoff`` built its views. The engine's worst setup path
+  is the replay word from ``u_psum2`` at the east end to tile 4.
 * The engine's setup margin is +16.2 ps at SS in the flow and +19.4 ps in the sign-off
   slack check. The ECO stage repairs to a 15 ps margin, above the flow's 10 ps, because
   a rebuild moves the engine by several picoseconds.
-* Global routing of the engine still overflows by 7,584 tracks before repair, most of
-  it over the columns of ``u_bank2``, ``u_psum1`` and ``u_bank5`` (run 16). Detailed
-  routing clears it with no router violation. Taking the supply stacks off the SRAMs
-  cut it to 4,525 tracks but raised the static drop at the SRAMs to 6.1% (run 17), so
-  that grid was not taken.
+* Global routing of the engine still overflows before repair: by 7,584 tracks in
+  release 1.0, most of it over the columns of ``u_bank2``, ``u_psum1`` and ``u_bank5``
+  (run 16), and by 1,261 tracks in release 1.1, in the upper part of the band below the
+  tile row (run 20). Detailed routing clears it with no router violation. Taking the
+  supply stacks off the SRAMs cut it to 4,525 tracks but raised the static drop at the
+  SRAMs to 6.1% (run 17), so that grid was not taken.
 * The engine's views derate each delay once from run 13 on. The tile part of a path is
   no longer derated twice in their clock-tree and scan-out arcs.
 * The removal of registers that hold only constants or copies of other bits was

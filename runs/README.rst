@@ -239,6 +239,17 @@ last column gives the die, as width x height in um or as its area in um2.
      - 1,261 before repair
      - 0
      - 136,831 um2, sign-off
+   * - 21
+     - tile and engine
+     - release run from a clean checkout (``make release``) at commit 7eb120f on the
+       layouts of run 20: SIGNOFF PASS at both levels under the release bars, every own
+       check passed, hand-off set built (release 1.1)
+     - +31.6 (tile), +17.3 (engine), sign-off
+     - 0
+     - +10.9 (tile), +9.8 (engine), sign-off
+     - 1,261 before repair (engine)
+     - 0
+     - 7,510 um2 (tile), 136,831 um2 (engine), sign-off
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.

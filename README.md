@@ -20,28 +20,27 @@ edge. The picture is drawn by `make flow-pictures` from the final DEF
 
 ## Status
 
-Commit `adfb755` holds the layouts of run 20. They differ from run 19 only in the
-engine's floorplan: the partial-sum SRAMs of tiles 2-3 and 4-5 (`u_psum1`, `u_psum2`)
-stand at the die's west and east ends beside the tile row instead of under the channels
-in the middle, and bank 5's SRAM has its pins on the east edge, towards its controller.
-The engine's global-route overflow fell from 4,107 to 1,261 tracks (7,584 in release
-1.0). Its setup margin is +16.9 ps in the flow and +17.3 ps at sign-off, limited now by
-the replay words from `u_psum2` to tile 4. The netlists and the tile's GDS are those of
-release 1.0. A whole run of the sign-off command on the engine of run 20 ended in
-SIGNOFF PASS (29 checks, run with `--record` to renew the engine's figures in
-`runs/signoff.csv`, and so without the release bars, which the command does not take
-together with it), and the project's own checks of flat timing, the engine's views, the
-static drop and clock-pin slew passed. The tile's whole run under the release bars
-(run 19, the same GDS) ended in SIGNOFF PASS with 28 checks.
+Release 1.1 is commit `7eb120f`, with the layouts of run 20. From a clean checkout with
+an empty `build/`, `make release` (`make signoff` with the sign-off command's release
+bars) rebuilt both levels to run 20's GDS files byte for byte, the whole runs of the
+sign-off command ended in SIGNOFF PASS at the tile (28 checks) and at the engine (30
+checks) with nothing open in `signoff/pending`, and the project's own checks of flat
+timing, the engine's views, the static drop and clock-pin slew passed, in 139 minutes
+(run 21). `make handoff` then built the hand-off set of both levels (15 files each) in
+the same checkout. The integration notes give what release 1.1 changes from release 1.0
+in a table of its own, and keep release 1.0's figures elsewhere.
 
-Release 1.0 is commit `027ae4c`. From a clean checkout with an empty `build/`,
-`make release` (`make signoff` with the sign-off command's release bars) rebuilt both
-levels to the layouts of run 16, the whole runs of the sign-off command ended in
-SIGNOFF PASS at the tile (28 checks) and at the engine (30 checks) with nothing open in
-`signoff/pending`, and the project's own checks passed, in 157 minutes (run 18).
-`make handoff` then built the hand-off set of both levels (15 files each) in the same
-checkout. The integration notes describe release 1.0. Runs 19 and 20 have not yet been
-through a release run from a clean checkout.
+Run 20 differs from release 1.0 in the engine alone. Its via stacks from the M5 straps
+to the M8 straps have fewer rows of cuts (run 19), and in its floorplan the
+partial-sum SRAMs of tiles 2-3 and 4-5 (`u_psum1`, `u_psum2`) stand at the die's west
+and east ends beside the tile row instead of under the channels in the middle, and bank
+5's SRAM has its pins on the east edge, towards its controller. The engine's
+global-route overflow fell from 7,584 (release 1.0) and 4,107 (run 19) to 1,261 tracks.
+Its setup margin is +16.9 ps in the flow and +17.3 ps at sign-off, limited now by the
+replay words from `u_psum2` to tile 4, and hold +9.8 ps at FF. The netlists and the
+tile's GDS are those of release 1.0.
+
+Release 1.0 is commit `027ae4c`, with the layouts of run 16 (release run 18).
 
 RTL freeze is declared at commit `f269618`, with the record-address load enable of
 `chain_feeder` in the same commit. The outline at freeze is in the specification
@@ -55,11 +54,11 @@ A CI trial (`make ci` on a clean clone with an empty HOME) passed in 33.1 minute
 commit `7eb120f`, after which only documents and records changed. Its build gave
 run 20's GDS files byte for byte.
 
-Figures come from runs 07 to 20 as the table names them; `runs/` has the records.
+Figures come from runs 07 to 21 as the table names them; `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, release run 18 |
+| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, release runs 18 and 21 |
 | Core clock, engine (SS) | 709 ps | setup +17.3 ps (flow +16.9 ps) | sign-off, run 20 |
 | Hold, engine (FF) | met | +9.8 ps (flow +19.0 ps) | sign-off, run 20 |
 | Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, runs 07 and 18 |
@@ -67,8 +66,8 @@ Figures come from runs 07 to 20 as the table names them; `runs/` has the records
 | Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,358 (73,677 in run 09) | synthesis of commit 8d8aee5 |
 | Cells over all levels | about 330,000 | 268,550 (267,997 in run 09) | synthesis of commit 8d8aee5 |
 | SLVT share | at most 25% per level | tile 9.5%, engine 9.3% (synthesis); tile 4.2%, engine 6.7% of all final cells | `scripts/vt_mix.tcl`, run 16 |
-| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off run 18 |
-| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,831 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off run 18 |
+| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off runs 18 and 21 |
+| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,831 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off runs 18 and 21 |
 | Tile clock | at most 380 ps, 60 ps skew | 173.9 to 194.3 ps, 20.5 ps (SS) | flow, run 16 |
 | Engine clock | at most 650 ps, 120 ps skew | 382.7 to 431.1 ps, 48.4 ps (SS) | flow, run 20 |
 | Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 48.0 ps at any clock pin, clock gates included | `make clock-slew`, run 20 (the sign-off clock check passes) |
@@ -77,8 +76,8 @@ Figures come from runs 07 to 20 as the table names them; `runs/` has the records
 | Router DRC | none | tile 0, engine 0 | flow, runs 19 and 20 |
 | DRC and LVS | kit deck clean | passed at both levels | sign-off, runs 19 (tile) and 20 (engine) |
 | Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.2 ps at SS and 1.0 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 19 (tile) and 20 (engine) |
-| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104; see `tb/README.rst`) | sign-off mutants check, release run 18 |
-| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release run 18 |
+| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104; see `tb/README.rst`) | sign-off mutants check, release runs 18 and 21 |
+| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release runs 18 and 21 |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, T1 to
 T5 for the changes made during design, and A1 to A5 for the review of the as-built
