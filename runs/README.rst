@@ -250,6 +250,17 @@ last column gives the die, as width x height in um or as its area in um2.
      - 1,261 before repair (engine)
      - 0
      - 7,510 um2 (tile), 136,831 um2 (engine), sign-off
+   * - 22
+     - engine
+     - eleven placement and routing trials against run 20's overflow, judged at global
+       route (channel and band keep-outs, a taller core, net weights, fences under the
+       outer tiles, router settings); none taken
+     - trial figures in the record
+     - not read
+     - not read
+     - 1,358 to 13,121 before repair where routed (run 20: 1,261)
+     - not run
+     - 136,831 um2 (137,882 um2 for the taller core)
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.
