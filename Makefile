@@ -109,6 +109,35 @@ test:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/tile
 	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/engine
 
+# Unbounded proofs that the argued mutant survivors change no output of a context cut out of the
+# engine, with the open formal tools. A visible mutant in the same set-up must fail, so that a
+# pass says something. Each job stops at its budget, and one that gives no verdict fails.
+MUTANT_PROVE := build/mutant_prove
+MUTANT_PATCHES := replay_shift:mutant_replay_shift_entry low_compare:mutant_index_mapper_low_compare \
+	lower_load:mutant_fold_lower_load visible_qempty:visible_qempty visible_spill_mark:visible_spill_mark
+MUTANT_PROOFS ?= prove_replay_shift:kind_port0:PASS prove_replay_shift:kind_port1:PASS \
+	prove_replay_shift:visible_bmc:FAIL prove_feed_chain:low_compare_kind:PASS \
+	prove_feed_chain:lower_load_kind:PASS prove_feed_chain:visible_qempty_bmc:FAIL
+MUTANT_PROVE_BUDGET ?= 7200
+
+.PHONY: mutant-prove
+mutant-prove:
+	@for pair in $(MUTANT_PATCHES); do \
+	  name=$${pair%%:*}; dir=$(MUTANT_PROVE)/src/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/index_mapper.sv rtl/fold_control.sv $$dir/rtl/ && \
+	  patch -s -p1 -d $$dir < tests/cases/$${pair#*:}.patch || exit 1; \
+	  sed 's/^module index_mapper\b/module index_mapper_b/' $$dir/rtl/index_mapper.sv > $$dir/index_mapper_b.sv; \
+	  sed 's/^module fold_control\b/module fold_control_b/' $$dir/rtl/fold_control.sv > $$dir/fold_control_b.sv; \
+	done
+	@failed=0; for job in $(MUTANT_PROOFS); do \
+	  wrapper=$${job%%:*}; rest=$${job#*:}; task=$${rest%%:*}; expected=$${rest#*:}; \
+	  dir=$(MUTANT_PROVE)/$$wrapper-$$task; start=$$(date +%s); \
+	  (cd tests/cases && timeout $(MUTANT_PROVE_BUDGET) sby -f -d ../../$$dir $$wrapper.sby $$task) > $(MUTANT_PROVE)/$$wrapper-$$task.log 2>&1; \
+	  verdict=$$(cut -d' ' -f1 $$dir/status 2>/dev/null || echo NONE); \
+	  echo "mutant-prove: $$wrapper $$task: $$verdict after $$(( $$(date +%s) - start )) s (expected $$expected)"; \
+	  [ "$$verdict" = "$$expected" ] || failed=1; \
+	done; exit $$failed
+
 # runs longer than the sign-off bench allows, on a bench binary of their own
 BENCH_LEVELS := engine
 BENCH_MODELS := models/fakeram_256x64.v models/fakeram7_128x64.v models/ICGx1_ASAP7_75t_R.v
