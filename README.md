@@ -112,10 +112,12 @@ Open and limited:
   taken: with run 16's scripts its engine read -229.6 ps at global route.
 * The engine's size, 2.7 times the first estimate (within the ceiling that the sign-off
   command holds it to).
-* Mutant survivors 93 and 104 (engine) and 13 (tile) rest on written arguments. The
-  equivalence tool gave no answer for any of them, at the engine (up to 10,793 s) or in
-  four smaller contexts cut out of it (`tb/README.rst`). Survivor 6 is caught only by a
-  long run, which the sign-off check does not run.
+* Mutant survivors 93 and 104 (engine) and 13 (tile) are still counted by the sign-off
+  mutant check, since no run can fail. The equivalence tool gave no answer for any of them,
+  at the engine (up to 10,793 s) or in four smaller contexts cut out of it, and
+  `make mutant-prove` now proves by k-induction that none changes an output of its context
+  (23 minutes, `tb/README.rst`). Survivor 6 is caught only by a long run, which the
+  sign-off check does not run.
 * The engine's testbench runs take 45 to 50 s together against the 40 s that keeps the
   gate-level and mutant checks quick.
 * The engine's views cannot carry the bound on its two reset inputs, so
@@ -184,7 +186,8 @@ views of both levels in `build/handoff/`, listed in the integration notes), `mak
 (the Murphi models, outside CI; needs the `rumur` package and a C compiler),
 `make long-runs` (testbench runs too long for the sign-off bench list, outside CI, see
 `tb/README.rst`), `make mutant-equiv` (a proof that a mutant changes no output, see
-`tools/README.rst`), and `make signoff`, which rebuilds every level, runs the whole
+`tools/README.rst`), `make mutant-prove` (the same for the three argued survivors with the
+open formal tools, outside CI, see `tb/README.rst`), and `make signoff`, which rebuilds every level, runs the whole
 sign-off command on the tile and then the engine, and then the project's own checks of
 flat timing against the tile views (`make flat-timing`), the static drop per level from
 real feed points (`make ir-share`), clock-pin slew (`make clock-slew`) and the engine's
