@@ -50,9 +50,9 @@ findings (the dealer's row window, the snapshot registers, and the tile without
 in run 16 at commit `68c236f`. The engine's constraint audit times each of its 2,098
 ports and needs more than the sign-off command's 60-minute time-out, so the engine's
 configuration sets `patience = 3`, which the command offers for a large design (run 18).
-A CI trial (`make ci` on a clean clone with an empty HOME) passed in 33.1 minutes at
-commit `7eb120f`, after which only documents and records changed. Its build gave
-run 20's GDS files byte for byte.
+A CI trial (`make ci` on a clean clone with an empty HOME) passed in 26.5 minutes at
+commit `387f14d`, and its build gave run 20's GDS files byte for byte. After it, only
+the mutant proofs (`make mutant-prove`, outside CI), documents and records changed.
 
 Figures come from runs 07 to 21 as the table names them (run 22 changed no layout); `runs/` has the records.
 
@@ -76,7 +76,7 @@ Figures come from runs 07 to 21 as the table names them (run 22 changed no layou
 | Router DRC | none | tile 0, engine 0 | flow, runs 19 and 20 |
 | DRC and LVS | kit deck clean | passed at both levels | sign-off, runs 19 (tile) and 20 (engine) |
 | Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.2 ps at SS and 1.0 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 19 (tile) and 20 (engine) |
-| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104; see `tb/README.rst`) | sign-off mutants check, release runs 18 and 21 |
+| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104); 13, 93 and 104 proved to change no output of their contexts by `make mutant-prove` (`tb/README.rst`) | sign-off mutants check, release runs 18 and 21 |
 | Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release runs 18 and 21 |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, T1 to
@@ -118,8 +118,10 @@ Open and limited:
   `make mutant-prove` now proves by k-induction that none changes an output of its context
   (23 minutes, `tb/README.rst`). Survivor 6 is caught only by a long run, which the
   sign-off check does not run.
-* The engine's testbench runs take 45 to 50 s together against the 40 s that keeps the
-  gate-level and mutant checks quick.
+* The engine's testbench runs took 38.7 s together in run 20's sign-off run and 44.5 s in
+  the release run (run 21), against the 40 s that keeps the gate-level and mutant checks
+  quick. Most of it is the saturation case of `errors`, which needs 132,105 products on
+  one column (13 s), and the reset runs (8.4 s).
 * The engine's views cannot carry the bound on its two reset inputs, so
   `make engine-view-timing` leaves them out and the top level holds them to that bound
   (integration notes, Reading the timing views).
@@ -157,7 +159,7 @@ overflow from 65 nonzeros with ALLOW_RESTART at 0, and from 129 with ALLOW_RESTA
 The tools are those installed on the project's machines: the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD (with its timer
 `sta`) and KLayout for the timing scripts, pictures and the GDS merge, Verilator, tclsh,
-Python 3 with pytest, and the sign-off command `signoff`, which the project needs for
+SymbiYosys with Yosys, Z3 and Yices for `make mutant-prove`, Python 3 with pytest, and the sign-off command `signoff`, which the project needs for
 every check of its results. The ASAP7 cells and SRAM macros are read from the asap7
 platform of the OpenROAD flow scripts under `FLOW_HOME` (default `/opt/orfs/flow`), and
 none of their files is copied into the repository. `build/` holds every generated file
