@@ -261,6 +261,16 @@ last column gives the die, as width x height in um or as its area in um2.
      - 1,358 to 13,121 before repair where routed (run 20: 1,261)
      - not run
      - 136,831 um2 (137,882 um2 for the taller core)
+   * - 23
+     - engine
+     - a copy of the A-queue and deal words for each pair of tiles (trial RTL), and
+       placement densities of 0.55 and 0.80, judged at global route; none taken
+     - trial figures in the record
+     - not read
+     - not read
+     - 2,888 to 17,406 before repair (run 20: 1,261)
+     - not run
+     - 136,831 um2
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.

@@ -1,0 +1,121 @@
+Run 23: copies of the A-queue and deal words, and the placement density
+=======================================================================
+
+Run 22 found the chain feeders of the outer tiles standing under tiles 2 and 5, where the
+engine's last global-route overflow lies, and named the words sent from the middle to all
+16 feeders as the likely hold on them: the registered A-queue read words (128 wires) and
+the deal words (79 wires). A placer that models a net by its bounding box pulls only the
+outermost pins of such a net inward, so the feeders at the ends of the row would be held
+back towards the others. This run tests that reading with a copy of both registers for
+each group of chains, and places run 20's netlist at densities on either side of the
+flow's 0.70. Nothing of it was taken. The RTL, the flow, the GDS files and the sign-off
+figures are still those of run 20 (commit 7eb120f, release 1.1).
+
+Copies of the words
+-------------------
+
+The trial RTL (not committed) repeated the output stage of the A ingress's deal words
+(``deal_row``, ``deal_start``, ``deal_empty``, ``deal_beat``) and the A-queue read word
+register in ``b_feeder.sv`` four times, copy g feeding chains 4g to 4g + 3, that is the
+chain feeders of tiles 2g and 2g + 1. The change keeps every cycle as it was. The engine
+testbench passed with it (the sign-off command's design and bench checks, 16 of 16 runs,
+15.65 products a cycle as in run 20), and synthesis gave 75,491 cells, 25,464 of them
+registers, against 74,380 cells for run 20. The engine was then taken through the flow's
+stages to global route with the release's tile, the placer's seed at 1, 2 and 3.
+
+The feeders did not move. Median x of each tile's two chain feeders (um):
+
+=====  ======  ======  ======================
+tile   centre  run 20  copies (seed 1, 2, 3)
+=====  ======  ======  ======================
+0      106     243     253, 254, 254
+1      187     243     255, 256, 257
+6      591     532     538, 537, 537
+7      672     533     538, 537, 538
+=====  ======  ======  ======================
+
+The copies for tiles 0 to 3 stood at x 298 and 312, and those for tiles 4 to 7 at 478
+and 504, inside the two spots, and each took its 128 read wires from the A-queue pair in
+the middle (x 370 to 391). The band then carried two sets of read words on each side of
+the middle where run 20 carries one, and the overflow rose to 9,538 tracks for seed 1,
+8,662 of them over and above the column of ``u_bank5``::
+
+   flow: global_route_overflow        9538 tracks on 4212 gcell edges
+   flow: overflow_u_bank5             x  501.98  over the SRAM  4005  band above  4657
+
+The broadcast words are therefore not what holds the feeders. What each unit's ports
+tie it to, counted from the RTL:
+
+=========================  ===============================  ==================================
+unit                       wires to the middle              wires to its own tile and bank
+=========================  ===============================  ==================================
+chain feeder               83 (29 to the A ingress's read   146 to its bank controller, 5 to
+                           and release logic, 54 to the     its tile
+                           record arbiter and counters)
+bank controller            44 to the AXI reader             138 to its SRAM, 78 to its tile
+=========================  ===============================  ==================================
+
+The broadcast words come on top (A-queue 128, deal 79 and the fill words 68, one set
+for all groups). A group of one bank controller and two chain feeders is thus tied to
+the middle by about 210 wires of its own, and to its tile and SRAM by about 226. Moving
+an outer group from the inner side of its tile to its tile lengthens about as many wires
+as it shortens, so its wires run along the band for about the same distance wherever
+the group stands between the tile and the middle. In every trial of runs 22 and 23
+without a fence, the placer kept the outer groups on the inner side of their tiles.
+
+Placement density
+-----------------
+
+The placement density sets how far the packed middle of the band spreads. Each trial
+started from run 20's scan
+database and ran the flow's placement, tree and global-route stages at four threads,
+with the placer's seed at 1, 2 and 3.
+
+Overflow in tracks, and the worst setup slack at SS after the tree stage's repair and
+after the global-route stage's repair (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow (seed 1 / 2 / 3)
+     - after the tree
+     - global route, repaired
+   * - run 20 (density 0.70)
+     - 1,261 / 1,313 / 1,206
+     - -31.3 (seed 1)
+     - -30.4 (seed 1)
+   * - copies of the A-queue and deal words, four groups
+     - 9,538 / 10,313 / 10,051
+     - -31.1 / -37.7 / -27.3
+     - -283.4 / -100.7 / -129.4
+   * - density 0.55
+     - 16,808 / 15,182 / 17,406
+     - -54.6 / -77.5 / -36.3
+     - -183.8 / -237.5 / -104.0
+   * - density 0.80
+     - 4,400 / 2,888 / 2,933
+     - -50.0 / -49.4 / -42.1
+     - -63.2 / -61.4 / -40.8
+
+At 0.55 the overflow stood over and above the columns of ``u_bank2`` (3,556 and 5,424
+tracks, seed 1) and ``u_bank5`` (3,228 and 3,980), and at 0.80 in the same places
+(1,026 and 1,081, 194 and 527). The flow's 0.70 gives the lowest of the three.
+
+What it leaves
+--------------
+
+With runs 14, 17, 19, 20 and 22, each place named for a fix has now been tried at global
+route, most over several placements: the floorplan with the SRAMs' order and orientation
+and the middle ports, the grouping of each bank's feeders under its tile (net weights and
+fences), and the distribution of the A-queue read words. Beside them the supply stacks,
+density caps and keep-outs, the router's settings and the placement density were
+tried. None went below run 20's 1,261 tracks. The
+overflow comes from the wires between the outer tiles' groups and the middle, about 210
+for each group, which run along the band whichever end the group stands at, on top of
+the tiles' spill, replay and result words. Fewer of them needs a change to the
+architecture (fewer or narrower paths between each chain feeder and the middle), and
+more tracks need a taller band, which the outline goal does not leave room for.
+
+Not checked: the copies were not routed in detail or timed after the global-route stage,
+and the counts of wires above are port widths from the RTL, not nets traced in a layout.

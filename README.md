@@ -54,7 +54,7 @@ A CI trial (`make ci` on a clean clone with an empty HOME) passed in 25.3 minute
 commit `a59777d`, after which only this README changed, and its build gave run 20's GDS
 files byte for byte (26.5 minutes at `387f14d` before the mutant proofs came in).
 
-Figures come from runs 07 to 21 as the table names them (run 22 changed no layout); `runs/` has the records.
+Figures come from runs 07 to 21 as the table names them (runs 22 and 23 changed no layout); `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -72,7 +72,7 @@ Figures come from runs 07 to 21 as the table names them (run 22 changed no layou
 | Engine clock | at most 650 ps, 120 ps skew | 382.7 to 431.1 ps, 48.4 ps (SS) | flow, run 20 |
 | Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 48.0 ps at any clock pin, clock gates included | `make clock-slew`, run 20 (the sign-off clock check passes) |
 | Static IR drop, per level | 1.5% | engine 0.58% (VDD) and 0.58% (VSS) at 223 mW; each tile copy at most 0.29% from the engine's landings on its M6 pins, 0.75% with the engine's drop | `make ir-share`, run 20 (the sign-off ir check passes at both levels, 0.91% at the engine) |
-| Global-route overflow, engine | none before detailed routing | 1,261 tracks against the 25% adjusted capacity, each such gcell edge with free tracks (4,107 in run 19, 7,584 in run 16); the trials of run 22 did not lower it | flow, run 20 |
+| Global-route overflow, engine | none before detailed routing | 1,261 tracks against the 25% adjusted capacity, each such gcell edge with free tracks (4,107 in run 19, 7,584 in run 16); the trials of runs 22 and 23 did not lower it | flow, run 20 |
 | Router DRC | none | tile 0, engine 0 | flow, runs 19 and 20 |
 | DRC and LVS | kit deck clean | passed at both levels | sign-off, runs 19 (tile) and 20 (engine) |
 | Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.2 ps at SS and 1.0 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 19 (tile) and 20 (engine) |
@@ -104,7 +104,13 @@ Open and limited:
   floorplans (run 20) and eleven placement and routing trials (run 22) judged at global
   route, none reached zero. Fencing each outer tile's feeders under it broke timing by
   0.3 to 1.7 ns, because the buffers that later stages add stay outside the fences, and
-  taking room from the band or the channels raised the overflow (run 22).
+  taking room from the band or the channels raised the overflow (run 22). A copy of the
+  A-queue and deal words for each pair of tiles left the feeders where they were and
+  raised the overflow to about 10,000 tracks, and placement densities of 0.55 and 0.80
+  raised it too (run 23). Each outer group of a bank controller and two chain feeders
+  has about 210 wires to the middle and 226 to its tile and SRAM, which run along the band
+  wherever the group stands, so fewer of them needs a change to the architecture and more
+  tracks need a taller band than the outline goal leaves.
 * The engine's layout moves far with small netlist changes (run 16). The removal of
   constant registers that the size review found (about 1,300 cells: spill word bits
   63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
