@@ -245,6 +245,30 @@ engine-view-timing: $(ENGINE_VIEW_PAIRS) scripts/engine_compare.tcl
 	@tclsh scripts/engine_compare.tcl $(ENGINE_VIEW_LIMIT) $(ENGINE_VIEW_PAIRS) > $(ETIM)/compare.txt; \
 	  status=$$?; cat $(ETIM)/compare.txt; exit $$status
 
+# reduction bus margins at each port from the engine's views, counted from the flow's mean
+# register clock arrival, and the hop between two abutting engines
+BUS := build/bus
+BUS_CORNERS := ss ff
+BUS_TABLES := $(foreach corner,$(BUS_CORNERS),$(BUS)/views_func_$(corner).txt)
+BUS_HOPS := $(foreach corner,$(BUS_CORNERS),$(BUS)/hop_$(corner).txt)
+
+$(BUS)/views_func_%.txt: scripts/engine_timing.tcl $(FLOW_BUILD)/engine/views.done
+	@mkdir -p $(@D)
+	@ETIM_STYLE=views $(call etim_env,func_$*) ETIM_VIEWS=$(ENGINE_VIEWS) ETIM_OUT=$@ \
+	  sta -no_init -threads $(THREADS) -exit scripts/engine_timing.tcl > $(@D)/views_func_$*.log 2>&1 \
+	  || { grep '^engine_timing:' $(@D)/views_func_$*.log; tail -5 $(@D)/views_func_$*.log; exit 1; }
+
+$(BUS)/hop_%.txt: scripts/bus_hop.tcl $(FLOW_BUILD)/engine/views.done
+	@mkdir -p $(@D)
+	@HOP_CORNER=$* HOP_VIEWS=$(ENGINE_VIEWS) HOP_OUT=$@ sta -no_init -threads $(THREADS) -exit scripts/bus_hop.tcl \
+	  > $(@D)/hop_$*.log 2>&1 || { tail -5 $(@D)/hop_$*.log; exit 1; }
+	@grep -q '^bus_hop:' $(@D)/hop_$*.log || { tail -5 $(@D)/hop_$*.log; exit 1; }
+
+bus-margins: $(BUS_TABLES) $(BUS_HOPS) scripts/bus_margins.tcl
+	@tclsh scripts/bus_margins.tcl $(FLOW_BUILD)/engine/final.log $(BUS_TABLES) > $(BUS)/margins.txt; \
+	  status=$$?; grep -h '^bus_hop:' $(patsubst %.txt,%.log,$(BUS_HOPS)) >> $(BUS)/margins.txt; \
+	  cat $(BUS)/margins.txt; exit $$status
+
 # static drop of each level from its own feed points, on the sign-off runs' power
 IR_LIMIT ?= 1.5
 ir-share: scripts/ir_share.tcl
@@ -266,7 +290,7 @@ $(FTIM)/slew/%.txt: scripts/clock_slew.tcl $(FLOW_BUILD)/engine/final.odb $(FLOW
 
 clock-slew: $(SLEW_TABLES)
 
-.PHONY: flat-timing engine-view-timing ir-share clock-slew
+.PHONY: flat-timing engine-view-timing bus-margins ir-share clock-slew
 
 FLOW_TARGETS := $(if $(wildcard flow/flow.mk),flow-tile flow-engine)
 FLOW_CHECKS := $(if $(wildcard flow/flow.mk),flow-check)

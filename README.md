@@ -195,7 +195,8 @@ views of both levels in `build/handoff/`, listed in the integration notes), `mak
 `make long-runs` (testbench runs too long for the sign-off bench list, outside CI, see
 `tb/README.rst`), `make mutant-equiv` (a proof that a mutant changes no output, see
 `tools/README.rst`), `make mutant-prove` (the same for the three argued survivors with the
-open formal tools, outside CI, see `tb/README.rst`), and `make signoff`, which rebuilds every level, runs the whole
+open formal tools, outside CI, see `tb/README.rst`),
+`make bus-margins` (the reduction bus margins at each port and the hop between abutting engines, from the engine's views, in `build/bus/`), and `make signoff`, which rebuilds every level, runs the whole
 sign-off command on the tile and then the engine, and then the project's own checks of
 flat timing against the tile views (`make flat-timing`), the static drop per level from
 real feed points (`make ir-share`), clock-pin slew (`make clock-slew`) and the engine's
