@@ -14,9 +14,9 @@ specification.
 The figures below come from release 1.0, whose layouts are those of run 16, built from
 the RTL at commit 68c236f and rebuilt from a clean checkout in the release run (run 18),
 unless another run is named. The run records hold the reports behind them. Release 1.1
-(run 21) holds the layouts of run 20 and supersedes them where the next section says
-so: the netlists and the tile are release 1.0's, and the engine's floorplan and grid
-changed (runs 19 and 20).
+(run 21) holds the layouts of run 20, and its figures stand in the next section and
+wherever run 20 or 21 is named. Its netlists and tile are release 1.0's, and the
+engine's floorplan and grid changed (runs 19 and 20).
 
 What release 1.1 changes
 ========================
@@ -111,12 +111,11 @@ The south edge holds the same 1,148 pins, 688 on M3 and 460 on M5.
      - 278.1 mW
      - 278.2 mW
 
-Release 1.1's arcs are those of the rising clock edge. The per-port bus margins, the
-clock table and the drop table in the sections below are release 1.0's. Run 20's views, read the same way as release 1.0's in
-``make engine-view-timing``, agree with flat timing of the engine within 5.2 ps at SS
-and 2.7 ps at FF at every timed port but the two resets. The top level balances its
-port registers to the mean of its own release's clock arrival, 415.6 ps after the
-engine's ``clk`` pin at SS for release 1.1.
+Release 1.1's arcs are those of the rising clock edge. Run 20's views, read the same
+way as release 1.0's in ``make engine-view-timing``, agree with flat timing of the
+engine within 5.2 ps at SS and 2.7 ps at FF at every timed port but the two resets. The
+top level balances its port registers to the mean of its own release's clock arrival,
+415.6 ps after the engine's ``clk`` pin at SS for release 1.1.
 
 Reduction bus and abutment
 ==========================
@@ -139,10 +138,16 @@ counted from the mean clock arrival at its port registers, with minimum delays o
 With both engines clocked alike, the hop then takes at most 500 ps of the 688 ps left
 after the setup uncertainty, and each engine meets hold on its own side.
 
-The margins below are read from the engine's views alone and counted against the 250 ps
-budgets from the mean register clock arrival that the flow reports (411.2 ps at SS and
-251.2 ps at FF in run 16). In ``make engine-view-timing`` (run 16), flat timing of the
-engine gives the same bus port slacks within 0.8 ps at SS and 0.5 ps at FF.
+The margins below are the worst of the 512 bits of each port, read from the views of
+run 20 (release 1.1) alone, each corner's view written in a session of its own. They are
+counted against the 250 ps budgets from the mean register clock arrival that the flow
+reports for run 20, 402.4 ps at SS and 245.4 ps at FF over 24,815 registers
+(``final_clk_latency`` in the engine's final stage log). The views' port slacks count
+the port delays from the clock edge at the engine's ``clk`` pin, so that mean is taken
+off the setup slack of ``rbus_in`` and the hold slack of ``rbus_out`` and added to the
+other two. ``make bus-margins`` does this and writes the table to ``build/bus/``. In
+``make engine-view-timing`` (run 20), flat timing of the engine gives the same bus port
+slacks within 0.7 ps at SS and 0.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -153,30 +158,30 @@ engine gives the same bus port slacks within 0.8 ps at SS and 0.5 ps at FF.
      - FF
    * - ``rbus_in``
      - setup
-     - +164.5 ps
-     - +294.4 ps
+     - +175.6 ps
+     - +300.4 ps
    * - ``rbus_in``
      - hold
-     - +88.2 ps
-     - +37.6 ps
+     - +87.5 ps
+     - +38.4 ps
    * - ``rbus_out``
      - setup
-     - +215.4 ps
-     - +322.5 ps
+     - +231.0 ps
+     - +329.8 ps
    * - ``rbus_out``
      - hold
-     - +67.9 ps
+     - +71.2 ps
      - +32.5 ps
 
 Two abutting engines, read by their views with the west ``rbus_out`` joined to the
 east ``rbus_in`` and one clock reaching both clock pins at the same instant, have a hop
-setup slack of +234.9 ps at SS and a hop hold slack of +80.7 ps at FF
-(``scripts/bus_hop.tcl`` on the views of run 16). With the skew s taken as the clock
-arrival at the receiving (east) engine's pin less that at the sending engine's pin, the
-hop holds for -234.9 ps <= s <= +80.7 ps. The receiving engine's clock may therefore
-come at most 80.7 ps later (hold at FF) or 234.9 ps earlier (setup at SS) than its
-neighbour's. The top level's own variation on the two clock paths comes out of this
-range.
+setup slack of +264.2 ps at SS and a hop hold slack of +81.9 ps at FF
+(``scripts/bus_hop.tcl`` on the views of run 20, run by ``make bus-margins``). With the
+skew s taken as the clock arrival at the receiving (east) engine's pin less that at the
+sending engine's pin, the hop holds for -264.2 ps <= s <= +81.9 ps. The receiving
+engine's clock may therefore come at most 81.9 ps later (hold at FF) or 264.2 ps earlier
+(setup at SS) than its neighbour's. The top level's own variation on the two clock paths
+comes out of this range.
 
 Power
 =====
@@ -206,22 +211,24 @@ part of that limit and adds to it.
      - VDD
      - VSS
      - source
-   * - engine, from its M9 pins, at 223.1 mW
-     - 0.46%
-     - 0.38%
-     - ``make ir-share``, run 18
+   * - engine, from its M9 pins, at 223.2 mW
+     - 0.58%
+     - 0.58%
+     - ``make ir-share``, run 20
    * - tile cells, with the engine's drop (worst copy ``u_tile7``)
      - 0.75%
      - 0.62%
-     - ``make ir-share``, run 18
+     - ``make ir-share``, run 20
    * - engine, SRAM power from their views (3.9 mW each)
-     - 0.63%
-     - 0.60%
-     - sign-off IR check, runs 16 and 18
+     - 0.91%
+     - 0.88%
+     - sign-off IR check, runs 20 and 21
 
-The sign-off power check gives 278.1 mW an engine at TT (runs 16 and 18), with each tile counted
-at the 19.09 mW of the tile's own run, about 8.9 W for the row of 32. The SRAM share of
-it is an estimate.
+``make ir-share`` takes the cell power of the engine's and the tile's sign-off runs and
+2.0 mW for each SRAM. Its worst drop in the engine is at a clock-tree buffer, and that of
+the sign-off IR check is at the SRAM ``u_aq1``. The sign-off power check gives 278.2 mW an
+engine at TT (runs 20 and 21), with each tile counted at the 19.09 mW of the tile's own
+run, about 8.9 W for the row of 32. The SRAM share of it is an estimate.
 
 Clocking
 ========
@@ -246,44 +253,55 @@ the top level's tree takes each engine's clock pin as a sink with that insertion
      - FF
      - source
    * - ``clk`` to every register, spread
-     - 396.7 to 432.5
+     - 382.7 to 431.1
      -
-     - 242.2 to 268.1
-     - flow, run 16
+     - 236.4 to 264.0
+     - flow, run 20
+   * - ``clk`` to every register, mean
+     - 402.4
+     -
+     - 245.4
+     - flow, run 20
    * - ``clk`` to the port registers, mean
-     - 421.6
-     - 319.0
-     - 261.2
-     - sign-off, run 18
+     - 415.6
+     - 314.9
+     - 258.1
+     - sign-off, run 21
    * - ``clk`` port registers, largest offset from that mean
-     - 17.5
-     - 18.3
-     - 18.8
-     - sign-off, run 18
+     - 13.7
+     - 9.8
+     - 9.0
+     - sign-off, run 21
    * - ``pclk`` to the port registers, mean
-     - 66.1
-     - 48.2
-     - 37.7
-     - sign-off, run 18
+     - 62.8
+     - 46.7
+     - 37.3
+     - sign-off, run 21
    * - ``clk`` arcs of the views, min and max, at 20 ps input transition
-     - 354.2, 455.3
-     - 270.4, 343.6
-     - 222.9, 284.1
-     - views, run 16
+     - 350.2, 455.1
+     - 266.3, 340.9
+     - 218.8, 278.6
+     - views, run 20
    * - ``pclk`` arcs of the views, min and max, at 20 ps input transition
-     - 49.1, 59.1
-     - 37.4, 45.0
-     - 30.2, 36.3
-     - views, run 16
+     - 47.2, 60.0
+     - 36.6, 46.3
+     - 30.0, 38.1
+     - views, run 20
 
-The sign-off rows come from the clock check of the release run (run 18). Between run 11
-and run 16 the flow's mean arrival over all registers fell from 433.0 ps to 411.2 ps at
-SS, and the mean at the port registers from 445.2 ps to 421.6 ps.
+The sign-off rows come from the clock check of the release 1.1 run (run 21), over the
+2,017 ``clk`` and 42 ``pclk`` port registers of the functional mode. The flow rows are
+those of run 20's final stage, over 24,815 registers. The arcs are those of the rising
+clock edge in run 20's views, which are the release 1.1 hand-off views byte for byte, and
+the late and early view of each corner carry the same arcs. The port registers' mean is
+13.2 ps above the mean over all registers at SS and 12.7 ps above it at FF. Margins
+counted from the flow's mean, as the bus margins above are, therefore read that much
+higher on input setup and output hold, and that much lower on input hold and output
+setup, than margins counted from the port registers' mean.
 
 The engine's port budgets (AXI4 355 ps, A and C 285 ps, reduction bus 250 ps, APB 4 ns)
 count from the mean clock arrival at its port registers. The engine therefore expects
-each top-level register that faces one of its ports to be clocked at that mean (421.6
-ps after the engine's ``clk`` pin at SS in run 18). Skew from that instant comes out of
+each top-level register that faces one of its ports to be clocked at that mean (415.6
+ps after the engine's ``clk`` pin at SS in run 21). Skew from that instant comes out of
 the top level's side of the path.
 
 Resets
