@@ -173,6 +173,13 @@ slacks within 0.7 ps at SS and 0.5 ps at FF.
      - +71.2 ps
      - +32.5 ps
 
+The sign-off slack check of the release run (run 21) counts the same budgets from a
+reference of its own and reads the bus ports differently: ``rbus_in`` setup +143.4 ps
+and hold +49.3 ps at SS and hold +16.6 ps at FF, ``rbus_out`` setup +268.6 ps at SS
+and hold +49.8 ps at FF. Its input hold is lower than the table's by 38.2 ps at SS and
+21.8 ps at FF, and the difference was not traced. A top level that takes a port margin
+from this section should take the smaller of the two figures.
+
 Two abutting engines, read by their views with the west ``rbus_out`` joined to the
 east ``rbus_in`` and one clock reaching both clock pins at the same instant, have a hop
 setup slack of +264.2 ps at SS and a hop hold slack of +81.9 ps at FF
