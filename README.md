@@ -28,7 +28,9 @@ checks) with nothing open in `signoff/pending`, and the project's own checks of 
 timing, the engine's views, the static drop and clock-pin slew passed, in 139 minutes
 (run 21). `make handoff` then built the hand-off set of both levels (15 files each) in
 the same checkout. The integration notes give what release 1.1 changes from release 1.0
-in a table of its own, and keep release 1.0's figures elsewhere.
+in a table of their own, and release 1.1's bus margins, clock latencies and static drop
+in their sections (runs 20 and 21); a few other figures there, each marked, are still
+release 1.0's (runs 16 and 18).
 
 Run 20 differs from release 1.0 in the engine alone. Its via stacks from the M5 straps
 to the M8 straps have fewer rows of cuts (run 19), and in its floorplan the
