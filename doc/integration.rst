@@ -410,13 +410,13 @@ optimistic.
 The views already contain the engine's 5% derates on the paths inside it, each delay
 derated once. The top level must not derate the engine instances again, and derates
 only its own cells and nets. Read this way, the engine's views give every port the slack
-of the engine's flat timing within 5.5 ps at SS and 2.9 ps at FF, the worst being the
-hold of ``apb_pwrite`` (``make engine-view-timing``, runs 16 and 18). The reset inputs are the
+of the engine's flat timing within 5.2 ps at SS and 2.7 ps at FF, the worst being the
+hold of ``apb_pwrite`` (``make engine-view-timing``, runs 20 and 21). The reset inputs are the
 exception. Each is bounded by a maximum delay of one core period that ignores clock
 latency, which no Liberty arc can carry, so the top level holds ``rst_n`` and
 ``prst_n`` to that bound and not to the views' setup arcs. The engine closes against
 the tile's views, whose port-path slacks agree with flat timing within 1.1 ps at SS and
-0.9 ps at FF (``make flat-timing``, runs 16 and 18).
+0.8 ps at FF (``make flat-timing``, runs 20 and 21).
 
 Throughput and overflow
 =======================

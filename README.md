@@ -77,7 +77,7 @@ Figures come from runs 07 to 21 as the table names them (runs 22 and 23 changed 
 | Global-route overflow, engine | none before detailed routing | 1,261 tracks against the 25% adjusted capacity, each such gcell edge with free tracks (4,107 in run 19, 7,584 in run 16); the trials of runs 22 and 23 did not lower it | flow, run 20 |
 | Router DRC | none | tile 0, engine 0 | flow, runs 19 and 20 |
 | DRC and LVS | kit deck clean | passed at both levels | sign-off, runs 19 (tile) and 20 (engine) |
-| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.2 ps at SS and 1.0 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 19 (tile) and 20 (engine) |
+| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.1 ps at SS and 0.8 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 20 and 21 |
 | Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104); 13, 93 and 104 proved to change no output of their contexts by `make mutant-prove` (`tb/README.rst`) | sign-off mutants check, release runs 18 and 21 |
 | Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release runs 18 and 21 |
 
