@@ -362,9 +362,9 @@ stay as in reset for two more cycles of their domain.
 The full behaviour, including both resets together and a transfer in the first cycle
 after each release, is in the interface specification (Resets). A scan shift leaves
 every register in an arbitrary state, so both resets are applied before functional use
-after scan, as at power-up. The sign-off gate-level simulations of runs 16 and 18 (12 tests on
-the routed netlist, each from all ones and from three random start states) pass from
-such states.
+after scan, as at power-up. The sign-off gate-level simulations of runs 16, 18 and 21 (12
+tests on the routed netlist, each from all ones and from three random start states) pass
+from such states.
 
 Scan and modes
 ==============
@@ -372,7 +372,7 @@ Scan and modes
 Scan is mux-D, with 80 chains on ``scan_in`` and ``scan_out``. Bit 7t + k is chain k
 (0 to 6) of tile t, and bits 56 to 79 are the engine's own chains. Chain 79 holds the
 52 flops of the ``pclk`` domain and is clocked by ``pclk``, and every other chain by
-``clk``. In run 16 the engine's chains 56 to 77 hold 1,079 flops each, chain 78 holds
+``clk``. In runs 16 and 20 the engine's chains 56 to 77 hold 1,079 flops each, chain 78 holds
 1,061 and the tile chains 970 or 972, so a full load takes 1,079 shift cycles, 10.79
 us at the shift rate. ``scan_out`` is the AND of ``scan_en`` with the chain's last
 flop and stays low in functional operation.
