@@ -120,7 +120,7 @@ more tracks need a taller band, which the outline goal does not leave room for.
 The clock trunk, drawn at twice the default width and spacing at y 64.83 um, 2 um below
 the tile row, runs through the upper rows of the band where the overflow is densest
 (y 62 to 65 um), but the gcell edges that it crosses hold only 58 of the 1,320 tracks
-of overflow that run 20's congestion report lists. Its wires at the default rule would
+that the entries of run 20's congestion report add up to (1,308 of them horizontal). Its wires at the default rule would
 relieve those edges alone, and were not tried.
 
 Not checked: the copies were not routed in detail or timed after the global-route stage,
