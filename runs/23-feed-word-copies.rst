@@ -1,5 +1,5 @@
-Run 23: copies of the A-queue and deal words, and the placement density
-=======================================================================
+Run 23: copies of the feed words, placement density and the clock in the band
+=============================================================================
 
 Run 22 found the chain feeders of the outer tiles standing under tiles 2 and 5, where the
 engine's last global-route overflow lies, and named the words sent from the middle to all
@@ -7,8 +7,8 @@ engine's last global-route overflow lies, and named the words sent from the midd
 the deal words (79 wires). A placer that models a net by its bounding box pulls only the
 outermost pins of such a net inward, so the feeders at the ends of the row would be held
 back towards the others. This run tests that reading with a copy of both registers for
-each group of chains, and places run 20's netlist at densities on either side of the
-flow's 0.70. Nothing of it was taken. The RTL, the flow, the GDS files and the sign-off
+each group of chains, places run 20's netlist at densities on either side of the
+flow's 0.70, and moves the clock's wires in the band. Nothing of it was taken. The RTL, the flow, the GDS files and the sign-off
 figures are still those of run 20 (commit 7eb120f, release 1.1).
 
 Copies of the words
@@ -102,6 +102,68 @@ At 0.55 the overflow stood over and above the columns of ``u_bank2`` (3,556 and 
 tracks, seed 1) and ``u_bank5`` (3,228 and 3,980), and at 0.80 in the same places
 (1,026 and 1,081, 194 and 527). The flow's 0.70 gives the lowest of the three.
 
+Clock wires in the band
+-----------------------
+
+Run 20's clock trunk is drawn at twice the default width and spacing at y 64.83 um,
+2 um below the tile row, in the rows where the overflow is densest (y 62 to 65 um). The
+gcell edges that it crosses hold 58 of the 1,320 tracks that the entries of run 20's
+congestion report add up to, 1,308 of them horizontal. Clock nets are routed on M4 to
+M7, so the leaf nets of the registers in the band take the same east-west layers (M4
+and M6) as the overflow, and clock leaf nets are among the nets of 395 of the 1,034
+overflowing edges. Each trial below ran the tree and global-route stages at four threads
+from run 20's placement, except the seeds 2 and 3, which were placed anew from its scan
+database. The trial settings were set by hand in a scratch copy of the flow scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+     - after the tree
+     - global route, repaired
+   * - run 20 (trunk 2 um below the tiles, wide wires, clock on M4 to M7)
+     - 1,261 (seeds 2 and 3: 1,313, 1,206)
+     - -31.3
+     - -30.4
+   * - trunk at the default width and spacing
+     - 876
+     - -38.2
+     - -50.3
+   * - trunk 12 um below the tiles
+     - 1,155
+     - -37.1
+     - -53.2
+   * - trunk 21 um below the tiles
+     - 1,135
+     - -40.2
+     - -21.9
+   * - trunk 21 um below the tiles, default width and spacing
+     - 982
+     - -43.7
+     - -39.1
+   * - clock on M2 to M7
+     - 1,201
+     - -43.8
+     - -28.2
+   * - clock on M2 to M7, trunk 21 um below the tiles
+     - 632 (seeds 2 and 3: 969, 1,380)
+     - -35.7 (-31.5, -26.8)
+     - -16.3 (-21.4, -53.8)
+   * - the same, trunk at the default width and spacing
+     - 940
+     - -38.9
+     - -27.2
+   * - clock on M3 to M7, trunk 21 um below the tiles
+     - 1,248
+     - -40.9
+     - -61.2
+
+The clock's share of the band is real but small: the best setting lowered the mean of
+three placements from 1,260 to 994 tracks, and a single tree and repair moves the figure
+by as much as the settings do (632 to 1,380 for one setting over three placements). None
+came near zero, so none was taken.
+
 What it leaves
 --------------
 
@@ -109,19 +171,13 @@ With runs 14, 17, 19, 20 and 22, each place named for a fix has now been tried a
 route, most over several placements: the floorplan with the SRAMs' order and orientation
 and the middle ports, the grouping of each bank's feeders under its tile (net weights and
 fences), and the distribution of the A-queue read words. Beside them the supply stacks,
-density caps and keep-outs, the router's settings and the placement density were
-tried. None went below run 20's 1,261 tracks. The
+density caps and keep-outs, the router's settings, the placement density and the clock's
+trunk and layers were tried. None went below run 20's 1,261 tracks. The
 overflow comes from the wires between the outer tiles' groups and the middle, about 210
 for each group, which run along the band whichever end the group stands at, on top of
 the tiles' spill, replay and result words. Fewer of them needs a change to the
 architecture (fewer or narrower paths between each chain feeder and the middle), and
 more tracks need a taller band, which the outline goal does not leave room for.
 
-The clock trunk, drawn at twice the default width and spacing at y 64.83 um, 2 um below
-the tile row, runs through the upper rows of the band where the overflow is densest
-(y 62 to 65 um), but the gcell edges that it crosses hold only 58 of the 1,320 tracks
-that the entries of run 20's congestion report add up to (1,308 of them horizontal). Its wires at the default rule would
-relieve those edges alone, and were not tried.
-
-Not checked: the copies were not routed in detail or timed after the global-route stage,
+Not checked: no trial of this run was routed in detail or timed after the global-route stage,
 and the counts of wires above are port widths from the RTL, not nets traced in a layout.

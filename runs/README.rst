@@ -263,12 +263,13 @@ last column gives the die, as width x height in um or as its area in um2.
      - 136,831 um2 (137,882 um2 for the taller core)
    * - 23
      - engine
-     - a copy of the A-queue and deal words for each pair of tiles (trial RTL), and
-       placement densities of 0.55 and 0.80, judged at global route; none taken
+     - a copy of the A-queue and deal words for each pair of tiles (trial RTL),
+       placement densities of 0.55 and 0.80, and the clock trunk and clock layers in the
+       band, judged at global route; none taken
      - trial figures in the record
      - not read
      - not read
-     - 2,888 to 17,406 before repair (run 20: 1,261)
+     - 632 to 17,406 before repair (run 20: 1,261)
      - not run
      - 136,831 um2
 

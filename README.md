@@ -108,8 +108,10 @@ Open and limited:
   0.3 to 1.7 ns, because the buffers that later stages add stay outside the fences, and
   taking room from the band or the channels raised the overflow (run 22). A copy of the
   A-queue and deal words for each pair of tiles left the feeders where they were and
-  raised the overflow to about 10,000 tracks, and placement densities of 0.55 and 0.80
-  raised it too (run 23). Each outer group of a bank controller and two chain feeders
+  raised the overflow to about 10,000 tracks, placement densities of 0.55 and 0.80
+  raised it too, and the clock on M2 to M7 with its trunk lower in the band lowered it
+  by about a fifth over three placements (632 to 1,380 tracks), which was not taken
+  (run 23). Each outer group of a bank controller and two chain feeders
   has about 210 wires to the middle and 226 to its tile and SRAM, which run along the band
   wherever the group stands, so fewer of them needs a change to the architecture and more
   tracks need a taller band than the outline goal leaves.
