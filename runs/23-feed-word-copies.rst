@@ -164,6 +164,22 @@ three placements from 1,260 to 994 tracks, and a single tree and repair moves th
 by as much as the settings do (632 to 1,380 for one setting over three placements). None
 came near zero, so none was taken.
 
+SRAMs on their side
+-------------------
+
+The SRAMs stand upright (16.72 um wide, 42.0 um tall), so the band between their top and
+the tile row is 23.7 um tall. Turned on their side (R270, pins to the north), they leave
+49.0 um. In a trial floorplan the banks stood turned under their tiles, the A-queue pair
+stacked between tiles 3 and 4 and the partial-sum SRAMs stacked two at each end, and the
+flow ran from the floorplan to global route at eight threads. The supply connections of
+the turned SRAMs were not made and their pins were not put on the tracks, which the
+global route does not judge. It gave 2,512 tracks, 1,324 of them in the band over
+bank 2's column, and -66.3 ps after the tree's repair (-65.4 ps after the global-route
+stage's). The middle units moved west with the south ports, which the pin placer put
+elsewhere around the new SRAM spans (the core registers at x 244 um, the C collector at
+322), and the overflow gathered at x 240 to 300. A taller band alone therefore does not
+take the overflow away, and the floorplan was not taken further.
+
 What it leaves
 --------------
 
@@ -171,13 +187,15 @@ With runs 14, 17, 19, 20 and 22, each place named for a fix has now been tried a
 route, most over several placements: the floorplan with the SRAMs' order and orientation
 and the middle ports, the grouping of each bank's feeders under its tile (net weights and
 fences), and the distribution of the A-queue read words. Beside them the supply stacks,
-density caps and keep-outs, the router's settings, the placement density and the clock's
-trunk and layers were tried. None went below run 20's 1,261 tracks. The
-overflow comes from the wires between the outer tiles' groups and the middle, about 210
-for each group, which run along the band whichever end the group stands at, on top of
-the tiles' spill, replay and result words. Fewer of them needs a change to the
-architecture (fewer or narrower paths between each chain feeder and the middle), and
-more tracks need a taller band, which the outline goal does not leave room for.
+density caps and keep-outs, the router's settings, the placement density, the clock's
+trunk and layers and SRAMs turned on their side were tried. None took the overflow to
+zero. Only the clock's settings lowered it, by about a fifth over three placements, and
+one placement's figure moved as much between settings. The overflow comes from the wires
+between the outer tiles' groups and the middle, about 210 for each group, which run along
+the band whichever end the group stands at, on top of the tiles' spill, replay and result
+words, with the middle units packed where the south ports draw them. A taller band, from
+SRAMs turned on their side, did not help by itself. Fewer of these wires needs a change
+to the architecture (fewer or narrower paths between each chain feeder and the middle).
 
 Not checked: no trial of this run was routed in detail or timed after the global-route stage,
 and the counts of wires above are port widths from the RTL, not nets traced in a layout.

@@ -264,8 +264,8 @@ last column gives the die, as width x height in um or as its area in um2.
    * - 23
      - engine
      - a copy of the A-queue and deal words for each pair of tiles (trial RTL),
-       placement densities of 0.55 and 0.80, and the clock trunk and clock layers in the
-       band, judged at global route; none taken
+       placement densities of 0.55 and 0.80, the clock trunk and clock layers in the
+       band, and SRAMs turned on their side, judged at global route; none taken
      - trial figures in the record
      - not read
      - not read

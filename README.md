@@ -111,10 +111,10 @@ Open and limited:
   raised the overflow to about 10,000 tracks, placement densities of 0.55 and 0.80
   raised it too, and the clock on M2 to M7 with its trunk lower in the band lowered it
   by about a fifth over three placements (632 to 1,380 tracks), which was not taken
-  (run 23). Each outer group of a bank controller and two chain feeders
-  has about 210 wires to the middle and 226 to its tile and SRAM, which run along the band
-  wherever the group stands, so fewer of them needs a change to the architecture and more
-  tracks need a taller band than the outline goal leaves.
+  (run 23). SRAMs turned on their side, which double the band's height, gave 2,512 tracks
+  in a first trial. Each outer group of a bank controller and two chain feeders has about
+  210 wires to the middle and 226 to its tile and SRAM, which run along the band wherever
+  the group stands, so fewer of them needs a change to the architecture.
 * The engine's layout moves far with small netlist changes (run 16). The removal of
   constant registers that the size review found (about 1,300 cells: spill word bits
   63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
