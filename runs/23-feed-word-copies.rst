@@ -168,17 +168,59 @@ SRAMs on their side
 -------------------
 
 The SRAMs stand upright (16.72 um wide, 42.0 um tall), so the band between their top and
-the tile row is 23.7 um tall. Turned on their side (R270, pins to the north), they leave
-49.0 um. In a trial floorplan the banks stood turned under their tiles, the A-queue pair
-stacked between tiles 3 and 4 and the partial-sum SRAMs stacked two at each end, and the
-flow ran from the floorplan to global route at eight threads. The supply connections of
-the turned SRAMs were not made and their pins were not put on the tracks, which the
-global route does not judge. It gave 2,512 tracks, 1,324 of them in the band over
-bank 2's column, and -66.3 ps after the tree's repair (-65.4 ps after the global-route
-stage's). The middle units moved west with the south ports, which the pin placer put
-elsewhere around the new SRAM spans (the core registers at x 244 um, the C collector at
-322), and the overflow gathered at x 240 to 300. A taller band alone therefore does not
-take the overflow away, and the floorplan was not taken further.
+the tile row is 23.7 um tall, and the cells that spread out of the band at a lower
+density fall into the SRAM columns (0.55 above). Turned on their side (R270, pins to the
+north) they leave a band 49.0 um tall over the whole row. In a trial floorplan the banks
+stood turned under their tiles, the A-queue pair stacked between tiles 3 and 4 and the
+partial-sum SRAMs stacked two at each end. The supply connections of the turned SRAMs
+were not made and their pins were not put on the tracks, neither of which the global
+route judges. The floorplan, scan and first trial ran at eight threads, the others from
+that scan database at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial, SRAMs turned
+     - overflow (seed 1 / 2 / 3)
+     - after the tree
+     - global route, repaired
+   * - south ports where the pin placer puts them, density 0.70
+     - 2,512
+     - -66.3
+     - -65.4
+   * - south ports held to x 230 to 560 um, density 0.70
+     - 2,093
+     - -54.0
+     - -56.9
+   * - the same, density 0.62
+     - 2,151
+     - -46.7
+     - -57.5
+   * - the same, density 0.55
+     - 241 / 989 / 161
+     - -41.0 / -48.5 / -46.7
+     - -73.7 / -55.8 / -63.3
+   * - the same, density 0.50
+     - 728
+     - -50.1
+     - -59.9
+   * - density 0.55, clock on M2 to M7, trunk 21 um below the tiles
+     - 225 / 744 / 183
+     - -48.4 / -55.0 / -44.8
+     - -64.0 / -43.1 / -65.1
+
+In the first trial the middle units moved west with the south ports, which the pin
+placer put elsewhere around the new SRAM spans (the core registers at x 244 um, the C
+collector at 322), and the overflow gathered at x 240 to 300. With the ports held to the
+middle and the density at 0.70, the taller band alone did not lower the overflow: the
+placer packs the middle as densely as before, and the overflow follows the local wiring
+of the packed cells. Only with the band taller and the density lower together did it
+fall, to a mean of 464 tracks over three placements (384 with the clock settings above),
+with the router's tightest gcells at 101% to 102% of what detailed routing can fill
+(106% in run 20). It did not reach zero in any placement, and setup after the
+global-route stage's repair was 13 to 43 ps worse than run 20's. The floorplan was not
+taken. Taking it needs the turned SRAMs' supply connections and pin access built and
+checked, and the lost setup recovered, before the engine is routed and signed off.
 
 What it leaves
 --------------
@@ -189,13 +231,15 @@ and the middle ports, the grouping of each bank's feeders under its tile (net we
 fences), and the distribution of the A-queue read words. Beside them the supply stacks,
 density caps and keep-outs, the router's settings, the placement density, the clock's
 trunk and layers and SRAMs turned on their side were tried. None took the overflow to
-zero. Only the clock's settings lowered it, by about a fifth over three placements, and
-one placement's figure moved as much between settings. The overflow comes from the wires
+zero. The clock's settings lowered it by about a fifth over three placements, and SRAMs
+turned on their side with a placement density of 0.55 by about two thirds, at a cost in
+setup; one placement's figure moves as much as some settings do. The overflow comes from the wires
 between the outer tiles' groups and the middle, about 210 for each group, which run along
 the band whichever end the group stands at, on top of the tiles' spill, replay and result
-words, with the middle units packed where the south ports draw them. A taller band, from
-SRAMs turned on their side, did not help by itself. Fewer of these wires needs a change
-to the architecture (fewer or narrower paths between each chain feeder and the middle).
+words, with the middle units packed where the south ports draw them. Room for them is
+made only by a taller band and a lower density together, which the turned SRAMs give,
+and fewer of them needs a change to the architecture (fewer or narrower paths between
+each chain feeder and the middle).
 
 Not checked: no trial of this run was routed in detail or timed after the global-route stage,
 and the counts of wires above are port widths from the RTL, not nets traced in a layout.

@@ -269,7 +269,7 @@ last column gives the die, as width x height in um or as its area in um2.
      - trial figures in the record
      - not read
      - not read
-     - 632 to 17,406 before repair (run 20: 1,261)
+     - 161 to 17,406 before repair (run 20: 1,261)
      - not run
      - 136,831 um2
 

@@ -110,9 +110,12 @@ Open and limited:
   A-queue and deal words for each pair of tiles left the feeders where they were and
   raised the overflow to about 10,000 tracks, placement densities of 0.55 and 0.80
   raised it too, and the clock on M2 to M7 with its trunk lower in the band lowered it
-  by about a fifth over three placements (632 to 1,380 tracks), which was not taken
-  (run 23). SRAMs turned on their side, which double the band's height, gave 2,512 tracks
-  in a first trial. Each outer group of a bank controller and two chain feeders has about
+  by about a fifth over three placements (632 to 1,380 tracks), which was not taken.
+  SRAMs turned on their side, which double the band's height, with the south
+  ports held to the middle and a placement density of 0.55, lowered it to a mean of 464
+  tracks over three placements (161 to 989), losing 13 to 43 ps of setup at global route;
+  that floorplan is not built (the turned SRAMs' supply connections and pin access are
+  missing) and was not taken (run 23). Each outer group of a bank controller and two chain feeders has about
   210 wires to the middle and 226 to its tile and SRAM, which run along the band wherever
   the group stands, so fewer of them needs a change to the architecture.
 * The engine's layout moves far with small netlist changes (run 16). The removal of
