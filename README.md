@@ -53,7 +53,7 @@ in run 16 at commit `68c236f`. The engine's constraint audit times each of its 2
 ports and needs more than the sign-off command's 60-minute time-out, so the engine's
 configuration sets `patience = 3`, which the command offers for a large design (run 18).
 A CI trial (`make ci` on a clean clone with an empty HOME) passed in 27.8 minutes at
-commit `05fe367`, after which only this README changed, and its build gave run 20's GDS
+commit `05fe367`, after which only documents changed, and its build gave run 20's GDS
 files byte for byte (27.6 minutes at `49b1f22`).
 
 Figures come from runs 07 to 21 as the table names them (runs 22 and 23 changed no layout); `runs/` has the records.
