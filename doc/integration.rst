@@ -333,7 +333,8 @@ stay as in reset for two more cycles of their domain.
      - ``a_ready`` low, and rows in flight are lost. The source need not be reset with
        the engine. While ``rst_n`` is asserted the source may drop ``a_valid`` and its
        beat, and the first beat that it offers after the release must be the first
-       beat of the interrupted matrix (interface specification, A stream).
+       beat of the interrupted matrix, which is the oldest one with a C row whose
+       row-last beat had not been accepted (interface specification, A stream).
        ``a_ready`` rises once the configuration copy has arrived.
      - no effect. The core keeps its configuration copy until the end of the matrix.
    * - C stream

@@ -129,7 +129,7 @@ input.
    * - ``apb_paddr``
      - in
      - 12
-     - byte address
+     - byte address, bits [1:0] ignored
    * - ``apb_pwdata``
      - in
      - 32
@@ -161,7 +161,8 @@ A beat is transferred in a cycle where ``a_valid`` and ``a_ready`` are both high
 Once ``a_valid`` is high, the source holds it and ``a_data`` until the beat is taken,
 unless ``rst_n`` is asserted. While ``rst_n`` is asserted the source may drop
 ``a_valid`` and its beat, and the first beat that it offers after the release must be
-the first beat of the interrupted matrix. The engine numbers rows from 0 again after
+the first beat of the interrupted matrix, which is the oldest one with a C row whose
+row-last beat had not been accepted. The engine numbers rows from 0 again after
 the release, so a beat from the middle of a row would be joined to row 0.
 
 The engine keeps ``a_ready`` low while the core is in reset, while it has no
@@ -192,7 +193,7 @@ dealt.
      - B row byte address bits [39:5] (the row is 32-byte aligned)
    * -
      - [5:0]
-     - zero, ignored
+     - ignored (any value)
    * - 1 empty row
      - [61:0]
      - ignored. The row takes the next row number and yields one C beat with no lanes.
@@ -282,7 +283,9 @@ APB registers
 
 The registers live in ``pclk`` unless marked as a snapshot. A plain register access
 completes with no wait state (``apb_pready`` high in the access phase). Other
-addresses read 0, ignore writes and return PSLVERR 0.
+addresses read 0, ignore writes and return PSLVERR 0. Bits that the tables do not list
+read 0 and ignore writes. A write to a read-only register is ignored and returns
+PSLVERR 0.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +310,7 @@ addresses read 0, ignore writes and return PSLVERR 0.
      - CMD
      - WO, reads 0
      -
-     - [0] SNAPSHOT, [1] POP the head error record
+     - [0] SNAPSHOT, [1] POP the head error record, [31:2] ignored
    * - 0x00C
      - STATUS
      - RO
@@ -384,21 +387,24 @@ STATUS[1] is set when a SNAPSHOT completes. It is cleared by ``prst_n``, and by
 ``rst_n`` from the ``pclk`` cycle in which STATUS[0] reads 1. It then stays 0 until the
 next SNAPSHOT completes, even after the core leaves reset. While STATUS[1] reads 0,
 every snapshot register (0x010 to 0x038) reads 0. Otherwise each reads its field of
-the last SNAPSHOT. A read of a snapshot register in the first cycles of ``rst_n``,
-before STATUS[0] reads 1, therefore returns the last snapshot, and a later one returns
-0.
+the last SNAPSHOT. While no record is held, ERR_INFO, ERR_ADDR_LO and ERR_ADDR_HI read
+0. A read of a snapshot register in the first cycles of ``rst_n``, before STATUS[0]
+reads 1, therefore returns the last snapshot, and a later one returns 0.
 
-A write to CMD is carried to the core by a request and acknowledge handshake, and
-``apb_pready`` stays low until the core acknowledges. This holds for any written
-value, and a write of 0 does nothing in the core. With both bits set, the core pops
-first and then takes the snapshot. A POP on an empty FIFO has no effect. While
-STATUS[0] is 1, a CMD write completes at once with PSLVERR 1 and has no effect, and
-the other registers work as usual.
+A CMD write with bit 0 or bit 1 set is carried to the core by a request and
+acknowledge handshake, and ``apb_pready`` stays low until the core acknowledges. A
+write with both bits 0 completes with no wait state and does nothing. With both bits
+set, the core pops first and then takes the snapshot. A POP on an empty FIFO has no
+effect. While STATUS[0] is 1, a CMD write completes at once with PSLVERR 1 and has no
+effect, and the other registers work as usual.
 
 The core takes a copy of CTRL when it leaves reset and at the end of each matrix,
 through a second handshake. A CTRL write therefore takes effect at the next matrix.
 While the copy has ENABLE at 0, the core requests a new copy after each one, and a
-write of ENABLE = 1 takes effect within a few ``pclk`` cycles.
+write of ENABLE = 1 raises ``a_ready`` at most 8 ``pclk`` and 12 ``clk`` cycles after
+the write completes. In the worst case the copy in flight still holds ENABLE at 0, and
+the core needs that copy and a new one, five crossings of up to 4 cycles of the
+receiving domain each.
 
 Tile ports
 ==========
@@ -687,6 +693,7 @@ transfer is low within a gate delay of the reset's assertion.
        within 3 ``pclk`` cycles, and from then on STATUS[1] and the snapshot registers
        read 0 until the next SNAPSHOT completes. A CMD transfer in progress then ends
        with PSLVERR, and new CMD writes get PSLVERR until the APB side sees the
+       release. STATUS[0] reads 0 again within 2 ``clk`` and 3 ``pclk`` cycles of the
        release. After the release ``a_ready`` stays low until the configuration copy
        has arrived. The A stream then starts again as `A stream`_ states.
    * - ``prst_n`` alone
