@@ -2455,6 +2455,134 @@ module engine_tb;
       fail("too few snapshot reads across rst_n");
   endtask
 
+  // transfer in the first pclk cycle after prst_n alone
+  // prst_n is released 0.1 to 4.9 ns after a rising edge and the setup phase is driven at the next
+  // falling edge, so the first rising edge after the release takes it
+  task automatic prst_first_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input string name,
+                                   output bit [31:0] rdata, output bit slverr, output int waits);
+    bit aborted;
+    int in_flight;
+    @(posedge pclk);
+    #(rand_range(100, 4900) * 1ps);
+    prst_n = 1'b0;
+    ctrl_shadow = 32'h3;
+    #(10.0 * $ceil(min_reset_ns() / 10.0) * 1ns);
+    prst_n = 1'b1;
+    in_flight = outstanding.size();
+    if (in_flight == 0)
+      fail($sformatf("%s: no row in flight at the prst_n release", name));
+    fork
+      apb_access(write, addr, wdata, rdata, slverr, waits, aborted);
+      begin
+        // apb_pready 1 ns ahead of the two rising edges of the APB reset synchronizer
+        @(negedge pclk);
+        #4ns;
+        if (apb_pready !== 1'b0)
+          fail($sformatf("%s: apb_pready high at the first pclk edge after prst_n", name));
+        #10ns;
+        if (apb_pready !== 1'b0)
+          fail($sformatf("%s: apb_pready high at the second pclk edge after prst_n", name));
+      end
+    join
+    if (aborted)
+      fail($sformatf("%s: transfer after prst_n never completed", name));
+    $display("%s in the first pclk cycle after prst_n: PSLVERR %0d, %0d wait states, PRDATA %h, %0d rows in flight", name,
+             slverr, waits, rdata, in_flight);
+  endtask
+
+  task automatic run_prst_release();
+    string names[3] = '{"STATUS read", "SNAPSHOT", "POP"};
+    bit [31:0] value;
+    bit [31:0] count;
+    bit [31:0] head_info;
+    bit [31:0] head_lo;
+    bit [31:0] head_hi;
+    bit slverr;
+    int waits;
+    int held;
+    int popped;
+    longint start;
+    longint accepted;
+    longint faulted_row;
+    nonzero_t nzs[$];
+    make_pool(16, 30, 0);
+
+    // three fault records, held until the end
+    faulted_row = b_row_random(12, 0, 30);
+    b_error_beat[faulted_row >> 5] = 1;
+    for (int r = 0; r < 3; r++) begin
+      nzs = '{nz(r + 1, pool[r], pool_len[r]), nz(-3, faulted_row, 12)};
+      queue_row(nzs, $sformatf("record %0d before prst_n", r));
+    end
+    send_end();
+    wait_drain(20000, "records before prst_n");
+    axi_latency_min = 20;
+    axi_latency_max = 60;
+    c_ready_pct = 50;
+
+    // STATUS read, then a SNAPSHOT and a POP written to CMD, each after its own prst_n pulse
+    for (int step = 0; step < 3; step++) begin
+      snapshot();
+      apb_read(REG_ERR_COUNT, count);
+      apb_read(REG_ERR_INFO, head_info);
+      apb_read(REG_ERR_ADDR_LO, head_lo);
+      apb_read(REG_ERR_ADDR_HI, head_hi);
+      held = count[3:0];
+      if (held != records.size() || !head_info[31])
+        fail($sformatf("%0d records held before prst_n, expected %0d", held, records.size()));
+
+      accepted = a_accepted;
+      start = cycle;
+      random_rows(10, 5, 0, 0);
+      send_end();
+      while (a_accepted < accepted + 4 && cycle - start < 5000)
+        @(posedge clk);
+      prst_first_access(step > 0, (step > 0) ? REG_CMD : REG_STATUS, step, names[step], value, slverr, waits);
+      if (slverr)
+        fail($sformatf("%s in the first pclk cycle after prst_n gave PSLVERR", names[step]));
+
+      // The setup phase falls inside the synchronizer's release, so the slave may take the transfer
+      // only at the first edge out of reset, one wait state after the two synchronizer edges.
+      if (step == 0) begin
+        if (waits > 2)
+          fail($sformatf("STATUS read completed after %0d wait states, expected at most 2", waits));
+        if (value[1:0] != 2'b00)
+          fail($sformatf("STATUS reads %h after prst_n alone, expected bits 1:0 at 0", value));
+      end
+      if (step == 1) begin
+        apb_read(REG_STATUS, value);
+        if (value[1:0] != 2'b10)
+          fail($sformatf("STATUS reads %h after the SNAPSHOT, expected bits 1:0 at 2'b10", value));
+        apb_read(REG_ERR_COUNT, count);
+        if (count[3:0] != held)
+          fail($sformatf("ERR_COUNT reads %h after the SNAPSHOT, expected %0d records held", count, held));
+      end
+      if (step == 2) begin
+        snapshot();
+        apb_read(REG_ERR_COUNT, count);
+        apb_read(REG_ERR_INFO, value);
+        if (count[3:0] != held - 1)
+          fail($sformatf("ERR_COUNT holds %0d records after the POP, expected %0d", count[3:0], held - 1));
+        if (!value[31] || value == head_info)
+          fail($sformatf("head record %h after the POP, %h before it", value, head_info));
+        popped = -1;
+        foreach (records[i])
+          if (popped < 0 && records[i].kind == head_info[17:16] && records[i].row == head_info[15:0] &&
+              records[i].addr == {head_hi[7:0], head_lo})
+            popped = i;
+        if (popped < 0)
+          fail($sformatf("popped head record %h was not expected", head_info));
+        else
+          records.delete(popped);
+      end
+    end
+
+    // the matrices in flight complete, and the other records are still held
+    wait_drain(20000, "prst_n release");
+    check_counters();
+    check_records();
+  endtask
+
   // fault record still waiting for the arbiter
   // A row's record holds the address of its first faulted piece, also when a later piece of the row
   // answers faulted while the record waits. The later piece must be faulted in the bank before the
@@ -2722,6 +2850,7 @@ module engine_tb;
       "apb": begin
         run_apb();
         run_snapshot_reset();
+        run_prst_release();
         run_finished = 1;
       end
     endcase
@@ -2806,6 +2935,10 @@ module engine_tb;
         run_record_wait();
         run_finished = 1;
       end
+      "prst_release": begin
+        run_prst_release();
+        run_finished = 1;
+      end
     endcase
   end
 
@@ -2832,7 +2965,7 @@ module engine_tb;
     run_started = 1;
     if (test_name inside {"random", "fold", "axi", "errors", "reset", "apb", "backpressure", "reused", "sustained",
                           "outside_b10", "outside_long", "stream_reset", "snapshot_reset", "record_wait",
-                          "stride", "row_window", "row_window_regions"})
+                          "prst_release", "stride", "row_window", "row_window_regions"})
       wait (run_finished);
     else
       fail($sformatf("unknown test %s", test_name));
