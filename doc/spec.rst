@@ -477,7 +477,9 @@ output that accepts or offers a transfer (``a_ready``, ``c_valid``,
 by the synchronized reset, which asserts at once, and every clock gate is forced on
 while its domain is in reset. ``rst_n`` is also the reset of the AXI4 link, and the
 interconnect port is reset with it, as AXI4 requires of both sides. The reduction bus
-registers have no reset. The snapshot registers have none either, because ``pclk``
+registers have no reset. Nor have the flops of ``sync_2ff``, which take the live value
+of their source while their own domain is held in reset, so that the first cycle after
+the release sees it. The snapshot registers have none either, because ``pclk``
 reads them directly and a core reset must not change them during an APB read. A core
 reset instead clears STATUS[1] once the APB side sees it, and the snapshot registers
 then read 0. The synchronized core reset may be pipelined by at most three flops in the

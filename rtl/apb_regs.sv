@@ -65,21 +65,18 @@ module apb_regs
 
   sync_2ff #(.WIDTH(1)) u_core_reset_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
     .d     (core_rst_n),
     .q     (core_out_of_reset)
   );
 
   sync_2ff #(.WIDTH(1)) u_cfg_req_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
     .d     (cfg_req),
     .q     (cfg_req_sync)
   );
 
   sync_2ff #(.WIDTH(1)) u_cmd_ack_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
     .d     (cmd_ack),
     .q     (cmd_ack_sync)
   );

@@ -55,14 +55,12 @@ module core_regs (
 
   sync_2ff #(.WIDTH(1)) u_cfg_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
     .d     (cfg_ack),
     .q     (cfg_ack_sync)
   );
 
   sync_2ff #(.WIDTH(1)) u_cmd_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
     .d     (cmd_req),
     .q     (cmd_req_sync)
   );

@@ -2,21 +2,17 @@ module sync_2ff #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
   logic [WIDTH-1:0] meta;
 
+  // no reset, so that both flops flush the live source while their own domain is held in
+  // reset, and the first cycle after the release already sees it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      meta <= '0;
-      q <= '0;
-    end else begin
-      meta <= d;
-      q <= meta;
-    end
+    meta <= d;
+    q <= meta;
   end
 
 endmodule

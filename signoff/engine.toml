@@ -55,8 +55,7 @@ reason = "scan flops are swapped in and stitched after the floorplan, and the RT
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_regs.cfg_req$*", "u_core_regs.cmd_ack$*", "u_core_reset.rst_n$*", "u_apb_regs.cfg_ack$*", "u_apb_regs.cmd_req$*"]
-gated_by = ["u_apb_reset.rst_n$*", "engine_rst_n$*"]
-reason = "each is one bit of a four-phase handshake or the core reset status, into a two-flop synchronizer cleared by its own domain's reset"
+reason = "each is one bit of a four-phase handshake or the core reset status, into a two-flop synchronizer without reset, which flushes while its own domain is held in reset"
 
 # configuration copy, held while the acknowledge is high
 [[crossing]]
