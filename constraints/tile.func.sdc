@@ -23,38 +23,36 @@ set_load 5 [get_ports rbus_out*]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# every tile port is registered at the tile edge, so the budgets are the engine's share:
-# the data word comes straight from a bank SRAM read and gets 400 ps, every other input
-# comes from an engine flop and gets 250 ps, and each output leaves 450 ps to the engine
+# every tile port is registered at the tile edge, so each delay is the engine's side of
+# the cycle as the specification budgets it: the tile keeps 156 ps on the south ports and
+# 298 ps on each bus port after the setup uncertainty, and meets hold with no minimum delay
 
 # feed words
-set_input_delay {*}$core -max 400 [get_ports feed_data*]
-set_input_delay {*}$core -min 20 [get_ports feed_data*]
-set_input_delay {*}$core -max 250 [get_ports {feed_valid feed_chain feed_kind* feed_mask* feed_value*}]
-set_input_delay {*}$core -min 20 [get_ports {feed_valid feed_chain feed_kind* feed_mask* feed_value*}]
-set_output_delay {*}$core -max 450 [get_ports credit_ret*]
+set_input_delay {*}$core -max 532 [get_ports {feed_data* feed_valid feed_chain feed_kind* feed_mask* feed_value*}]
+set_input_delay {*}$core -min 0 [get_ports {feed_data* feed_valid feed_chain feed_kind* feed_mask* feed_value*}]
+set_output_delay {*}$core -max 532 [get_ports credit_ret*]
 set_output_delay {*}$core -min 0 [get_ports credit_ret*]
 
 # result port
-set_input_delay {*}$core -max 250 [get_ports res_ready]
-set_input_delay {*}$core -min 20 [get_ports res_ready]
-set_output_delay {*}$core -max 450 [get_ports {res_valid res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
+set_input_delay {*}$core -max 532 [get_ports res_ready]
+set_input_delay {*}$core -min 0 [get_ports res_ready]
+set_output_delay {*}$core -max 532 [get_ports {res_valid res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_col* res_sum* res_row* res_status* res_last res_row_last res_empty res_verdict* res_restart* res_qhigh* res_qempty*}]
 
 # spill and replay
-set_input_delay {*}$core -max 250 [get_ports {spill_ready replay_valid replay_chain replay_data*}]
-set_input_delay {*}$core -min 20 [get_ports {spill_ready replay_valid replay_chain replay_data*}]
-set_output_delay {*}$core -max 450 [get_ports {spill_valid spill_write spill_addr* spill_data*}]
+set_input_delay {*}$core -max 532 [get_ports {spill_ready replay_valid replay_chain replay_data*}]
+set_input_delay {*}$core -min 0 [get_ports {spill_ready replay_valid replay_chain replay_data*}]
+set_output_delay {*}$core -max 532 [get_ports {spill_valid spill_write spill_addr* spill_data*}]
 set_output_delay {*}$core -min 0 [get_ports {spill_valid spill_write spill_addr* spill_data*}]
 
 # reduction bus, abutting neighbours
-set_input_delay {*}$core -max 250 [get_ports rbus_in*]
-set_input_delay {*}$core -min 20 [get_ports rbus_in*]
-set_output_delay {*}$core -max 250 [get_ports rbus_out*]
+set_input_delay {*}$core -max 390 [get_ports rbus_in*]
+set_input_delay {*}$core -min 0 [get_ports rbus_in*]
+set_output_delay {*}$core -max 390 [get_ports rbus_out*]
 set_output_delay {*}$core -min 0 [get_ports rbus_out*]
 
 # reset and scan, from engine flops
 set_input_delay {*}$core -max 250 [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$core -min 20 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$core -max 450 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

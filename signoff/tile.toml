@@ -14,31 +14,36 @@ sdc = ["constraints/tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/tile.shift.sdc"]
 
-# every tile port is registered at the tile edge, so each budget is the engine's share
-# of the cycle: feed_data comes straight from a bank SRAM read, every other input from
-# an engine flop, and each output leaves 450 ps for the engine logic behind it
+# every tile port is registered at the tile edge, and each delay is the engine's side of
+# the cycle as the specification budgets the tile ports
 [[timing.port]]
-name = ["feed_data"]
+name = ["feed_data", "feed_valid", "feed_chain", "feed_kind", "feed_mask", "feed_value", "res_ready", "spill_ready", "replay_*"]
 modes = ["func"]
-input_ns = [0.02, 0.400]
+input_ns = [0.0, 0.532]
 
 [[timing.port]]
-name = ["feed_valid", "feed_chain", "feed_kind", "feed_mask", "feed_value", "res_ready", "spill_ready", "replay_*", "rst_n", "scan_en", "scan_in"]
+name = ["credit_ret", "res_*", "spill_*"]
 modes = ["func"]
-input_ns = [0.02, 0.250]
-
-[[timing.port]]
-name = ["credit_ret", "res_*", "spill_*", "scan_out"]
-modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.532]
 
 # reduction bus, registered once in the tile between abutting neighbours
 [[timing.port]]
 name = ["rbus_*"]
 modes = ["func"]
-input_ns = [0.02, 0.250]
-output_ns = [0.0, 0.250]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
 load_ff = 5.0
+
+# reset and scan, from engine flops
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
 
 # scan shift: every port at 40% of the shift period
 [[timing.port]]

@@ -57,8 +57,9 @@ set scan_no_end            {*_sync.meta*}
 set place_density      0.70
 set port_buffer_cell   BUFx2_ASAP7_75t_L
 
-# clock tree and repair
-set clock_max_skew     30
+# clock tree and repair; the tight skew keeps the port registers near the mean arrival
+# that the port budgets count from
+set clock_max_skew     15
 set clock_max_slew     70
 set setup_margin       10
 set hold_margin        10
