@@ -279,18 +279,48 @@ ir-share: scripts/ir_share.tcl
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# clock slew against the Liberty limits, each level at each corner
-SLEW_TABLES := $(foreach level,tile engine,$(foreach corner,ss tt ff,$(FTIM)/slew/$(level)_$(corner).txt))
+# clock slew at every pin of each level's tree, each mode at each corner
+CLOCK_PIN_SLEW_LIMIT ?= 60
+SLEW_TABLES := $(foreach level,tile engine,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(FTIM)/slew/$(level)_$(mode)_$(corner).txt)))
+slew_word = $(word $(1),$(subst _, ,$*))
 
-$(FTIM)/slew/%.txt: scripts/clock_slew.tcl $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+$(filter $(FTIM)/slew/tile_%,$(SLEW_TABLES)): $(TILE_SDC) $(TILE_SHIFT_SDC) $(FLOW_BUILD)/tile/views.done
+$(filter $(FTIM)/slew/engine_%,$(SLEW_TABLES)): $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+
+$(FTIM)/slew/%.txt: scripts/clock_slew.tcl
 	@mkdir -p $(@D)
-	@SLEW_LEVEL=$(firstword $(subst _, ,$*)) SLEW_CORNER=$(lastword $(subst _, ,$*)) SLEW_OUT=$@ \
+	@SLEW_LEVEL=$(call slew_word,1) SLEW_MODE=$(call slew_word,2) SLEW_CORNER=$(call slew_word,3) SLEW_OUT=$@ \
+	  SLEW_PIN_LIMIT=$(if $(filter tt,$(call slew_word,3)),$(CLOCK_PIN_SLEW_LIMIT)) \
 	  sta -no_init -threads $(THREADS) -exit scripts/clock_slew.tcl > $(@D)/$*.log 2>&1; \
-	  status=$$?; grep '^clock_slew:' $(@D)/$*.log; exit $$status
+	  status=$$?; grep '^clock_slew:' $(@D)/$*.log || tail -5 $(@D)/$*.log; exit $$status
 
 clock-slew: $(SLEW_TABLES)
 
-.PHONY: flat-timing engine-view-timing bus-margins ir-share clock-slew
+# clock latency and skew at the registers of each level at each corner, the engine flat
+# with its tiles
+tile_LATENCY_LIMIT ?= 380
+tile_SKEW_LIMIT ?= 60
+engine_LATENCY_LIMIT ?= 650
+engine_SKEW_LIMIT ?= 120
+TREE_TABLES := $(foreach level,tile engine,$(foreach corner,ss tt ff,$(FTIM)/tree/$(level)_$(corner).txt))
+
+$(filter $(FTIM)/tree/tile_%,$(TREE_TABLES)): $(TILE_SDC) $(FLOW_BUILD)/tile/views.done
+$(filter $(FTIM)/tree/engine_%,$(TREE_TABLES)): $(ENGINE_SDC) $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+
+$(FTIM)/tree/%.txt: scripts/clock_tree.tcl
+	@mkdir -p $(@D)
+	@TREE_LEVEL=$(firstword $(subst _, ,$*)) TREE_CORNER=$(lastword $(subst _, ,$*)) TREE_OUT=$@ \
+	  TREE_LATENCY_LIMIT=$($(firstword $(subst _, ,$*))_LATENCY_LIMIT) TREE_SKEW_LIMIT=$($(firstword $(subst _, ,$*))_SKEW_LIMIT) \
+	  sta -no_init -threads $(THREADS) -exit scripts/clock_tree.tcl > $(@D)/$*.log 2>&1; \
+	  status=$$?; grep '^clock_tree:' $(@D)/$*.log || tail -5 $(@D)/$*.log; exit $$status
+
+# a flat engine session holds about 9 GB, so the corners run one after the other
+$(FTIM)/tree/engine_tt.txt: | $(FTIM)/tree/engine_ss.txt
+$(FTIM)/tree/engine_ff.txt: | $(FTIM)/tree/engine_tt.txt
+
+clock-tree: $(TREE_TABLES)
+
+.PHONY: flat-timing engine-view-timing bus-margins ir-share clock-slew clock-tree
 
 FLOW_TARGETS := $(if $(wildcard flow/flow.mk),flow-tile flow-engine)
 FLOW_CHECKS := $(if $(wildcard flow/flow.mk),flow-check)
@@ -335,7 +365,7 @@ SIGNOFF_ARGS ?=
 signoff: synth $(FLOW_TARGETS) $(FLOW_CHECKS) vt-final equiv-final scan-check reset-check
 	signoff run signoff/tile.toml -j $(THREADS) --out build/signoff/tile $(SIGNOFF_ARGS)
 	signoff run signoff/engine.toml -j $(THREADS) --out build/signoff/engine $(SIGNOFF_ARGS)
-	$(MAKE) flat-timing engine-view-timing ir-share clock-slew
+	$(MAKE) -k flat-timing engine-view-timing ir-share clock-slew clock-tree
 
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release

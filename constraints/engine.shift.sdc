@@ -6,6 +6,10 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 21 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
+# clock tree slew at every corner; the tree is built to it at the slow corner, which keeps
+# clock pins within 60 ps at the typical one
+set_max_transition 70 -clock_path [all_clocks]
+
 # scan enable is held high in shift, so that only the chains are timed at the shift rate
 set_case_analysis 1 [get_ports scan_en]
 # both resets stay released for the whole shift

@@ -5,6 +5,10 @@ create_clock -name clk -period 709 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock tree slew at every corner; the tree is built to it at the slow corner, which keeps
+# clock pins within 60 ps at the typical one
+set_max_transition 70 -clock_path [all_clocks]
+
 # scan enable is low in functional operation; the chains are timed in the shift mode,
 # and scan_out is the AND of scan_en with the chain's last flop, so it is constant here
 set_case_analysis 0 [get_ports scan_en]

@@ -227,8 +227,11 @@ foreach iterm $srams {
   }
   set parent [[$leaf_driver findITerm A] getNet]
   set name clock_sram_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+  # halfway to the SRAM, since the partial-sum SRAMs at the die's ends lie some 70 um from
+  # their nearest register, and over that wire from one buffer their clock pins passed
+  # 60 ps at TT (run 20)
   lassign [iterm_xy $best_register] bx by
-  set buffer [place_cell [[$leaf_driver getMaster] getName] $name $bx $by]
+  set buffer [place_cell [[$leaf_driver getMaster] getName] $name [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]]
   [$buffer findITerm A] connect $parent
   set output [clock_net_create ${name}_out]
   [$buffer findITerm Y] connect $output

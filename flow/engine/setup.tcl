@@ -88,14 +88,16 @@ set port_buffer_cell   BUFx2_ASAP7_75t_L
 
 # clock tree: trunk cells, the trunk's distance below the tile clock pins and its longest
 # unbuffered step, the skew limit of the trees under the branches, the slew that the tree
-# aims at, the slew at the slow corner above which a clock pin would pass the typical
-# corner's 60 ps, and repair margins
+# aims at and that the routed repair holds (the constraints' clock-path limit), the slew
+# at the slow corner above which a clock pin would pass the typical corner's 60 ps, and
+# repair margins
 set trunk_root_cell    BUFx16f_ASAP7_75t_L
 set trunk_cell         BUFx12f_ASAP7_75t_L
 set trunk_drop         2.0
 set trunk_step         100.0
 set clock_max_skew     40
 set clock_max_slew     70
+set clock_repair_slew  70
 set clock_pin_slew     68
 set setup_margin       10
 set hold_margin        10

@@ -61,6 +61,7 @@ set port_buffer_cell   BUFx2_ASAP7_75t_L
 # that the port budgets count from
 set clock_max_skew     15
 set clock_max_slew     70
+set clock_repair_slew  70
 set setup_margin       10
 set hold_margin        10
 

@@ -206,8 +206,11 @@ open formal tools, outside CI, see `tb/README.rst`),
 `make bus-margins` (the reduction bus margins at each port and the hop between abutting engines, from the engine's views, in `build/bus/`), and `make signoff`, which rebuilds every level, runs the whole
 sign-off command on the tile and then the engine, and then the project's own checks of
 flat timing against the tile views (`make flat-timing`), the static drop per level from
-real feed points (`make ir-share`), clock-pin slew (`make clock-slew`) and the engine's
-views against its flat timing (`make engine-view-timing`). `make release` is
+real feed points (`make ir-share`), the slew at every pin of both levels' clock trees in
+each mode at every corner (`make clock-slew`), the clock latency and skew of both levels
+at every corner, with the tiles' registers in the engine's (`make clock-tree`), and the
+engine's views against its flat timing (`make engine-view-timing`), each of these run even
+when another fails. `make release` is
 `make signoff` with the sign-off command's release bars, under which nothing may be
 open. The engine's whole run takes about 80 minutes, most of it in the constraint
 audit of its 2,098 ports.
