@@ -907,19 +907,21 @@ channels are blocked for placement, and each gap in the SRAM row is either close
 least 14 um wide, because row segments shorter than 14 um beside a macro receive no tap
 cells.
 
-Each bank stands under its tile and the A-queue pair at the middle. The partial-sum
-SRAMs of tiles 0-1 and 6-7 (``u_psum0``, ``u_psum3``) stand under the channel between
-the two tiles they serve; those of tiles 2-3 and 4-5 (``u_psum1``, ``u_psum2``) stand at
-the die's west and east ends, beside the tile row, with their pins facing it. Under the
+Each bank stands under its tile and the A-queue pair at the middle. The SRAMs of banks 2
+and 5 stand 20 um outward from their tile's centre, because their controllers take the
+band under the tile's centre and, with the SRAMs there, straddled them and routed over
+them (run 24). The partial-sum SRAMs of tiles 0-1 and 6-7 (``u_psum0``, ``u_psum3``)
+stand under the channel between the two tiles they serve; those of tiles 2-3 and 4-5
+(``u_psum1``, ``u_psum2``) stand at the die's west and east ends, beside the tile row,
+with their pins facing it. Under the
 channels of tiles 2-3 and 4-5 they stood in the part of the row that the middle units
 and the chain feeders of both halves share, and the global route overflowed over their
 columns and those of banks 2 and 5 (run 20). The 14 SRAMs take 234 um of the core's
 width and leave 542 um free. The feeders sit in those gaps and in the band above the
 SRAMs, each chain feeder and bank controller near its bank, and the A ingress, the AXI
 reader and the C collector at the middle. Each SRAM's pins face the side where its
-logic stands: the middle for every bank but bank 5, whose controller stands east of its
-SRAM. An SRAM input needs about
-50 ps of hold at each corner, and room for hold buffers is left along each pin edge.
+logic stands, which for every bank is the middle. An SRAM input needs about 50 ps of
+hold at each corner, and room for hold buffers is left along each pin edge.
 
 The tiles block M1 to M6 and M7 is vertical, so the engine routes east to west only
 below the tile row. The wires that cross one SRAM column near the middle are counted

@@ -99,7 +99,11 @@ proc place_sram {inst centre} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 dict for {index inst} $banks {
-  place_sram $inst [expr {[dict get $tile_x $index] + $tile_width / 2}]
+  set centre [expr {[dict get $tile_x $index] + $tile_width / 2}]
+  if {$index in $bank_shift_banks} {
+    set centre [expr {$centre + ($centre < $middle ? -$bank_shift : $bank_shift)}]
+  }
+  place_sram $inst $centre
 }
 dict for {index inst} $psums {
   if {$index in [concat $psum_end_west $psum_end_east]} {

@@ -45,9 +45,13 @@ set sram_pin_layer     M4
 # the chain feeders crossed their columns and those of banks 2 and 5 (run 20).
 set psum_end_west      {1}
 set psum_end_east      {2}
-# SRAMs whose pin edge faces away from the middle: bank 5's controller stands east of
-# its SRAM, and with the pins on the west edge its ~220 wires crossed the SRAM (run 20).
-set sram_pins_outward  {u_bank5}
+# SRAMs whose pin edge faces away from the middle
+set sram_pins_outward  {}
+# Bank SRAMs moved outward from under their tile's centre, which their controllers also
+# take: with the SRAMs of banks 2 and 5 there, the controllers straddled them and their
+# wires crossed the SRAMs (run 24).
+set bank_shift_banks   {2 5}
+set bank_shift         20
 
 # pins: the bus at the tiles' offsets, every other port on the south edge
 set bus_layers         {M4 M6}
