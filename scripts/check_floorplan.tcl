@@ -9,9 +9,30 @@ set block [ord::get_db_block]
 set failures 0
 set tolerance 1e-3
 
+# misses listed in signoff/pending as floorplan-LEVEL:CHECK stay open instead of failing,
+# and a listed check that passes fails until its row is removed
+set listed {}
+if {[file exists $flow_root/signoff/pending]} {
+  set channel [open $flow_root/signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp "^floorplan-$flow_block:(\\S+)" $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $channel
+}
+set checked {}
+
 proc check {name ok detail} {
-  if {$ok} {
+  lappend ::checked $name
+  set pending [expr {$name in $::listed}]
+  if {$ok && !$pending} {
     puts [format "check: pass  %-24s %s" $name $detail]
+  } elseif {!$ok && $pending} {
+    puts [format "check: open  %-24s %s (signoff/pending)" $name $detail]
+  } elseif {$ok} {
+    puts [format "check: FAIL  %-24s %s; it passes, so its row in signoff/pending must go" $name $detail]
+    incr ::failures
   } else {
     puts [format "check: FAIL  %-24s %s" $name $detail]
     incr ::failures
@@ -323,6 +344,12 @@ if {[file exists $flow_root/flow/$flow_block/checks.tcl]} {
   source $flow_root/flow/$flow_block/checks.tcl
 }
 
+foreach name $listed {
+  if {$name ni $checked} {
+    puts "check: FAIL  floorplan-$flow_block:$name in signoff/pending names no check"
+    incr failures
+  }
+}
 puts "check: $failures failed"
 if {$failures > 0} {
   exit 1
