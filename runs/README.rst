@@ -272,6 +272,29 @@ last column gives the die, as width x height in um or as its area in um2.
      - 161 to 17,406 before repair (run 20: 1,261)
      - not run
      - 136,831 um2
+   * - 24
+     - tile
+     - the specification's port budgets, the clock-path limit in the constraints and a
+       skew limit of 15 ps, chosen over four layouts; routed, GDS, views; whole sign-off
+       run (OPEN on res_ready and spill_ready, record renewed) and the own checks
+     - -33.5 (flow), -31.8 (sign-off)
+     - -3,907 (sign-off)
+     - +2.5 (flow), +1.8 (sign-off)
+     - 0 after repair
+     - 0
+     - 7,576 um2, sign-off
+   * - 24
+     - engine
+     - synchronizers without reset, the new tile, the clock-path limit, and the SRAMs of
+       banks 2 and 5 20 um outward, chosen over 21 placements judged at global route;
+       routed, GDS, views; whole sign-off run (OPEN on the tile's run, record renewed) and the own
+       checks
+     - +9.0 (flow), +11.0 (sign-off)
+     - 0
+     - +10.0 (flow), +9.8 (sign-off)
+     - 1,693 before repair
+     - 0
+     - 137,632 um2, sign-off
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.

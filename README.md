@@ -11,14 +11,28 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (778.5 x 175.8 um die, run 20): the eight tiles in a row along the
+The routed engine (780.6 x 176.3 um die, run 24): the eight tiles in a row along the
 north edge with the reduction bus crossing them west to east, the SRAMs upright along the
 south edge with the feeders between and above them (two partial-sum SRAMs at the die's
-ends), and every other port on the south
-edge. The picture is drawn by `make flow-pictures` from the final DEF
+ends), and every other port on the south edge. The picture is drawn by `make flow-pictures` from the final DEF
 (`FLOW_PICTURE_WIDTH=1400`).
 
 ## Status
+
+The layouts of this commit are those of run 24, built at commit `7af2c1e` from three
+changes: the synchronizers have no reset, so that the APB side sees a running core at once
+after `prst_n` alone (the engine bench case `prst_release` fails without it); the tile's
+constraints carry the specification's port budgets; and all four constraint files carry
+the 70 ps clock-path slew limit that the clock tree is built to. Neither level is signed
+off. The tile's whole sign-off run ends in SIGNOFF OPEN: `res_ready` and `spill_ready`
+miss their input delay of 532 ps by up to 31.8 ps at SS, because the RTL puts 6 to 9
+gates behind them where the budget allows an enable alone, and every other check passed.
+The engine's whole run ends in SIGNOFF OPEN with 28 checks passed and `levels` open on
+the tile's run alone, with setup +11.0 ps at SS and hold +9.8 ps at FF. `make clock-slew`
+fails at SS on both levels (tile 72.2 ps at four leaf buffers behind one clock gate,
+engine 70.9 ps at one SRAM's clock buffer, against 70 ps), and the floorplan check holds
+two of the tile's 512 bus registers below the bus band as an open miss. Each miss has its row in `signoff/pending`. These layouts were not
+released, and no hand-off set was built from them.
 
 Release 1.1 is commit `7eb120f`, with the layouts of run 20. From a clean checkout with
 an empty `build/`, `make release` (`make signoff` with the sign-off command's release
@@ -52,34 +66,38 @@ findings (the dealer's row window, the snapshot registers, and the tile without
 in run 16 at commit `68c236f`. The engine's constraint audit times each of its 2,098
 ports and needs more than the sign-off command's 60-minute time-out, so the engine's
 configuration sets `patience = 3`, which the command offers for a large design (run 18).
-A CI trial (`make ci` on a clean clone with an empty HOME) passed in 27.8 minutes at
-commit `05fe367`, after which only documents changed, and its build gave run 20's GDS
-files byte for byte (27.6 minutes at `49b1f22`).
+A CI trial (`make ci` on a clean clone with an empty HOME) passed in 55 minutes at
+commit `7af2c1e`, on a machine that was running the engine's sign-off run and the clock
+checks beside it, and its build gave run 24's GDS files byte for byte (engine md5
+`a7fb9f6c`, tile `5adda0fe`); only documents and run records changed after it.
 
-Figures come from runs 07 to 21 as the table names them (runs 22 and 23 changed no layout); `runs/` has the records.
+Figures come from the runs that the table names, with the commit whose files build them;
+`runs/` has the records. Run 24's layouts are built from commit `7af2c1e`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup +31.6 ps, hold +10.9 ps, every mode and corner | sign-off, release runs 18 and 21 |
-| Core clock, engine (SS) | 709 ps | setup +17.3 ps (flow +16.9 ps) | sign-off, run 20 |
-| Hold, engine (FF) | met | +9.8 ps (flow +19.0 ps) | sign-off, run 20 |
-| Sustained products per cycle, B resident | at least 15.5 | 15.65 | sign-off bench figure, runs 07 and 18 |
-| Cells per tile | about 38,000 | 24,274 at SLOTS = 20 (24,290 in run 09), by unit in the specification (Floorplan, Cell area) | synthesis of commit 8d8aee5 |
-| Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,358 (73,677 in run 09) | synthesis of commit 8d8aee5 |
-| Cells over all levels | about 330,000 | 268,550 (267,997 in run 09) | synthesis of commit 8d8aee5 |
-| SLVT share | at most 25% per level | tile 9.5%, engine 9.3% (synthesis); tile 4.2%, engine 6.7% of all final cells | `scripts/vt_mix.tcl`, run 16 |
-| Tile outline | 0.65:1 at 62% | 0.648:1, 69.8 x 107.7 um, 65.4%; die 7,510 um2 against the goal of 7,600 | floorplan check, run 09; goal, sign-off runs 18 and 21 |
-| Engine outline | 4.5:1 at 62% | 4.43:1, 63.6%, channels 11.0 um; die 136,831 um2 against the goal of 138,000 | floorplan check, run 09; goal, sign-off runs 18 and 21 |
-| Tile clock | at most 380 ps, 60 ps skew | 173.9 to 194.3 ps, 20.5 ps (SS) | flow, run 16 |
-| Engine clock | at most 650 ps, 120 ps skew | 382.7 to 431.1 ps, 48.4 ps (SS) | flow, run 20 |
-| Clock-pin slew at TT | at most 60 ps | tile 38.6 ps, engine 48.0 ps at any clock pin, clock gates included | `make clock-slew`, run 20 (the sign-off clock check passes) |
-| Static IR drop, per level | 1.5% | engine 0.58% (VDD) and 0.58% (VSS) at 223 mW; each tile copy at most 0.29% from the engine's landings on its M6 pins, 0.75% with the engine's drop | `make ir-share`, run 20 (the sign-off ir check passes at both levels, 0.91% at the engine) |
-| Global-route overflow, engine | none before detailed routing | 1,261 tracks against the 25% adjusted capacity, each such gcell edge with free tracks (4,107 in run 19, 7,584 in run 16); the trials of runs 22 and 23 did not lower it | flow, run 20 |
-| Router DRC | none | tile 0, engine 0 | flow, runs 19 and 20 |
-| DRC and LVS | kit deck clean | passed at both levels | sign-off, runs 19 (tile) and 20 (engine) |
-| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.1 ps at SS and 0.8 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.2 ps at SS and 2.7 ps at FF but the two resets (`make engine-view-timing`) | runs 20 and 21 |
-| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104); 13, 93 and 104 proved to change no output of their contexts by `make mutant-prove` (`tb/README.rst`) | sign-off mutants check, release runs 18 and 21 |
-| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, release runs 18 and 21 |
+| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup -31.8 ps at SS on the paths from `res_ready` and `spill_ready` (open), +18.6 ps at TT, +44.2 ps at FF; hold +1.8 ps at FF | sign-off, run 24, commit `7af2c1e` |
+| Tile port budgets | 156 ps of the south ports' cycle and 298 ps of the bus ports' in the tile (Timing budgets, Tile ports) | met on every port but `res_ready` (-31.1 ps) and `spill_ready` (-31.8 ps), 204 endpoints (open) | sign-off, run 24, commit `7af2c1e` |
+| Core clock, engine (SS) | 709 ps | setup +11.0 ps (flow +9.0 ps) | sign-off, run 24, commit `7af2c1e` |
+| Hold, engine (FF) | met | +9.8 ps (flow +10.0 ps) | sign-off, run 24, commit `7af2c1e` |
+| Sustained products per cycle, B resident | at least 15.5 | 15.53 (15.65 before the synchronizers lost their reset) | sign-off bench figure, run 24, commit `7af2c1e` |
+| Cells per tile | about 38,000 | 24,641 at SLOTS = 20, by unit in the specification (Floorplan, Cell area, 24,274 at commit `8d8aee5`) | synthesis, run 24, commit `7af2c1e` |
+| Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,584 | synthesis, run 24, commit `7af2c1e` |
+| Cells over all levels | about 330,000 | 271,712 | synthesis, run 24, commit `7af2c1e` |
+| SLVT share | at most 25% per level | tile 14.6%, engine 9.7% (synthesis); tile 11.5%, engine 6.5% of all final cells | `scripts/vt_mix.tcl`, run 24, commit `7af2c1e` |
+| Tile outline | 0.65:1 at 62% | 0.649:1, 65.0%; die 7,576 um2 (70.1 x 108.0 um) against the goal of 7,600 | floorplan check and sign-off goal, run 24, commit `7af2c1e` |
+| Engine outline | 4.5:1 at 62% | 4.43:1, 63.7%, channels up to 11.07 um; die 137,632 um2 (780.6 x 176.3 um) against the goal of 138,000 | floorplan check and sign-off goal, run 24, commit `7af2c1e` |
+| Tile clock | at most 380 ps, 60 ps skew | 205.0 to 230.1 ps, 25.0 ps (SS); 151.3 to 174.2 ps, 23.0 ps (TT); 120.5 to 142.6 ps, 22.1 ps (FF) | `make clock-tree`, run 24, commit `7af2c1e` |
+| Engine clock, tile registers included | at most 650 ps, 120 ps skew | 404.8 to 461.8 ps, 57.0 ps (SS); 304.7 to 346.0 ps, 41.3 ps (TT); 247.8 to 280.4 ps, 32.5 ps (FF) | `make clock-tree`, run 24, commit `7af2c1e` |
+| Clock-pin slew at TT | at most 60 ps | tile 32.2 ps, engine 47.6 ps (`u_psum1`) at any clock pin, clock gates and SRAMs included | `make clock-slew`, run 24, commit `7af2c1e` |
+| Clock-path slew, every pin of the tree, each mode and corner | at most 70 ps (the constraints' limit) | tile 72.2 ps at SS (open), 64.2 ps at TT, 62.3 ps at FF; engine 70.9 ps at SS (open), 53.2 ps at TT, 48.8 ps at FF | `make clock-slew`, run 24, commit `7af2c1e` |
+| Static IR drop, per level | 1.5% | tile 0.22%, engine 0.91% (sign-off ir check); from the engine's own feed points 0.58% (VDD) and 0.61% (VSS) at 230 mW, each tile copy at most 0.39% from the engine's landings on its M6 pins and 0.86% with the engine's drop (`make ir-share`) | sign-off ir check and `make ir-share`, run 24, commit `7af2c1e` |
+| Global-route overflow, engine | none before detailed routing | 1,693 tracks against the 25% adjusted capacity (1,261 in run 20), which detailed routing clears | flow, run 24, commit `7af2c1e` |
+| Router DRC | none | tile 0, engine 0 | flow, run 24, commit `7af2c1e` |
+| DRC and LVS | kit deck clean | passed at both levels | sign-off, run 24, commit `7af2c1e` |
+| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.9 ps at SS and 2.7 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.9 ps at SS and 3.4 ps at FF but the two resets (`make engine-view-timing`) | run 24, commit `7af2c1e` |
+| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104); 13, 93 and 104 proved to change no output of their contexts by `make mutant-prove` (`tb/README.rst`) | sign-off mutants check, run 24, commit `7af2c1e` |
+| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, run 24, commit `7af2c1e` |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, T1 to
 T5 for the changes made during design, and A1 to A5 for the review of the as-built
@@ -91,34 +109,42 @@ equivalence of both synthesized netlists and of both routed netlists; both level
 through routing to GDS and views, with a per-level ECO stage (`flow/tile/eco.tcl`,
 `flow/engine/eco.tcl`); scan shift through every chain and a four-state reset run on the
 routed netlists; whole sign-off runs ending in SIGNOFF PASS under the release bars at
-both levels from a clean checkout; the outline goals at both levels; the engine's views
+both levels from a clean checkout for release 1.1 (run 21); the outline goals at both
+levels; the first cycle after `prst_n` alone (run 24); clock checks of every tree pin's
+slew and of latency and skew at every corner (`make clock-slew clock-tree`, run 24); the engine's views
 derating each delay once (run 13); the hand-off set (`make handoff`) and the integration
 notes; the run-09 clock-slew disagreement (the sign-off command's figure holds no
 clock-gate pin, run 15).
 
 Open and limited:
 
-* Global-route overflow at the engine: 1,261 tracks before repair (run 20), in the upper
-  half of the band below the tile row at x 240 to 320 and 460 to 540 um, which detailed
-  routing clears. Every gcell edge over the router's adjusted capacity still has free
-  tracks. The spots are where the chain feeders of tiles 0 to 2 and of tiles 5 to 7
-  stand together, beside channel mouths filled by bank controllers 3 and 4. Of eight
-  floorplans (run 20) and eleven placement and routing trials (run 22) judged at global
-  route, none reached zero. Fencing each outer tile's feeders under it broke timing by
-  0.3 to 1.7 ns, because the buffers that later stages add stay outside the fences, and
-  taking room from the band or the channels raised the overflow (run 22). A copy of the
-  A-queue and deal words for each pair of tiles left the feeders where they were and
-  raised the overflow to about 10,000 tracks, placement densities of 0.55 and 0.80
-  raised it too, and the clock on M2 to M7 with its trunk lower in the band lowered it
-  by about a fifth over three placements (632 to 1,380 tracks), which was not taken.
-  SRAMs turned on their side, which double the band's height, with the south
-  ports held to the middle and a placement density of 0.55, lowered it to a mean of 464
-  tracks over three placements (161 to 989), losing 13 to 43 ps of setup at global route;
-  that floorplan is not built (the turned SRAMs' supply connections and pin access are
-  missing) and was not taken (run 23). Each outer group of a bank controller and two chain feeders has about
-  210 wires to the middle and 226 to its tile and SRAM, which run along the band wherever
-  the group stands, so fewer of them needs a change to the architecture.
-* The engine's layout moves far with small netlist changes (run 16). The removal of
+* The tile's `res_ready` and `spill_ready` miss the specification's budget by up to
+  31.1 and 31.8 ps at SS (204 endpoints, run 24). Each reaches the result port's `send`
+  or the fold controller's spill count through 6 to 9 gates, where the budget leaves
+  room for an output stage's enable alone, so meeting it needs an RTL change. Every
+  other tile port meets its budget. The tile's whole sign-off run is open on this item,
+  and the engine's on the tile's (`levels`).
+* Clock-path slew at SS: the tile's tree reaches 72.2 ps at the inputs of four leaf
+  buffers behind one clock gate, and the engine's 70.9 ps at the output of `u_psum1`'s
+  own clock buffer, against the constraints' 70 ps (run 24). The routed clock repair
+  aims only at register clock pins. At TT and FF both trees are within it, and every
+  clock pin is within 60 ps at TT.
+* Two of the tile's 512 bus registers were placed 29 um below the band of the bus pins
+  (run 24), which the floorplan check lists as an open miss. The placement holds no bus
+  register to the band, and their paths meet timing.
+* Global-route overflow at the engine: 1,693 tracks before repair (run 24), which
+  detailed routing clears, with every gcell edge over the router's adjusted capacity
+  still holding free tracks. Run 20's floorplan gave 1,261 with its own netlist and tile,
+  and 8,586 to 18,575 with run 24's, where the controllers of banks 4 and 5 straddled bank
+  5's SRAM under tile 5's centre; the SRAMs of banks 2 and 5 now stand 20 um outward
+  (run 24). Of the earlier trials (runs 20, 22 and 23) none reached zero. SRAMs turned on
+  their side, which double the band's height, lowered run 20's overflow to a mean of 464
+  tracks over three placements but are not built (the turned SRAMs' supply connections
+  and pin access are missing). Each outer group of a bank controller and two chain
+  feeders has about 210 wires to the middle and 226 to its tile and SRAM, so fewer of
+  them needs a change to the architecture.
+* The engine's layout moves far with small changes of its netlist or of the tile's views
+  (runs 16 and 24). The removal of
   constant registers that the size review found (about 1,300 cells: spill word bits
   63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
   the multiplier) was made and proved equal at the tile and per engine unit, but not
@@ -131,10 +157,14 @@ Open and limited:
   `make mutant-prove` now proves by k-induction that none changes an output of its context
   (23 minutes, `tb/README.rst`). Survivor 6 is caught only by a long run, which the
   sign-off check does not run.
-* The engine's testbench runs took 38.7 s together in run 20's sign-off run and 44.5 s in
-  the release run (run 21), against the 40 s that keeps the gate-level and mutant checks
-  quick. Most of it is the saturation case of `errors`, which needs 132,105 products on
-  one column (13 s), and the reset runs (8.4 s).
+* The engine's testbench runs took 59 s together in run 24's sign-off run (38.7 s in run
+  20's and 44.5 s in the release run, run 21), against the 40 s that keeps the
+  gate-level and mutant checks quick; the machine was running other jobs beside it. Most
+  of it is the saturation case of `errors`, which needs 132,105 products on one column
+  (13 s), and the reset runs (8.4 s in run 21).
+* The sustained run reads 15.53 products a cycle since the synchronizers lost their
+  reset (15.65 before), against the 15.5 asked for; the cause of the drop was not
+  traced.
 * The engine's views cannot carry the bound on its two reset inputs, so
   `make engine-view-timing` leaves them out and the top level holds them to that bound
   (integration notes, Reading the timing views).
@@ -162,7 +192,7 @@ overflow from 65 nonzeros with ALLOW_RESTART at 0, and from 129 with ALLOW_RESTA
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | the layout flow: floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, the list of open misses (`signoff/pending`) and design descriptions |
-| `scripts/` | the project's own checks (floorplan and scan targets, flow results, Vt mix, flat timing, static drop per level, clock-pin slew, scan shift and reset simulation) and the hand-off scripts |
+| `scripts/` | the project's own checks (floorplan and scan targets, flow results, Vt mix, flat timing, static drop per level, clock slew, clock latency and skew, scan shift and reset simulation) and the hand-off scripts |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -180,7 +210,7 @@ and is made by the first build.
 
 The project keeps no setting in HOME. `.ci/run` installs pytest and, when HOME is unset
 or cannot be written, points it at a new temporary folder. A clean clone passed
-`make ci` that way in 36.9 minutes with eight threads at commit `03cdc04`, on a machine
+`make ci` that way in 55 minutes with eight threads at commit `7af2c1e`, on a machine
 that was running a sign-off run beside it.
 
 The test command, which CI runs through `.ci/run`, is
