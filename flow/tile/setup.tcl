@@ -58,10 +58,13 @@ set place_density      0.70
 set port_buffer_cell   BUFx2_ASAP7_75t_L
 
 # clock tree and repair; the tight skew keeps the port registers near the mean arrival
-# that the port budgets count from
+# that the port budgets count from; the tree aims at the constraints' clock-path limit
+# of 70 ps, and the ECO takes to SLVT the driver of each clock net with an input over
+# 67 ps at SS, which leaves room for the sign-off extraction's differences
 set clock_max_skew     15
 set clock_max_slew     70
 set clock_repair_slew  70
+set clock_pin_slew     67
 set setup_margin       10
 set hold_margin        10
 
