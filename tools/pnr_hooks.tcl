@@ -10,7 +10,22 @@ proc pnr_hook_routed {} {
     lappend clock_args -max_slew $::clock_repair_slew
   }
   repair_clock_tree {*}$clock_args -extract_args $rules
-  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -extract_args $rules
+  pnr_hook_routed_timing
+}
+
+# repair of the data paths alone on extracted wires; repair_rounds sets the number of
+# rounds, and repair_keep_any_gain keeps a round for any gain and, at the end of a narrow
+# miss, moves the clocks of late registers
+proc pnr_hook_routed_timing {} {
+  set rules [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+  set repair_args [list -setup_margin $::setup_margin -hold_margin $::hold_margin -extract_args $rules]
+  if {[info exists ::repair_rounds]} {
+    lappend repair_args -rounds $::repair_rounds
+  }
+  if {[info exists ::repair_keep_any_gain] && $::repair_keep_any_gain} {
+    lappend repair_args -all_gains
+  }
+  repair_routed_timing {*}$repair_args
   finish_route
   check_wiring
 }
