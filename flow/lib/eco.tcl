@@ -100,6 +100,21 @@ proc swap_clock_drivers {limit} {
   report_value clock_drivers_swapped $swapped
 }
 
+# worst hold slack at any scene of the paths from and to one instance
+proc instance_hold_slack {inst} {
+  set hold inf
+  set cell [get_cells [$inst getName]]
+  foreach scene [sta::scenes] {
+    foreach direction {-from -to} {
+      foreach path [find_timing_paths $direction $cell -path_delay min -scenes [$scene name] \
+          -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+      }
+    }
+  }
+  return $hold
+}
+
 proc late_scenes {} {
   set late {}
   foreach scene [sta::scenes] {
@@ -148,6 +163,53 @@ proc swap_launch_registers {margin {setup_target 0.0}} {
     }
   }
   report_value launch_registers_swapped $swapped
+  return $swapped
+}
+
+# worst setup slack at the late scenes
+proc late_setup_slack {} {
+  set worst inf
+  foreach scene [late_scenes] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# The register that captures each setup miss at a late scene, up to 200 a scene, to SLVT
+# for its shorter setup time. A swap is taken back where the hold slack of the paths to or
+# from that register at any scene then falls below the margin.
+proc swap_capture_registers {margin {setup_target 0.0}} {
+  set swapped 0
+  foreach scene [late_scenes] {
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 \
+        -endpoint_path_count 1 -scenes $scene] {
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $end]]]
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      set faster [slvt_twin $name]
+      if {$faster eq ""} {
+        continue
+      }
+      $inst swapMaster $faster
+      set hold [instance_hold_slack $inst]
+      if {$hold < $margin} {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        report_value "capture_kept_[$inst getName]" [format "hold %.1f ps with SLVT" $hold]
+      } else {
+        incr swapped
+      }
+    }
+  }
+  report_value capture_registers_swapped $swapped
+  return $swapped
 }
 
 # the block's own steps on the extracted wires of the routed database
