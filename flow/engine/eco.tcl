@@ -33,3 +33,33 @@ report_value capture_setup [format %.1f [late_setup_slack]]
 # the data paths repaired again from the swapped registers, in up to four rounds
 set repair_rounds 4
 eco_step repair_again {run_hook routed_timing}
+
+# The clock tree again after the register swaps and the second repair, which change its
+# loads: the driver of each clock net with an input over the slew, and each clock buffer
+# whose own output passes it, such as the SRAMs' clock buffers with one long wire to the
+# SRAM, to SLVT. The slew is 3 ps under the constraints' clock-path limit of 70 ps, for
+# the repair's working parasitics, which stand until the final extraction.
+proc swap_clock_outputs {limit} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      if {![sta::is_clock $output] || [get_property $output slew_max] <= $limit} {
+        continue
+      }
+      set faster [slvt_twin [[$inst getMaster] getName]]
+      if {$faster ne ""} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $faster
+        $inst setDoNotTouch $kept
+        incr swapped
+      }
+    }
+  }
+  report_value clock_outputs_swapped $swapped
+}
+set clock_path_slew 67
+eco_step clock_drivers_again {swap_clock_drivers $clock_path_slew; swap_clock_outputs $clock_path_slew}
