@@ -295,6 +295,29 @@ last column gives the die, as width x height in um or as its area in um2.
      - 1,693 before repair
      - 0
      - 137,632 um2, sign-off
+   * - 25
+     - tile
+     - the ECO's clock-driver swap at 67 ps (one buffer to SLVT); routed, GDS, views; whole
+       sign-off run (OPEN on res_ready and spill_ready, record check passed) and the own
+       checks
+     - -32.8 (flow), -30.8 (sign-off)
+     - -3,721 (sign-off)
+     - +2.6 (flow), +2.2 (sign-off)
+     - 0 after repair
+     - 0
+     - 7,576 um2, sign-off
+   * - 25
+     - engine
+     - run 24's netlist and floorplan on the new tile; the longer ECO (repair rounds for any
+       gain, launch and capture swaps, a second repair, clock drivers again) chosen over
+       the ECO trials of its record; routed, GDS, views; whole sign-off run (OPEN on the tile's run, record
+       renewed) and the own checks
+     - +3.8 (flow), +8.1 (sign-off)
+     - 0
+     - +6.7 (flow), +6.3 (sign-off)
+     - 2,083 before repair
+     - 0
+     - 137,632 um2, sign-off
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.

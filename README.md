@@ -11,7 +11,7 @@ from west to east in exactly ten cycles.
 
 ![engine layout](doc/engine_layout.png)
 
-The routed engine (780.6 x 176.3 um die, run 24): the eight tiles in a row along the
+The routed engine (780.6 x 176.3 um die, run 25): the eight tiles in a row along the
 north edge with the reduction bus crossing them west to east, the SRAMs upright along the
 south edge with the feeders between and above them (two partial-sum SRAMs at the die's
 ends), and every other port on the south edge. The picture is drawn by `make flow-pictures` from the final DEF
@@ -19,20 +19,23 @@ ends), and every other port on the south edge. The picture is drawn by `make flo
 
 ## Status
 
-The layouts of this commit are those of run 24, built at commit `7af2c1e` from three
-changes: the synchronizers have no reset, so that the APB side sees a running core at once
-after `prst_n` alone (the engine bench case `prst_release` fails without it); the tile's
-constraints carry the specification's port budgets; and all four constraint files carry
-the 70 ps clock-path slew limit that the clock tree is built to. Neither level is signed
-off. The tile's whole sign-off run ends in SIGNOFF OPEN: `res_ready` and `spill_ready`
-miss their input delay of 532 ps by up to 31.8 ps at SS, because the RTL puts 6 to 9
-gates behind them where the budget allows an enable alone, and every other check passed.
-The engine's whole run ends in SIGNOFF OPEN with 28 checks passed and `levels` open on
-the tile's run alone, with setup +11.0 ps at SS and hold +9.8 ps at FF. `make clock-slew`
-fails at SS on both levels (tile 72.2 ps at four leaf buffers behind one clock gate,
-engine 70.9 ps at one SRAM's clock buffer, against 70 ps), and the floorplan check holds
-two of the tile's 512 bus registers below the bus band as an open miss. Each miss has its row in `signoff/pending`. These layouts were not
-released, and no hand-off set was built from them.
+The layouts of this commit are those of run 25, built at commit `cbfb9c0`. The tile's ECO
+takes to SLVT the driver of each clock net with an input over 67 ps at SS, which brings
+its clock tree within the constraints' 70 ps clock-path limit at every pin in both modes
+(68.1 ps at SS). The engine, with run 24's netlist and floorplan, was laid out again on
+the tile's new views, and its ECO now repairs in more rounds, swaps launch and capture
+registers to SLVT, repairs again and then takes its clock drivers to SLVT by their inputs
+and by their own outputs. Neither level is signed off. The tile's whole sign-off run ends
+in SIGNOFF OPEN: `res_ready` and `spill_ready` miss their input delay of 532 ps by up to
+30.8 ps at SS, because the RTL puts 6 to 9 gates behind them where the budget allows an
+enable alone, and every other check passed. The engine's whole run ends in SIGNOFF OPEN
+with 28 checks passed and `levels` open on the tile's run alone, with setup +8.1 ps at SS
+and hold +6.3 ps at FF. `make clock-slew` fails at SS on two inputs of one engine clock
+net (71.0 and 70.8 ps against 70 ps, open), and the floorplan check holds two of the
+tile's 512 bus registers below the bus band as an open miss. The tile's ports and the bus
+registers have their rows in `signoff/pending`; the clock-path slew, which the sign-off
+command does not judge, is listed below. These layouts were not released, and no hand-off
+set was built from them.
 
 Release 1.1 is commit `7eb120f`, with the layouts of run 20. From a clean checkout with
 an empty `build/`, `make release` (`make signoff` with the sign-off command's release
@@ -66,38 +69,38 @@ findings (the dealer's row window, the snapshot registers, and the tile without
 in run 16 at commit `68c236f`. The engine's constraint audit times each of its 2,098
 ports and needs more than the sign-off command's 60-minute time-out, so the engine's
 configuration sets `patience = 3`, which the command offers for a large design (run 18).
-A CI trial (`make ci` on a clean clone with an empty HOME) passed in 55 minutes at
-commit `7af2c1e`, on a machine that was running the engine's sign-off run and the clock
-checks beside it, and its build gave run 24's GDS files byte for byte (engine md5
-`a7fb9f6c`, tile `5adda0fe`); only documents and run records changed after it.
+A CI trial (`make ci` on a clean clone with an empty HOME) passed in 50 minutes at
+commit `8a5a04a`, on a machine that was running the engine's sign-off run and the clock
+checks beside it, and its build gave run 25's GDS files byte for byte (engine md5
+`0e831a3d`, tile `9ef2b507`); only documents and run records changed after it.
 
 Figures come from the runs that the table names, with the commit whose files build them;
-`runs/` has the records. Run 24's layouts are built from commit `7af2c1e`.
+`runs/` has the records. Run 25's layouts are built from commit `cbfb9c0`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup -31.8 ps at SS on the paths from `res_ready` and `spill_ready` (open), +18.6 ps at TT, +44.2 ps at FF; hold +1.8 ps at FF | sign-off, run 24, commit `7af2c1e` |
-| Tile port budgets | 156 ps of the south ports' cycle and 298 ps of the bus ports' in the tile (Timing budgets, Tile ports) | met on every port but `res_ready` (-31.1 ps) and `spill_ready` (-31.8 ps), 204 endpoints (open) | sign-off, run 24, commit `7af2c1e` |
-| Core clock, engine (SS) | 709 ps | setup +11.0 ps (flow +9.0 ps) | sign-off, run 24, commit `7af2c1e` |
-| Hold, engine (FF) | met | +9.8 ps (flow +10.0 ps) | sign-off, run 24, commit `7af2c1e` |
-| Sustained products per cycle, B resident | at least 15.5 | 15.53 (15.65 before the synchronizers lost their reset) | sign-off bench figure, run 24, commit `7af2c1e` |
-| Cells per tile | about 38,000 | 24,641 at SLOTS = 20, by unit in the specification (Floorplan, Cell area, 24,274 at commit `8d8aee5`) | synthesis, run 24, commit `7af2c1e` |
-| Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,584 | synthesis, run 24, commit `7af2c1e` |
-| Cells over all levels | about 330,000 | 271,712 | synthesis, run 24, commit `7af2c1e` |
-| SLVT share | at most 25% per level | tile 14.6%, engine 9.7% (synthesis); tile 11.5%, engine 6.5% of all final cells | `scripts/vt_mix.tcl`, run 24, commit `7af2c1e` |
-| Tile outline | 0.65:1 at 62% | 0.649:1, 65.0%; die 7,576 um2 (70.1 x 108.0 um) against the goal of 7,600 | floorplan check and sign-off goal, run 24, commit `7af2c1e` |
-| Engine outline | 4.5:1 at 62% | 4.43:1, 63.7%, channels up to 11.07 um; die 137,632 um2 (780.6 x 176.3 um) against the goal of 138,000 | floorplan check and sign-off goal, run 24, commit `7af2c1e` |
-| Tile clock | at most 380 ps, 60 ps skew | 205.0 to 230.1 ps, 25.0 ps (SS); 151.3 to 174.2 ps, 23.0 ps (TT); 120.5 to 142.6 ps, 22.1 ps (FF) | `make clock-tree`, run 24, commit `7af2c1e` |
-| Engine clock, tile registers included | at most 650 ps, 120 ps skew | 404.8 to 461.8 ps, 57.0 ps (SS); 304.7 to 346.0 ps, 41.3 ps (TT); 247.8 to 280.4 ps, 32.5 ps (FF) | `make clock-tree`, run 24, commit `7af2c1e` |
-| Clock-pin slew at TT | at most 60 ps | tile 32.2 ps, engine 47.6 ps (`u_psum1`) at any clock pin, clock gates and SRAMs included | `make clock-slew`, run 24, commit `7af2c1e` |
-| Clock-path slew, every pin of the tree, each mode and corner | at most 70 ps (the constraints' limit) | tile 72.2 ps at SS (open), 64.2 ps at TT, 62.3 ps at FF; engine 70.9 ps at SS (open), 53.2 ps at TT, 48.8 ps at FF | `make clock-slew`, run 24, commit `7af2c1e` |
-| Static IR drop, per level | 1.5% | tile 0.22%, engine 0.91% (sign-off ir check); from the engine's own feed points 0.58% (VDD) and 0.61% (VSS) at 230 mW, each tile copy at most 0.39% from the engine's landings on its M6 pins and 0.86% with the engine's drop (`make ir-share`) | sign-off ir check and `make ir-share`, run 24, commit `7af2c1e` |
-| Global-route overflow, engine | none before detailed routing | 1,693 tracks against the 25% adjusted capacity (1,261 in run 20), which detailed routing clears | flow, run 24, commit `7af2c1e` |
-| Router DRC | none | tile 0, engine 0 | flow, run 24, commit `7af2c1e` |
-| DRC and LVS | kit deck clean | passed at both levels | sign-off, run 24, commit `7af2c1e` |
-| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 1.9 ps at SS and 2.7 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.9 ps at SS and 3.4 ps at FF but the two resets (`make engine-view-timing`) | run 24, commit `7af2c1e` |
-| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104); 13, 93 and 104 proved to change no output of their contexts by `make mutant-prove` (`tb/README.rst`) | sign-off mutants check, run 24, commit `7af2c1e` |
-| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, run 24, commit `7af2c1e` |
+| Core clock, tile (SS 0.63 V 100 C) | 709 ps | setup -30.8 ps at SS on the paths from `res_ready` and `spill_ready` (open), +18.9 ps at TT, +44.8 ps at FF; hold +2.2 ps at FF | sign-off, run 25, commit `cbfb9c0` |
+| Tile port budgets | 156 ps of the south ports' cycle and 298 ps of the bus ports' in the tile (Timing budgets, Tile ports) | met on every port but `res_ready` (-30.2 ps) and `spill_ready` (-30.8 ps), 197 endpoints (open) | sign-off, run 25, commit `cbfb9c0` |
+| Core clock, engine (SS) | 709 ps | setup +8.1 ps (flow +3.8 ps) | sign-off, run 25, commit `cbfb9c0` |
+| Hold, engine (FF) | met | +6.3 ps (flow +6.7 ps) | sign-off, run 25, commit `cbfb9c0` |
+| Sustained products per cycle, B resident | at least 15.5 | 15.53 | sign-off bench figure, run 25, commit `cbfb9c0` |
+| Cells per tile | about 38,000 | 24,641 at SLOTS = 20, by unit in the specification (Floorplan, Cell area, 24,274 at commit `8d8aee5`) | synthesis, run 25, commit `cbfb9c0` (run 24's netlists) |
+| Cells of the engine's own | about 28,000 (ceiling 56,000) | 74,584 | synthesis, run 25, commit `cbfb9c0` (run 24's netlists) |
+| Cells over all levels | about 330,000 | 271,712 | synthesis, run 25, commit `cbfb9c0` (run 24's netlists) |
+| SLVT share | at most 25% per level | tile 14.6%, engine 9.7% (synthesis, run 24's netlists); tile 11.5%, engine 7.0% of all final cells | `scripts/vt_mix.tcl`, run 25, commit `cbfb9c0` |
+| Tile outline | 0.65:1 at 62% | 0.649:1, 65.0%; die 7,576 um2 (70.1 x 108.0 um) against the goal of 7,600 | floorplan check and sign-off goal, run 25, commit `cbfb9c0` |
+| Engine outline | 4.5:1 at 62% | 4.43:1, 63.7%, channels up to 11.07 um; die 137,632 um2 (780.6 x 176.3 um) against the goal of 138,000 | floorplan check and sign-off goal, run 25, commit `cbfb9c0` |
+| Tile clock | at most 380 ps, 60 ps skew | 204.7 to 230.1 ps, 25.3 ps (SS); 151.3 to 174.2 ps, 23.0 ps (TT); 120.5 to 142.6 ps, 22.1 ps (FF) | `make clock-tree`, run 25, commit `cbfb9c0` |
+| Engine clock, tile registers included | at most 650 ps, 120 ps skew | 416.7 to 462.6 ps, 45.9 ps (SS); 313.8 to 348.2 ps, 34.5 ps (TT); 255.2 to 285.2 ps, 30.0 ps (FF) | `make clock-tree`, run 25, commit `cbfb9c0` |
+| Clock-pin slew at TT | at most 60 ps | tile 32.2 ps, engine 45.9 ps (`u_psum1`) at any clock pin, clock gates and SRAMs included | `make clock-slew`, run 25, commit `cbfb9c0` |
+| Clock-path slew, every pin of the tree, each mode and corner | at most 70 ps (the constraints' limit) | tile 68.1 ps at SS, 62.1 ps at TT, 61.3 ps at FF; engine 71.0 ps at SS (open), 62.9 ps at TT, 60.3 ps at FF | `make clock-slew`, run 25, commit `cbfb9c0` |
+| Static IR drop, per level | 1.5% | tile 0.22%, engine 0.91% (sign-off ir check); from the engine's own feed points 0.60% (VDD) and 0.64% (VSS) at 231 mW, each tile copy at most 0.39% from the engine's landings on its M6 pins and 0.86% with the engine's drop (`make ir-share`) | sign-off ir check and `make ir-share`, run 25, commit `cbfb9c0` |
+| Global-route overflow, engine | none before detailed routing | 2,083 tracks against the 25% adjusted capacity (1,693 in run 24, 1,261 in run 20), which detailed routing clears | flow, run 25, commit `cbfb9c0` |
+| Router DRC | none | tile 0, engine 0 | flow, run 25, commit `cbfb9c0` |
+| DRC and LVS | kit deck clean | passed at both levels | sign-off, run 25, commit `cbfb9c0` |
+| Port-path agreement, views against flat timing | within 10 ps | tile views: every tile port within 2.0 ps at SS and 2.7 ps at FF (`make flat-timing`); engine views: every timed engine port within 5.8 ps at SS and 3.3 ps at FF but the two resets (`make engine-view-timing`) | run 25, commit `cbfb9c0` |
+| Mutants caught | 85% | tile 29 of 30 and 20 of 20 (survivor 13, the replay-buffer shift); engine 29 of 30 and 18 of 20 (survivors 6, caught by the long run `row_window_regions`, 93 and 104); 13, 93 and 104 proved to change no output of their contexts by `make mutant-prove` (`tb/README.rst`) | sign-off mutants check, run 25, commit `cbfb9c0` |
+| Line and branch coverage | 90% | tile 99.6% and 99.5%, engine 99.5% and 99.3% | sign-off coverage check, run 25, commit `cbfb9c0` |
 
 Closed: the specification, interface and review documents (R1 to R14, S1 to S6, T1 to
 T5 for the changes made during design, and A1 to A5 for the review of the as-built
@@ -119,32 +122,39 @@ clock-gate pin, run 15).
 Open and limited:
 
 * The tile's `res_ready` and `spill_ready` miss the specification's budget by up to
-  31.1 and 31.8 ps at SS (204 endpoints, run 24). Each reaches the result port's `send`
+  30.2 and 30.8 ps at SS (197 endpoints, run 25). Each reaches the result port's `send`
   or the fold controller's spill count through 6 to 9 gates, where the budget leaves
   room for an output stage's enable alone, so meeting it needs an RTL change. Every
   other tile port meets its budget. The tile's whole sign-off run is open on this item,
   and the engine's on the tile's (`levels`).
-* Clock-path slew at SS: the tile's tree reaches 72.2 ps at the inputs of four leaf
-  buffers behind one clock gate, and the engine's 70.9 ps at the output of `u_psum1`'s
-  own clock buffer, against the constraints' 70 ps (run 24). The routed clock repair
-  aims only at register clock pins. At TT and FF both trees are within it, and every
-  clock pin is within 60 ps at TT.
+* Clock-path slew at SS, engine (`make clock-slew`, both modes): the inputs of
+  `clkbuf_3_4__f_clock_branch_2` and `clkbuf_3_3__f_clock_branch_2` read 71.0 and
+  70.8 ps against the constraints' 70 ps (run 25). The sign-off command's electrical
+  check does not apply that limit, so this item has no row in `signoff/pending`. Both
+  hang on one net whose driver, `clkbuf_2_0__f_clock_branch_2`, is already SLVT; a
+  larger driver brings them under the limit but makes branch 2's registers earlier, and
+  the engine then missed setup by 0.8 to 6.7 ps in the trials (run 25). The routed clock
+  repair aims only at register clock pins. At TT and FF the tree is within the limit, and
+  every clock pin is within 60 ps at TT. The tile's tree is within the limit at every
+  pin (68.1 ps at SS).
 * Two of the tile's 512 bus registers were placed 29 um below the band of the bus pins
-  (run 24), which the floorplan check lists as an open miss. The placement holds no bus
+  (runs 24 and 25), which the floorplan check lists as an open miss. The placement holds no bus
   register to the band, and their paths meet timing.
-* Global-route overflow at the engine: 1,693 tracks before repair (run 24), which
+* Global-route overflow at the engine: 2,083 tracks before repair (run 25), which
   detailed routing clears, with every gcell edge over the router's adjusted capacity
   still holding free tracks. Run 20's floorplan gave 1,261 with its own netlist and tile,
   and 8,586 to 18,575 with run 24's, where the controllers of banks 4 and 5 straddled bank
   5's SRAM under tile 5's centre; the SRAMs of banks 2 and 5 now stand 20 um outward
-  (run 24). Of the earlier trials (runs 20, 22 and 23) none reached zero. SRAMs turned on
+  (run 24), which gave 1,693 with run 24's tile. Of the earlier trials (runs 20, 22 and 23) none reached zero. SRAMs turned on
   their side, which double the band's height, lowered run 20's overflow to a mean of 464
   tracks over three placements but are not built (the turned SRAMs' supply connections
   and pin access are missing). Each outer group of a bank controller and two chain
   feeders has about 210 wires to the middle and 226 to its tile and SRAM, so fewer of
   them needs a change to the architecture.
 * The engine's layout moves far with small changes of its netlist or of the tile's views
-  (runs 16 and 24). The removal of
+  (runs 16, 24 and 25): the tile's one clock-buffer swap of run 25, which moved its early
+  clock-tree arc at SS by 0.6 ps, took the engine's final setup from +9.0 to -9.5 ps with
+  the same scripts, which the longer ECO brought back to +3.8 ps. The removal of
   constant registers that the size review found (about 1,300 cells: spill word bits
   63:48, record address bits 4:0, AR address bits 4:0, `c_data[511:503]`, sign copies in
   the multiplier) was made and proved equal at the tile and per engine unit, but not
@@ -157,14 +167,16 @@ Open and limited:
   `make mutant-prove` now proves by k-induction that none changes an output of its context
   (23 minutes, `tb/README.rst`). Survivor 6 is caught only by a long run, which the
   sign-off check does not run.
-* The engine's testbench runs took 59 s together in run 24's sign-off run (38.7 s in run
-  20's and 44.5 s in the release run, run 21), against the 40 s that keeps the
-  gate-level and mutant checks quick; the machine was running other jobs beside it. Most
+* The engine's testbench runs took 38.7 s together in run 25's sign-off run (59 s in run
+  24's and 44.5 s in the release run, run 21), against the 40 s that keeps the
+  gate-level and mutant checks quick; the machine was running other jobs beside both. Most
   of it is the saturation case of `errors`, which needs 132,105 products on one column
   (13 s), and the reset runs (8.4 s in run 21).
 * The sustained run reads 15.53 products a cycle since the synchronizers lost their
   reset (15.65 before), against the 15.5 asked for; the cause of the drop was not
   traced.
+* The engine's hold at FF is +6.3 ps at sign-off, under the flow's repair margin of
+  10 ps that its repair did not reach (+6.7 ps in the flow, run 25).
 * The engine's views cannot carry the bound on its two reset inputs, so
   `make engine-view-timing` leaves them out and the top level holds them to that bound
   (integration notes, Reading the timing views).
