@@ -284,12 +284,31 @@ CLOCK_PIN_SLEW_LIMIT ?= 60
 SLEW_TABLES := $(foreach level,tile engine,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(FTIM)/slew/$(level)_$(mode)_$(corner).txt)))
 slew_word = $(word $(1),$(subst _, ,$*))
 
-$(filter $(FTIM)/slew/tile_%,$(SLEW_TABLES)): $(TILE_SDC) $(TILE_SHIFT_SDC) $(FLOW_BUILD)/tile/views.done
-$(filter $(FTIM)/slew/engine_%,$(SLEW_TABLES)): $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+$(filter $(FTIM)/slew/tile_%,$(SLEW_TABLES)): $(TILE_SDC) $(TILE_SHIFT_SDC) $(FLOW_BUILD)/tile/views.done $(FTIM)/wires/tile.spef
+$(filter $(FTIM)/slew/engine_%,$(SLEW_TABLES)): $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done $(FTIM)/wires/engine.spef
+
+# The slew is read on each level's routed DEF extracted again in OpenROAD with the kit's
+# via resistances, which the flow's working extraction leaves out and which slow the long
+# clock nets by some 5 ps at SS; the engine's tiles are read through their views.
+WIRE_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(FTIM)/wires/tile.spef: WIRE_BLOCK_LEFS :=
+$(FTIM)/wires/engine.spef: WIRE_BLOCK_LEFS = $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+  $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef $(FLOW_BUILD)/tile/rajgir_tile.lef
+$(FTIM)/wires/tile.spef: $(FLOW_BUILD)/tile/final.odb
+$(FTIM)/wires/engine.spef: $(FLOW_BUILD)/engine/final.odb $(FLOW_BUILD)/tile/views.done
+
+$(FTIM)/wires/%.spef: flow/lib/wire_extract.tcl
+	@mkdir -p $(@D)
+	@WIRES_LEFS="$(WIRE_LEFS) $(WIRE_BLOCK_LEFS)" WIRES_DEF=$(FLOW_BUILD)/$*/final.def \
+	  WIRES_RC=$(FLOW_PLATFORM)/setRC.tcl WIRES_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules WIRES_SPEF=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/lib/wire_extract.tcl > $(@D)/$*.log 2>&1; \
+	  status=$$?; grep '^wire_extract:' $(@D)/$*.log || tail -5 $(@D)/$*.log; exit $$status
 
 $(FTIM)/slew/%.txt: scripts/clock_slew.tcl
 	@mkdir -p $(@D)
 	@SLEW_LEVEL=$(call slew_word,1) SLEW_MODE=$(call slew_word,2) SLEW_CORNER=$(call slew_word,3) SLEW_OUT=$@ \
+	  SLEW_SPEF=$(FTIM)/wires/$(call slew_word,1).spef \
 	  SLEW_PIN_LIMIT=$(if $(filter tt,$(call slew_word,3)),$(CLOCK_PIN_SLEW_LIMIT)) \
 	  sta -no_init -threads $(THREADS) -exit scripts/clock_slew.tcl > $(@D)/$*.log 2>&1; \
 	  status=$$?; grep '^clock_slew:' $(@D)/$*.log || tail -5 $(@D)/$*.log; exit $$status

@@ -1,5 +1,6 @@
 # usage: sta -no_init -threads 4 -exit scripts/clock_slew.tcl, with SLEW_LEVEL (tile or engine),
-# SLEW_CORNER (ss, tt or ff), SLEW_MODE (func or shift) and SLEW_OUT, and optionally
+# SLEW_CORNER (ss, tt or ff), SLEW_MODE (func or shift), SLEW_SPEF (the level's extraction
+# with via resistances, from flow/lib/wire_extract.tcl) and SLEW_OUT, and optionally
 # SLEW_PIN_LIMIT (ps allowed at the clock sinks), SLEW_SDC (constraints read instead of the
 # mode's own) and SLEW_FLOW (the flow's build folder), from the repository's root
 
@@ -7,6 +8,11 @@ set level $::env(SLEW_LEVEL)
 set corner [string tolower $::env(SLEW_CORNER)]
 set mode $::env(SLEW_MODE)
 set out $::env(SLEW_OUT)
+set spef $::env(SLEW_SPEF)
+if {![file readable $spef]} {
+  puts "clock_slew: cannot read $spef"
+  exit 1
+}
 set pin_limit [expr {[info exists ::env(SLEW_PIN_LIMIT)] ? $::env(SLEW_PIN_LIMIT) : ""}]
 set sdc [expr {[info exists ::env(SLEW_SDC)] ? $::env(SLEW_SDC) : "constraints/$level.$mode.sdc"}]
 set flow_dir [expr {[info exists ::env(SLEW_FLOW)] ? $::env(SLEW_FLOW) : "build/flow"}]
@@ -32,12 +38,11 @@ if {$level eq "engine"} {
   read_liberty $flow_dir/tile/rajgir_tile_$corner.lib
   read_verilog $flow_dir/engine/final.v
   link_design rajgir_engine
-  read_spef $flow_dir/engine/final.spef
 } else {
   read_verilog $flow_dir/tile/final.v
   link_design rajgir_tile
-  read_spef $flow_dir/tile/rajgir_tile_$corner.spef
 }
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
