@@ -29,3 +29,18 @@ proc pnr_hook_routed_timing {} {
   finish_route
   check_wiring
 }
+
+# hand edits on a routed design: the session opened before them, and after them the
+# changed cells placed, their nets routed in detail and the markers mended
+proc pnr_hook_edits_open {} {
+  follow_edits
+}
+
+proc pnr_hook_edits_done {} {
+  set rules [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+  set result [follow_edits -detailed -extract_args $rules]
+  puts "edits: $result"
+  global_route -end_incremental
+  finish_route
+  check_wiring
+}
