@@ -112,7 +112,7 @@ $(eval $(call flow_key,engine,place,$(ENGINE_FILES) flow/lib/place.tcl $(FLOW_BU
 $(eval $(call flow_key,engine,cts,$(ENGINE_FILES) flow/lib/cts.tcl flow/engine/clock.tcl $(FLOW_BUILD)/engine/place.key))
 $(eval $(call flow_key,engine,global_route,$(ENGINE_FILES) flow/lib/global_route.tcl $(wildcard flow/engine/congestion.tcl) $(FLOW_BUILD)/engine/cts.key))
 $(eval $(call flow_key,engine,route,$(ENGINE_FILES) flow/lib/route.tcl $(FLOW_BUILD)/engine/global_route.key))
-$(eval $(call flow_key,engine,eco,$(ENGINE_FILES) flow/lib/eco.tcl flow/engine/eco.tcl $(FLOW_BUILD)/engine/route.key))
+$(eval $(call flow_key,engine,eco,$(ENGINE_FILES) flow/lib/eco.tcl flow/engine/eco.tcl flow/lib/wire_extract.tcl $(FLOW_BUILD)/engine/route.key))
 $(eval $(call flow_key,engine,final,$(ENGINE_FILES) flow/lib/finish.tcl $(FLOW_BUILD)/engine/eco.key))
 $(eval $(call flow_key,engine,views,$(ENGINE_FILES) flow/lib/views.tcl flow/lib/early_view.tcl flow/lib/view_derate.py $(FLOW_BUILD)/engine/final.key))
 
