@@ -318,6 +318,17 @@ last column gives the die, as width x height in um or as its area in um2.
      - 2,083 before repair
      - 0
      - 137,632 um2, sign-off
+   * - 26
+     - engine
+     - run 25's routed engine; the ECO's clock tree judged on an extraction with via
+       resistances (three drivers to SLVT, one to BUFx10) and four repair rounds after it,
+       chosen over two ECO trials; routed, GDS, views; ``make clock-slew``; no sign-off run
+     - +1.7 (flow)
+     - 0
+     - +6.7 (flow)
+     - 2,083 before repair
+     - 0
+     - not read
 
 ``15-clock-slew-readings.rst`` has no row above. It compares the sign-off command's
 clock-pin slew with the project's script on run 11.

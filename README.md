@@ -19,23 +19,29 @@ ends), and every other port on the south edge. The picture is drawn by `make flo
 
 ## Status
 
-The layouts of this commit are those of run 25, built at commit `cbfb9c0`. The tile's ECO
-takes to SLVT the driver of each clock net with an input over 67 ps at SS, which brings
-its clock tree within the constraints' 70 ps clock-path limit at every pin in both modes
-(68.1 ps at SS). The engine, with run 24's netlist and floorplan, was laid out again on
-the tile's new views, and its ECO now repairs in more rounds, swaps launch and capture
-registers to SLVT, repairs again and then takes its clock drivers to SLVT by their inputs
-and by their own outputs. Neither level is signed off. The tile's whole sign-off run ends
-in SIGNOFF OPEN: `res_ready` and `spill_ready` miss their input delay of 532 ps by up to
-30.8 ps at SS, because the RTL puts 6 to 9 gates behind them where the budget allows an
-enable alone, and every other check passed. The engine's whole run ends in SIGNOFF OPEN
-with 28 checks passed and `levels` open on the tile's run alone, with setup +8.1 ps at SS
-and hold +6.3 ps at FF. `make clock-slew` fails at SS on two inputs of one engine clock
-net (71.0 and 70.8 ps against 70 ps, open), and the floorplan check holds two of the
-tile's 512 bus registers below the bus band as an open miss. The tile's ports and the bus
-registers have their rows in `signoff/pending`; the clock-path slew, which the sign-off
-command does not judge, is listed below. These layouts were not released, and no hand-off
-set was built from them.
+The tile's layout is that of run 25, built at commit `cbfb9c0`; the engine's is that of
+run 26, built at commit `6c2ab82` on run 25's tile. The clock-path slew is now read on
+each level's routed DEF extracted again in OpenROAD with the kit's via resistances
+(`flow/lib/wire_extract.tcl`), which the flow's working extraction leaves out. So read,
+run 25's engine passed the constraints' 70 ps at SS at three tree pins (70.5, 70.4 and
+70.4 ps at the inputs of `clkbuf_3_4__f_clock_branch_2`, `clock_trunk_10` and
+`clkbuf_3_3__f_clock_branch_2`). The engine's ECO now judges its clock tree on that
+extraction after the first repair and at the end, takes the driver of a net with an
+input over 68 ps at SS to SLVT or, if it is SLVT already, to the next larger buffer,
+placed and routed, and repairs the data paths again on the mended tree. In run 26
+`make clock-slew` passes at both levels' checked corners: the engine's tree is within
+67.3 ps at SS, 59.6 ps at TT and 58.0 ps at FF in both modes; the tile's within 67.1 ps
+at SS and 61.5 ps at TT (func; shift at SS alike; the tile's FF and TT shift tables were
+not run on the new extraction). The engine's flow figures are setup +1.7 ps at SS and
+hold +6.7 ps at FF. Neither level is signed off. The tile's whole sign-off run (run 25)
+ends in SIGNOFF OPEN: `res_ready` and `spill_ready` miss their input delay of 532 ps by
+up to 30.8 ps at SS, because the RTL puts 6 to 9 gates behind them where the budget
+allows an enable alone, and every other check passed. No sign-off run was made on run
+26's engine layout; the last, on run 25's engine, ended in SIGNOFF OPEN with 28 checks
+passed and `levels` open on the tile's run alone. The floorplan check holds two of the
+tile's 512 bus registers below the bus band as an open miss. The tile's ports and the
+bus registers have their rows in `signoff/pending`. These layouts were not released,
+and no hand-off set was built from them.
 
 Release 1.1 is commit `7eb120f`, with the layouts of run 20. From a clean checkout with
 an empty `build/`, `make release` (`make signoff` with the sign-off command's release
@@ -72,10 +78,11 @@ configuration sets `patience = 3`, which the command offers for a large design (
 A CI trial (`make ci` on a clean clone with an empty HOME) passed in 50 minutes at
 commit `8a5a04a`, on a machine that was running the engine's sign-off run and the clock
 checks beside it, and its build gave run 25's GDS files byte for byte (engine md5
-`0e831a3d`, tile `9ef2b507`); only documents and run records changed after it.
+`0e831a3d`, tile `9ef2b507`). No CI trial was made on the commits of run 26, whose
+engine GDS has md5 `8fb40592`.
 
 Figures come from the runs that the table names, with the commit whose files build them;
-`runs/` has the records. Run 25's layouts are built from commit `cbfb9c0`.
+`runs/` has the records. Run 25's layouts are built from commit `cbfb9c0`, run 26's engine from commit `6c2ab82`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -92,8 +99,8 @@ Figures come from the runs that the table names, with the commit whose files bui
 | Engine outline | 4.5:1 at 62% | 4.43:1, 63.7%, channels up to 11.07 um; die 137,632 um2 (780.6 x 176.3 um) against the goal of 138,000 | floorplan check and sign-off goal, run 25, commit `cbfb9c0` |
 | Tile clock | at most 380 ps, 60 ps skew | 204.7 to 230.1 ps, 25.3 ps (SS); 151.3 to 174.2 ps, 23.0 ps (TT); 120.5 to 142.6 ps, 22.1 ps (FF) | `make clock-tree`, run 25, commit `cbfb9c0` |
 | Engine clock, tile registers included | at most 650 ps, 120 ps skew | 416.7 to 462.6 ps, 45.9 ps (SS); 313.8 to 348.2 ps, 34.5 ps (TT); 255.2 to 285.2 ps, 30.0 ps (FF) | `make clock-tree`, run 25, commit `cbfb9c0` |
-| Clock-pin slew at TT | at most 60 ps | tile 32.2 ps, engine 45.9 ps (`u_psum1`) at any clock pin, clock gates and SRAMs included | `make clock-slew`, run 25, commit `cbfb9c0` |
-| Clock-path slew, every pin of the tree, each mode and corner | at most 70 ps (the constraints' limit) | tile 68.1 ps at SS, 62.1 ps at TT, 61.3 ps at FF; engine 71.0 ps at SS (open), 62.9 ps at TT, 60.3 ps at FF | `make clock-slew`, run 25, commit `cbfb9c0` |
+| Clock-pin slew at TT | at most 60 ps | tile 31.2 ps (run 25), engine 46.4 ps (`u_psum1`, run 26) at any clock pin, clock gates and SRAMs included, on the extraction with via resistances | `make clock-slew`, commit `d596fbe` |
+| Clock-path slew, every pin of the tree, each mode and corner | at most 70 ps (the constraints' limit) | on the extraction with via resistances: tile 67.1 ps at SS, 61.5 ps at TT (run 25; FF not run on it); engine 67.3 ps at SS, 59.6 ps at TT, 58.0 ps at FF (run 26) | `make clock-slew`, commit `d596fbe` |
 | Static IR drop, per level | 1.5% | tile 0.22%, engine 0.91% (sign-off ir check); from the engine's own feed points 0.60% (VDD) and 0.64% (VSS) at 231 mW, each tile copy at most 0.39% from the engine's landings on its M6 pins and 0.86% with the engine's drop (`make ir-share`) | sign-off ir check and `make ir-share`, run 25, commit `cbfb9c0` |
 | Global-route overflow, engine | none before detailed routing | 2,083 tracks against the 25% adjusted capacity (1,693 in run 24, 1,261 in run 20), which detailed routing clears | flow, run 25, commit `cbfb9c0` |
 | Router DRC | none | tile 0, engine 0 | flow, run 25, commit `cbfb9c0` |
@@ -127,16 +134,10 @@ Open and limited:
   room for an output stage's enable alone, so meeting it needs an RTL change. Every
   other tile port meets its budget. The tile's whole sign-off run is open on this item,
   and the engine's on the tile's (`levels`).
-* Clock-path slew at SS, engine (`make clock-slew`, both modes): the inputs of
-  `clkbuf_3_4__f_clock_branch_2` and `clkbuf_3_3__f_clock_branch_2` read 71.0 and
-  70.8 ps against the constraints' 70 ps (run 25). The sign-off command's electrical
-  check does not apply that limit, so this item has no row in `signoff/pending`. Both
-  hang on one net whose driver, `clkbuf_2_0__f_clock_branch_2`, is already SLVT; a
-  larger driver brings them under the limit but makes branch 2's registers earlier, and
-  the engine then missed setup by 0.8 to 6.7 ps in the trials (run 25). The routed clock
-  repair aims only at register clock pins. At TT and FF the tree is within the limit, and
-  every clock pin is within 60 ps at TT. The tile's tree is within the limit at every
-  pin (68.1 ps at SS).
+* Run 26's engine layout has no sign-off run: its setup and hold are the flow's
+  (+1.7 ps at SS, +6.7 ps at FF, under the flow's 10 ps hold margin), and sign-off
+  reads the engine with the via resistances that the flow's working extraction leaves
+  out. The flow's extraction still leaves them out at both levels.
 * Two of the tile's 512 bus registers were placed 29 um below the band of the bus pins
   (runs 24 and 25), which the floorplan check lists as an open miss. The placement holds no bus
   register to the band, and their paths meet timing.
