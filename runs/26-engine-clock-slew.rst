@@ -70,5 +70,11 @@ Tile (run 25's layout) on the same kind of extraction: 67.1 ps at SS in both mod
 (clkbuf_leaf_58__06803_/A) and 61.5 ps at TT in mode func; the tile's other tables were
 not run on it.
 
-Not run on run 26: the sign-off command (whole or in part), ``make clock-tree``,
+Sign-off command, ``--only slack,electrical`` on run 26's engine: SIGNOFF PARTIAL, slack
+39 of 39 items passed (setup +5.6 ps, hold +6.3 ps), electrical 13 of 13 passed.
+
+The extraction script was seen to fail on a via line that does not parse and on a
+missing input.
+
+Not run on run 26: the whole sign-off run, ``make clock-tree``,
 ``flat-timing``, ``engine-view-timing``, ``ir-share`` and a CI trial.

@@ -322,10 +322,11 @@ last column gives the die, as width x height in um or as its area in um2.
      - engine
      - run 25's routed engine; the ECO's clock tree judged on an extraction with via
        resistances (three drivers to SLVT, one to BUFx10) and four repair rounds after it,
-       chosen over two ECO trials; routed, GDS, views; ``make clock-slew``; no sign-off run
-     - +1.7 (flow)
+       chosen over two ECO trials; routed, GDS, views; ``make clock-slew``; sign-off slack
+       and electrical alone (PARTIAL, both passed)
+     - +1.7 (flow), +5.6 (sign-off)
      - 0
-     - +6.7 (flow)
+     - +6.7 (flow), +6.3 (sign-off)
      - 2,083 before repair
      - 0
      - not read

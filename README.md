@@ -36,9 +36,10 @@ not run on the new extraction). The engine's flow figures are setup +1.7 ps at S
 hold +6.7 ps at FF. Neither level is signed off. The tile's whole sign-off run (run 25)
 ends in SIGNOFF OPEN: `res_ready` and `spill_ready` miss their input delay of 532 ps by
 up to 30.8 ps at SS, because the RTL puts 6 to 9 gates behind them where the budget
-allows an enable alone, and every other check passed. No sign-off run was made on run
-26's engine layout; the last, on run 25's engine, ended in SIGNOFF OPEN with 28 checks
-passed and `levels` open on the tile's run alone. The floorplan check holds two of the
+allows an enable alone, and every other check passed. On run 26's engine only the sign-off
+command's `slack` and `electrical` groups were run (`--only`, SIGNOFF PARTIAL, both
+passed: setup +5.6 ps, hold +6.3 ps); its last whole run, on run 25's engine, ended in
+SIGNOFF OPEN with 28 checks passed and `levels` open on the tile's run alone. The floorplan check holds two of the
 tile's 512 bus registers below the bus band as an open miss. The tile's ports and the
 bus registers have their rows in `signoff/pending`. These layouts were not released,
 and no hand-off set was built from them.
@@ -134,10 +135,10 @@ Open and limited:
   room for an output stage's enable alone, so meeting it needs an RTL change. Every
   other tile port meets its budget. The tile's whole sign-off run is open on this item,
   and the engine's on the tile's (`levels`).
-* Run 26's engine layout has no sign-off run: its setup and hold are the flow's
-  (+1.7 ps at SS, +6.7 ps at FF, under the flow's 10 ps hold margin), and sign-off
-  reads the engine with the via resistances that the flow's working extraction leaves
-  out. The flow's extraction still leaves them out at both levels.
+* Run 26's engine layout has no whole sign-off run; the `slack` and `electrical`
+  groups passed alone (setup +5.6 ps at sign-off, +1.7 ps in the flow; hold +6.3 ps, under
+  the flow's 10 ps hold margin). The flow's own extraction still leaves the via
+  resistances out at both levels.
 * Two of the tile's 512 bus registers were placed 29 um below the band of the bus pins
   (runs 24 and 25), which the floorplan check lists as an open miss. The placement holds no bus
   register to the band, and their paths meet timing.
